@@ -1,0 +1,187 @@
+// ======================================================================
+// hje_tap.sv : IEEE 1149.1 test access port
+// ======================================================================
+
+module hje_tap (
+  input  logic        tck,
+  input  logic        trst_n,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  input  logic        mbist_done,
+  input  logic [19:0] mbist_fail,
+  output logic        test_mode,
+  output logic        mbist_request,
+  output logic        core_reset_request
+);
+
+  // ---------------------------------------------------------------- codes
+  localparam logic [3:0] IR_IDCODE    = 4'h1;
+  localparam logic [3:0] IR_SCAN_MODE = 4'h4;
+  localparam logic [3:0] IR_MBIST_RUN = 4'h5;
+  localparam logic [3:0] IR_CAPTURE   = 4'b0001;
+
+  localparam logic [31:0] IDCODE_VALUE = 32'h14A4_5001;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET = 4'hF,
+    RUN_TEST_IDLE    = 4'hC,
+    SELECT_DR_SCAN   = 4'h7,
+    CAPTURE_DR       = 4'h6,
+    SHIFT_DR         = 4'h2,
+    EXIT1_DR         = 4'h1,
+    PAUSE_DR         = 4'h3,
+    EXIT2_DR         = 4'h0,
+    UPDATE_DR        = 4'h5,
+    SELECT_IR_SCAN   = 4'h4,
+    CAPTURE_IR       = 4'hE,
+    SHIFT_IR         = 4'hA,
+    EXIT1_IR         = 4'h9,
+    PAUSE_IR         = 4'hB,
+    EXIT2_IR         = 4'h8,
+    UPDATE_IR        = 4'hD
+  } tap_state_t;
+
+  // ---------------------------------------------------------------- state machine
+  tap_state_t state;
+  tap_state_t state_next;
+
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET : state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE    : state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_DR_SCAN   : state_next = tms ? SELECT_IR_SCAN   : CAPTURE_DR;
+      CAPTURE_DR       : state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      SHIFT_DR         : state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      EXIT1_DR         : state_next = tms ? UPDATE_DR        : PAUSE_DR;
+      PAUSE_DR         : state_next = tms ? EXIT2_DR         : PAUSE_DR;
+      EXIT2_DR         : state_next = tms ? UPDATE_DR        : SHIFT_DR;
+      UPDATE_DR        : state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_IR_SCAN   : state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR       : state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      SHIFT_IR         : state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      EXIT1_IR         : state_next = tms ? UPDATE_IR        : PAUSE_IR;
+      PAUSE_IR         : state_next = tms ? EXIT2_IR         : PAUSE_IR;
+      EXIT2_IR         : state_next = tms ? UPDATE_IR        : SHIFT_IR;
+      UPDATE_IR        : state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      default          : state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      state <= TEST_LOGIC_RESET;
+    else
+      state <= state_next;
+  end
+
+  // ---------------------------------------------------------------- instruction register
+  logic [3:0] ir_shift;
+  logic       idcode_selected;
+  logic       scan_mode_selected;
+  logic       mbist_run_selected;
+  logic       test_selected;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      ir_shift <= IR_CAPTURE;
+    else if (state == CAPTURE_IR)
+      ir_shift <= IR_CAPTURE;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  // The instruction is held decoded, one flop per code, and updated on
+  // the falling edge as the standard requires. The clk side thus never
+  // sees a decode glitch while the instruction changes.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      idcode_selected    <= 1'b1;
+      scan_mode_selected <= 1'b0;
+      mbist_run_selected <= 1'b0;
+      test_selected      <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      idcode_selected    <= 1'b1;
+      scan_mode_selected <= 1'b0;
+      mbist_run_selected <= 1'b0;
+      test_selected      <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      idcode_selected    <= (ir_shift == IR_IDCODE);
+      scan_mode_selected <= (ir_shift == IR_SCAN_MODE);
+      mbist_run_selected <= (ir_shift == IR_MBIST_RUN);
+      test_selected      <= (ir_shift == IR_SCAN_MODE) || (ir_shift == IR_MBIST_RUN);
+    end
+  end
+
+  // ---------------------------------------------------------------- core reset on leaving a test mode
+  // test_active has no reset on purpose: trst_n clears test_selected at
+  // once, and the request must last until the next rising tck edge.
+  logic test_active;
+
+  always_ff @(posedge tck) begin
+    test_active <= test_selected;
+  end
+
+  assign core_reset_request = test_active & ~test_selected;
+
+  // ---------------------------------------------------------------- MBIST status synchronizers
+  logic [20:0] mbist_status;
+
+  hje_sync_bit u_done_sync (
+    .clk      (tck),
+    .async_in (mbist_done),
+    .sync_out (mbist_status[0])
+  );
+
+  for (genvar i = 0; i < 20; i++) begin : g_fail_sync
+    hje_sync_bit u_fail_sync (
+      .clk      (tck),
+      .async_in (mbist_fail[i]),
+      .sync_out (mbist_status[i+1])
+    );
+  end
+
+  // ---------------------------------------------------------------- data registers
+  logic [31:0] idcode_register;
+  logic [20:0] mbist_register;
+  logic        bypass_register;
+
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_DR) begin
+      idcode_register <= IDCODE_VALUE;
+      mbist_register  <= mbist_status;
+      bypass_register <= 1'b0;
+    end else if (state == SHIFT_DR) begin
+      idcode_register <= {tdi, idcode_register[31:1]};
+      mbist_register  <= {tdi, mbist_register[20:1]};
+      bypass_register <= tdi;
+    end
+  end
+
+  // ---------------------------------------------------------------- test data out
+  logic tdo_next;
+
+  always_comb begin
+    if (state == SHIFT_IR)
+      tdo_next = ir_shift[0];
+    else if (idcode_selected)
+      tdo_next = idcode_register[0];
+    else if (mbist_run_selected)
+      tdo_next = mbist_register[0];
+    else
+      tdo_next = bypass_register;
+  end
+
+  always_ff @(negedge tck) begin
+    tdo <= tdo_next;
+  end
+
+  // ---------------------------------------------------------------- outputs
+  hje_static_buf u_test_mode_buf (
+    .a (scan_mode_selected),
+    .y (test_mode)
+  );
+
+  assign mbist_request = mbist_run_selected;
+
+endmodule
