@@ -1,0 +1,127 @@
+# ======================================================================
+# floorplan.tcl : table_partition outline, banks, taps, grid and pins
+# ======================================================================
+
+set design  table_partition
+set macros  {fakeram_256x64}
+set build   $::env(BUILD_DIR)
+
+source flow/platform.tcl
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeram_256x64.lef
+
+read_verilog $build/synth.v
+link_design $design
+read_sdc constraints/${design}_func.sdc
+
+# ---------------------------------------------------------------- outline
+# At 52% utilisation the core holds the cells, taps and later repair
+# buffers (about 3,860 um2 with 10% for repair) and the four banks
+# (4 x 16.72 x 42 = 2,809 um2): 6,670 / 0.52 = 12,830 um2, which the
+# 118 x 106 um outline of the top's floorplan gives. The core is set in
+# by about one row on every side and snapped to 384 rows of 2,145 sites.
+set die_width  118.0
+set die_height 106.0
+set core_lx    1.08
+set core_ly    1.08
+set core_ux    [expr {$core_lx + 2145 * 0.054}]
+set core_uy    [expr {$core_ly + 384 * 0.27}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+source flow/rules.tcl
+
+# ---------------------------------------------------------------- banks
+# Two columns face each other across the way compare: the west column is
+# mirrored so that both columns have their pins on the inner edge. The
+# channel between them keeps every read bus under 30 um from the middle,
+# and the east strip holds the registers behind the pins.
+set bank_width   16.72
+set bank_height  42.0
+set channel      56.16
+set column_gap   8.1
+set bottom_rows  21
+
+set west_x   [expr {$core_lx + 0.54}]
+set east_x   [expr {$west_x + $bank_width + $channel}]
+set bottom_y [expr {$core_ly + $bottom_rows * 0.27}]
+set top_y    [expr {$bottom_y + $bank_height + $column_gap}]
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {u_bank_(\d)} [$inst getName] -> way]} {
+    set bank($way) [$inst getName]
+  }
+}
+
+place_macro -macro_name $bank(0) -location [list $west_x $bottom_y] -orientation MY
+place_macro -macro_name $bank(1) -location [list $west_x $top_y]    -orientation MY
+place_macro -macro_name $bank(2) -location [list $east_x $bottom_y] -orientation R0
+place_macro -macro_name $bank(3) -location [list $east_x $top_y]    -orientation R0
+
+# ---------------------------------------------------------------- taps
+# Rows stop 2 um from the banks, which leaves the macro grid room.
+set row_halo 2.0
+
+tapcell \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -distance       25 \
+  -halo_width_x   $row_halo \
+  -halo_width_y   $row_halo
+
+# ---------------------------------------------------------------- hold buffer room
+# Bank inputs need about 50 ps of hold at every corner, so about five
+# buffers per input are kept free in front of the write data, address
+# and control pins (74 pins, 370 BUFx2, 32 um2 at 70% density per bank).
+# The blockages are soft: global placement keeps out, repair may use them.
+set pins_low   19.0
+set pins_high  42.0
+set room       2.3
+
+foreach bank_y [list $bottom_y $top_y] {
+  set low  [expr {$bank_y + $pins_low}]
+  set high [expr {$bank_y + $pins_high}]
+
+  set west_edge [expr {$west_x + $bank_width + $row_halo}]
+  create_blockage -soft -region [list $west_edge $low [expr {$west_edge + $room}] $high]
+
+  set east_edge [expr {$east_x - $row_halo}]
+  create_blockage -soft -region [list [expr {$east_edge - $room}] $low $east_edge $high]
+}
+
+# ---------------------------------------------------------------- power grid
+source flow/table_partition/grid.tcl
+
+# ---------------------------------------------------------------- scan flops
+source flow/scan_swap.tcl
+
+# ---------------------------------------------------------------- pins
+# All pins are on the east edge, which faces the spine at the top:
+# requests in the south half, results in the north half.
+set middle [expr {$die_height / 2}]
+
+set request_pins [concat \
+  [get_ports {req_* clk rst_n mbist_* scan_*}]]
+set result_pins [get_ports {rsp_*}]
+
+set_io_pin_constraint -pin_names $request_pins -region right:0-$middle
+set_io_pin_constraint -pin_names $result_pins  -region right:$middle-$die_height
+
+place_pins \
+  -hor_layers M4 \
+  -ver_layers M5 \
+  -min_distance 1 \
+  -min_distance_in_tracks \
+  -exclude top:* \
+  -exclude bottom:* \
+  -exclude left:*
+
+# ---------------------------------------------------------------- results
+report_design_area
+write_db $build/floorplan.odb
