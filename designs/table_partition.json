@@ -1,0 +1,56 @@
+{
+  "top": "table_partition",
+  "files": [
+    "rtl/hje_pkg.sv",
+    "rtl/hje_clock_gate.sv",
+    "rtl/hje_bank.sv",
+    "rtl/hje_mbist_engine.sv",
+    "rtl/hje_request_queue.sv",
+    "rtl/hje_result_queue.sv",
+    "rtl/table_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "neuquen_hje_tb",
+    "instance": "dut.u_partition_0",
+    "files": [
+      "rtl/hje_sync_bit.sv",
+      "rtl/hje_reset_sync.sv",
+      "rtl/hje_static_buf.sv",
+      "rtl/hje_round_robin.sv",
+      "rtl/hje_input_port.sv",
+      "rtl/hje_config.sv",
+      "rtl/hje_key_decoder.sv",
+      "rtl/hje_run_collapser.sv",
+      "rtl/hje_tag_free_list.sv",
+      "rtl/hje_hash_dispatch.sv",
+      "rtl/hje_front.sv",
+      "rtl/hje_context_ram.sv",
+      "rtl/hje_slot_select.sv",
+      "rtl/hje_emit_lane.sv",
+      "rtl/hje_match_emitter.sv",
+      "rtl/hje_outbuf_ram.sv",
+      "rtl/hje_output_buffer.sv",
+      "rtl/hje_emission.sv",
+      "rtl/hje_tap.sv",
+      "rtl/hje_mbist_ctrl.sv",
+      "rtl/neuquen_hje.sv",
+      "tb/hje_ref_model.sv",
+      "tb/neuquen_hje_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/hje_ref_model.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/table_partition_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
