@@ -25,17 +25,19 @@ set_load 5 [all_outputs]
 # Both sides of every boundary signal are registered, so the 882 ps left
 # of the period after uncertainty are split at the pin: 450 ps for the
 # top (clock-to-output, spine wire and repeaters) and 432 ps for the
-# partition's own input or output stage.
+# partition's own input or output stage. A register of the top drives
+# every request input, and its clock-to-output is at least 25 ps at FF,
+# so inputs change no earlier than 20 ps after the clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set request_inputs  [get_ports {req_valid* req_op* req_key* req_set* req_payload* req_wake rsp_credit rst_n mbist_select mbist_start}]
-set result_outputs  [get_ports {req_credit rsp_valid rsp_kind* rsp_hit* rsp_payload* rsp_row* rsp_wake mbist_done mbist_fail*}]
+set boundary_inputs  [get_ports {req_valid* req_op* req_key* req_set* req_payload* req_wake rsp_credit rst_n mbist_select mbist_start}]
+set boundary_outputs [get_ports {req_credit rsp_valid rsp_kind* rsp_hit* rsp_payload* rsp_row* rsp_wake mbist_done mbist_fail*}]
 
-set_input_delay  {*}$outside -max 450 $request_inputs
-set_input_delay  {*}$outside -min 0   $request_inputs
-set_output_delay {*}$outside -max 450 $result_outputs
-set_output_delay {*}$outside -min 0   $result_outputs
+set_input_delay  {*}$outside -max 450 $boundary_inputs
+set_input_delay  {*}$outside -min 20  $boundary_inputs
+set_output_delay {*}$outside -max 450 $boundary_outputs
+set_output_delay {*}$outside -min 0   $boundary_outputs
 
 # scan pins: half of this mode's period
 set scan_delay [expr {$clock_period / 2.0}]

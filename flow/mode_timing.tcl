@@ -13,6 +13,16 @@ read_db $build/place.odb
 read_sdc constraints/${design}_${mode}.sdc
 source flow/rules.tcl
 
+# The timer passes no clock edge through an ICG whose SE is held at 1,
+# which would leave every gated register untimed in shift. The level is
+# moved from the port to the scan flops' SE pins, so the gates stay free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach flop [get_cells -filter "ref_name =~ SDFH*"] {
+    set_case_analysis 1 [get_pins [get_full_name $flop]/SE]
+  }
+}
+
 estimate_parasitics -placement
 file mkdir $reports
 

@@ -19,11 +19,11 @@ link_design $design
 read_sdc constraints/${design}_func.sdc
 
 # ---------------------------------------------------------------- outline
-# At 52% utilisation the core holds the cells, taps and later repair
-# buffers (about 3,860 um2 with 10% for repair) and the four banks
-# (4 x 16.72 x 42 = 2,809 um2): 6,670 / 0.52 = 12,830 um2, which the
-# 118 x 106 um outline of the top's floorplan gives. The core is set in
-# by about one row on every side and snapped to 384 rows of 2,145 sites.
+# The outline is derived for 52% utilisation: 24,000 cells at 0.15 um2
+# (3,600 um2), the four banks (4 x 16.72 x 42 = 2,809 um2) and the taps
+# (56 um2) make 6,465 um2, and 6,465 / 0.52 = 12,430 um2, which the
+# 118 x 106 um slot of the top's floorplan holds. The core is set in by
+# four rows and snapped to 384 rows of 2,145 sites.
 set die_width  118.0
 set die_height 106.0
 set core_lx    1.08
@@ -76,13 +76,14 @@ tapcell \
   -halo_width_y   $row_halo
 
 # ---------------------------------------------------------------- hold buffer room
-# Bank inputs need about 50 ps of hold at every corner, so about five
-# buffers per input are kept free in front of the write data, address
-# and control pins (74 pins, 370 BUFx2, 32 um2 at 70% density per bank).
-# The blockages are soft: global placement keeps out, repair may use them.
+# Bank inputs need about 50 ps of hold at every corner, so room for about
+# five buffers per input is kept in front of the write data, address and
+# control pins: 74 pins take 370 BUFx2 (27 um2), 39 um2 at 70% density,
+# a strip 1.7 um deep over the 23 um of pins. The blockages are soft, so
+# global placement keeps out and later repair may use them.
 set pins_low   19.0
 set pins_high  42.0
-set room       2.3
+set room       2.0
 
 foreach bank_y [list $bottom_y $top_y] {
   set low  [expr {$bank_y + $pins_low}]
