@@ -5,6 +5,7 @@
 module hje_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -114,12 +115,20 @@ module hje_tap (
   end
 
   // ---------------------------------------------------------------- core reset on leaving a test mode
-  // test_active has no reset on purpose: trst_n clears test_selected at
-  // once, and the request must last until the next rising tck edge.
+  // test_active is cleared only while rst_n and trst_n are both low.
+  // trst_n alone must leave it set, because leaving a test mode by trst_n
+  // still has to request a core reset until the next rising tck edge. At
+  // power-up both pins are low, so the core can leave reset before tck runs.
+  logic both_resets_n;
   logic test_active;
 
-  always_ff @(posedge tck) begin
-    test_active <= test_selected;
+  assign both_resets_n = rst_n | trst_n;
+
+  always_ff @(posedge tck or negedge both_resets_n) begin
+    if (!both_resets_n)
+      test_active <= 1'b0;
+    else
+      test_active <= test_selected;
   end
 
   assign core_reset_request = test_active & ~test_selected;
