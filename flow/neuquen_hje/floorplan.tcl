@@ -1,0 +1,230 @@
+# ======================================================================
+# floorplan.tcl : neuquen_hje spine, partitions, memories, pins and grid
+# ======================================================================
+
+set design  neuquen_hje
+set macros  {fakeregfile_128x64 fakeram7_64x256}
+set build   $::env(BUILD_DIR)
+
+source flow/platform.tcl
+if {[info exists ::env(PARTITION_VIEW)] && [file exists $::env(PARTITION_VIEW)]} {
+  read_liberty $::env(PARTITION_VIEW)
+}
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $lef_dir/$macro.lef
+}
+read_lef $::env(PARTITION_LEF)
+
+read_verilog $build/synth.v
+link_design $design
+read_sdc constraints/${design}_func.sdc
+
+# ---------------------------------------------------------------- outline
+# The die is two partition columns with the spine between them and a
+# channel on each side of it across, and two partition rows with one
+# channel between them up. With the 118 x 106 um partition that gives
+# 2 x 118 + 2 x 10 + 40 = 296 um by 2 x 106 + 10 = 222 um, snapped up to
+# whole sites and rows. Rows fill the die, so the partitions, placed
+# flush with its edges, lie inside the core. The spine holds 40 um of
+# rows for the top's planned 17,000 cells at about 40%; a larger top
+# netlist widens it (SPINE_WIDTH).
+set site_width  0.054
+set row_height  0.27
+set channel     10.0
+set spine       40.0
+if {[info exists ::env(SPINE_WIDTH)]} {
+  set spine $::env(SPINE_WIDTH)
+}
+
+set partition_master [[ord::get_db] findMaster table_partition]
+set partition_width  [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+# The north row starts on a multiple of 0.192 um, where the M4 and M6
+# tracks of the top and the partition agree, so its pins are on track.
+set track_step 0.192
+set north_y    [expr {ceil(($partition_height + $channel) / $track_step) * $track_step}]
+
+set sites      [expr {int(ceil((2 * $partition_width + 2 * $channel + $spine) / $site_width))}]
+set rows       [expr {int(ceil(($north_y + $partition_height) / $row_height))}]
+set die_width  [expr {$sites * $site_width}]
+set die_height [expr {$rows * $row_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+source flow/rules.tcl
+
+# The top routes on M7 as well, which is how its wires cross partitions.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ---------------------------------------------------------------- partitions
+# The east column is mirrored so that every partition's pin edge faces
+# the spine.
+set east_x [expr {$die_width - $partition_width}]
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $partition_master && [regexp {u_partition_(\d)$} [$inst getName] -> index]} {
+    set partition($index) [$inst getName]
+  }
+}
+
+place_macro -macro_name $partition(0) -location [list 0 0]                -orientation R0 -exact
+place_macro -macro_name $partition(2) -location [list 0 $north_y]         -orientation R0 -exact
+place_macro -macro_name $partition(1) -location [list $east_x 0]          -orientation MY -exact
+place_macro -macro_name $partition(3) -location [list $east_x $north_y]   -orientation MY -exact
+
+# ---------------------------------------------------------------- spine memories
+# The output buffer banks (33.25 um) fit the 40 um spine only one above
+# the other, so they fill its north end, and the context memories sit
+# below them, back to back on the spine's axis, at the height of the
+# channel between the partition rows. Every pin edge faces a column of
+# logic: bank 0 and context memory 0 face west (R0), bank 1 and context
+# memory 1 east (MY). A band across the north end keeps the m_axis
+# registers next to their pins (derived below). Macro origins are on
+# whole sites in x and on M4 tracks in y, so the macro pins are on track.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_64x256" && [regexp {u_outbuf_(\d)} [$inst getName] -> index]} {
+    set outbuf($index) $inst
+  }
+  if {$master eq "fakeregfile_128x64" && [regexp {u_context_(\d)} [$inst getName] -> index]} {
+    set context($index) $inst
+  }
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+set m4_pitch   0.048
+set macro_gap  4.0
+set spine_axis [expr {$die_width / 2.0}]
+
+# Output band: 292 m_axis flops (SDFHx1, 0.36 um2) with a source mux
+# each (about 0.1 um2) fill 134 um2. At 60% density across the 60 um of
+# spine and channels that is 3.7 um, rounded up to 5.4 um (20 rows) to
+# leave room for the output drivers.
+set output_band 5.4
+
+lassign [macro_size $outbuf(0)] bank_width bank_height
+set bank_x   [snap_down [expr {$spine_axis - $bank_width / 2.0}] $site_width]
+set bank1_y  [snap_down [expr {$die_height - $output_band - $bank_height}] $m4_pitch]
+set bank0_y  [snap_down [expr {$bank1_y - $macro_gap - $bank_height}] $m4_pitch]
+
+place_macro -macro_name [$outbuf(0) getName] -location [list $bank_x $bank0_y] -orientation R0 -exact
+place_macro -macro_name [$outbuf(1) getName] -location [list $bank_x $bank1_y] -orientation MY -exact
+
+# The context memories stand a macro gap under bank 0, across the
+# channel between the partition rows.
+lassign [macro_size $context(0)] context_width context_height
+set back_gap   0.54
+set context_y  [snap_down [expr {$bank0_y - $macro_gap - $context_height}] $m4_pitch]
+set context0_x [snap_down [expr {$spine_axis - $back_gap / 2.0 - $context_width}] $site_width]
+set context1_x [expr {$context0_x + $context_width + $back_gap}]
+
+place_macro -macro_name [$context(0) getName] -location [list $context0_x $context_y] -orientation R0 -exact
+place_macro -macro_name [$context(1) getName] -location [list $context1_x $context_y] -orientation MY -exact
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ---------------------------------------------------------------- taps
+# Rows stop 2 um from every macro and partition, room for the macro
+# grid's vias and for the router to reach the partition pins.
+set row_halo 2.0
+
+tapcell \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -distance       25 \
+  -halo_width_x   $row_halo \
+  -halo_width_y   $row_halo
+
+# ---------------------------------------------------------------- hold buffer room
+# Memory inputs need about 50 ps of hold at every corner, about five
+# BUFx2 an input. The band in front of each pin edge holds them at 70%
+# density: 264 inputs x 5 x 0.073 um2 / 0.7 over 46.8 um gives 2.9 um at
+# a bank, 144 inputs over 33.6 um gives 2.2 um at a context memory. The
+# blockages are soft, so global placement keeps out and repair may use
+# them.
+set buffer_area [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]] * $row_height}]
+
+foreach inst [concat $outbuf(0) $outbuf(1) $context(0) $context(1)] {
+  set inputs 0
+  foreach term [[$inst getMaster] getMTerms] {
+    if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  set box    [$inst getBBox]
+  set low_x  [ord::dbu_to_microns [$box xMin]]
+  set high_x [ord::dbu_to_microns [$box xMax]]
+  set low_y  [ord::dbu_to_microns [$box yMin]]
+  set high_y [ord::dbu_to_microns [$box yMax]]
+  set room   [expr {$inputs * 5 * $buffer_area / 0.7 / ($high_y - $low_y)}]
+
+  if {[$inst getOrient] eq "R0"} {
+    set edge [expr {$low_x - $row_halo}]
+    create_blockage -soft -region [list [expr {$edge - $room}] $low_y $edge $high_y]
+  } else {
+    set edge [expr {$high_x + $row_halo}]
+    create_blockage -soft -region [list $edge $low_y [expr {$edge + $room}] $high_y]
+  }
+  puts [format "hold room %-44s %3d inputs %.2f um" [$inst getName] $inputs $room]
+}
+
+# ---------------------------------------------------------------- power grid
+source flow/neuquen_hje/grid.tcl
+
+# ---------------------------------------------------------------- scan flops
+source flow/scan_swap.tcl
+
+# ---------------------------------------------------------------- pins
+# The streams enter and leave within the spine's width (spine and both
+# channels), s_axis at the south end and m_axis at the north end. The
+# test pins come in on the west edge through the channel between the
+# west partitions.
+set spine_low  $partition_width
+set spine_high $east_x
+set west_low   $partition_height
+set west_high  $north_y
+
+set_io_pin_constraint -pin_names [get_ports {s_axis_* clk rst_n}] -region bottom:$spine_low-$spine_high
+set_io_pin_constraint -pin_names [get_ports {m_axis_*}]           -region top:$spine_low-$spine_high
+set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n scan_*}] -region left:$west_low-$west_high
+
+place_pins \
+  -hor_layers M4 \
+  -ver_layers M5 \
+  -exclude right:*
+
+# ---------------------------------------------------------------- results
+puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, north row at y %.3f um" \
+  $die_width $die_height $partition_width $partition_height $north_y]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "macro %-44s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+report_design_area
+
+write_db  $build/floorplan.odb
+write_def $build/floorplan.def

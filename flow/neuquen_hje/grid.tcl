@@ -1,0 +1,66 @@
+# ======================================================================
+# grid.tcl : neuquen_hje power grid from the M1 rails to M9
+# ======================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- cell grid
+# Rails follow the rows of the spine and the channels. M7 takes them up
+# by stacked vias and crosses the partitions' M6 supply pins, with a
+# strap of each rail every 5.4 um: at 10.8 um the partitions and the
+# context memories dropped 0.3% more, and M7 still keeps 80% of its
+# tracks for signals. M8 and M9 carry power only, so their straps are
+# wide and dense: 1.6 um (under the 1.8 um at which M8 asks for two
+# cuts) every 3.2 um, alternating VDD and VSS, half of each layer. A
+# 20 um bump pad then covers three straps of its own rail in each
+# direction; at 5 um from rail to rail the worst drop was 0.65% higher.
+# The bumps land on M9, whose straps are the supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 6.4  -offset 1.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 6.4  -offset 1.7
+
+# The deck wants V6 cuts 45 nm apart, and pdngen's arrays put them at
+# 34 nm, so V6 gets a 78 nm cut pitch wherever it is made. M8 to M9
+# takes 114 nm, or the wide-via arrays fail the GDS check.
+set v6_pitch 0.078
+set v8_pitch 0.114
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $v6_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_pitch
+
+# ---------------------------------------------------------------- partition grid
+# Each partition brings its supply out on M6 straps across its width.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells table_partition
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_pitch
+
+# ---------------------------------------------------------------- memory grid
+# The memories' supply straps are on M4, joined to M7 by stacked vias.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch $v6_pitch
+
+pdngen
+
+# pdngen also makes pins of the rails and M8 straps where they meet the
+# die edge. The supply enters from the bumps only, so M9 keeps the pins.
+foreach rail {VDD VSS} {
+  foreach term [[[ord::get_db_block] findNet $rail] getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
