@@ -18,6 +18,50 @@ PROVE    = $(EQCHECK) --config
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(SYNTH) $* $(BUILD)/$* $(VIEWS_$*) 2>&1 | tee $(BUILD)/$*/synth.log
 
+# ---------------------------------------------------------------- equivalence
+# The checker refuses linked paths and inputs in its own folder, so it
+# runs in the real folder with the reference, netlist and stages below.
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS     = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz)) \
+                $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
+
+EQUIV_LIBS_table_partition = $(CELL_LIBS) $(PLATFORM_LIBS)/fakeram_256x64.lib
+EQUIV_LIBS_neuquen_hje     = $(CELL_LIBS) $(PLATFORM_LIBS)/fakeregfile_128x64.lib $(PLATFORM_LIBS)/fakeram7_64x256.lib
+EQUIV_BOXES_neuquen_hje    = --blackbox table_partition
+EQUIV_CLOCKS_table_partition = clk
+EQUIV_CLOCKS_neuquen_hje     = clk tck
+
+# With two clocks the guard against pulses is left out: crossings are
+# judged by sign-off's crossing check instead.
+EQUIV_RULES_neuquen_hje = control_rule: off
+
+$(BUILD)/%/equiv/eqcheck.log: $(BUILD)/%/synth.v
+	rm -rf $(BUILD)/$*/equiv
+	mkdir -p $(BUILD)/$*/equiv/in
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(EQUIV_BOXES_$*) -o $(BUILD)/$*/equiv/in/ref.v $(RTL_SOURCES)
+	cp $(BUILD)/$*/synth.v $(BUILD)/$*/equiv/in/net.v
+	cp -r $(BUILD)/$*/stages $(BUILD)/$*/equiv/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(call quoted_list,$(EQUIV_LIBS_$*))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS_$*))]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "$(EQUIV_RULES_$*)"; } > $(BUILD)/$*/equiv/job.yaml
+	cd $$(realpath $(BUILD)/$*/equiv) && $(PROVE) job.yaml 2>&1 | tee eqcheck.log.new && mv eqcheck.log.new eqcheck.log
+
 # ---------------------------------------------------------------- layout
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	BUILD_DIR=$(BUILD)/$* $(LAYOUT) flow/$*/floorplan.tcl 2>&1 | tee $(BUILD)/$*/floorplan.log
