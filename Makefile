@@ -13,7 +13,8 @@ MACROS_table_partition := fakeram_256x64
 PARTITION_VIEW    ?= $(BUILD)/table_partition/views/table_partition_ss.lib
 VIEWS_neuquen_hje  = $(wildcard $(PARTITION_VIEW))
 
-.PHONY: synth-table_partition floorplan-table_partition place-table_partition synth-neuquen_hje FORCE
+.PHONY: synth-table_partition floorplan-table_partition place-table_partition synth-neuquen_hje \
+        equiv-table_partition equiv-neuquen_hje FORCE
 
 # ---------------------------------------------------------------- inputs
 RTL_SOURCES = $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f | tr -s ' \t' '\n' | grep -E '\.s?v$$')
@@ -63,6 +64,12 @@ place-table_partition: $(BUILD)/table_partition/place.odb \
 	@cat $(filter %_summary.txt,$^)
 
 synth-neuquen_hje: $(BUILD)/neuquen_hje/synth.v
+
+equiv-table_partition: $(BUILD)/table_partition/equiv/eqcheck.log
+	@tail -1 $<
+
+equiv-neuquen_hje: $(BUILD)/neuquen_hje/equiv/eqcheck.log
+	@tail -1 $<
 
 FORCE:
 
