@@ -2,7 +2,7 @@
 # neuquen_hje.toml : sign-off configuration of the top level
 # ======================================================================
 
-include = "signoff/neuquen_hje.limits.toml"
+include = ["signoff/neuquen_hje.limits.toml", "flow/neuquen_hje/bumps.toml"]
 design  = "designs/neuquen_hje.json"
 patience = 3
 
