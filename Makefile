@@ -22,7 +22,7 @@ RTL_SOURCES = $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f | tr -s ' \t' 
 common_sdc   = constraints/$(1)_common.sdc
 flow_common  = flow/platform.tcl flow/rules.tcl
 
-synth_inputs     = rtl/files.f $(RTL_SOURCES) tools/synth.tcl constraints/$(1)_func.sdc \
+synth_inputs     = rtl/files.f $(RTL_SOURCES) tools/synth.tcl tools/tools.mk constraints/$(1)_func.sdc \
                    $(wildcard $(call common_sdc,$(1))) $(VIEWS_$(1))
 floorplan_inputs = $(BUILD)/$(1)/synth.v $(flow_common) flow/scan_swap.tcl $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl) \
                    constraints/$(1)_func.sdc $(wildcard $(call common_sdc,$(1)))

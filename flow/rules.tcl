@@ -4,9 +4,6 @@
 
 source $platform/setRC.tcl
 
-# Clock wires are estimated as the M5 of the tree, not the platform's mix.
-set_wire_rc -clock -layer M5
-
 # DFFHQx4 has no scan twin; the other cells are barred by the platform.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
