@@ -23,11 +23,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk tck rst_n}]
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------- clock crossings
-# clk and tck are asynchronous. Every crossing ends in a two-flop
-# synchronizer, so each path is bounded by one core period and has no
-# hold check.
 set crossing_bound 909
 
+# clk and tck are asynchronous. Every crossing ends in a two-flop
+# synchronizer, so each path is bounded by one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks tck] -to [get_clocks clk]
 
