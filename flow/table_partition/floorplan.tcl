@@ -40,8 +40,10 @@ source flow/rules.tcl
 # ---------------------------------------------------------------- banks
 # Two columns face each other across the way compare: the west column is
 # mirrored so that both columns have their pins on the inner edge. The
-# channel between them keeps every read bus under 30 um from the middle,
-# and the east strip holds the registers behind the pins.
+# channel between them keeps every read bus within 28 um of its middle,
+# and the east strip holds the registers behind the pins. The west
+# column is set in by 0.54 um, so that an M5 strap pair lands fully on
+# its supply pins instead of on their ends.
 set bank_width   16.72
 set bank_height  42.0
 set channel      56.16
@@ -107,9 +109,8 @@ source flow/scan_swap.tcl
 # requests in the south half, results in the north half.
 set middle [expr {$die_height / 2}]
 
-set request_pins [concat \
-  [get_ports {req_* clk rst_n mbist_* scan_*}]]
-set result_pins [get_ports {rsp_*}]
+set request_pins [get_ports {req_* clk rst_n mbist_* scan_*}]
+set result_pins  [get_ports {rsp_*}]
 
 set_io_pin_constraint -pin_names $request_pins -region right:0-$middle
 set_io_pin_constraint -pin_names $result_pins  -region right:$middle-$die_height
