@@ -54,6 +54,7 @@ $(BUILD)/table_partition/timing/%.stamp: $(BUILD)/table_partition/place.odb FORC
 
 # ---------------------------------------------------------------- stages
 include tools/tools.mk
+include flow/neuquen_hje/top.mk
 
 synth-table_partition: $(BUILD)/table_partition/synth.v
 
