@@ -15,8 +15,8 @@ set macros(neuquen_hje)     {fakeregfile_128x64 fakeram7_64x256}
 # LVT comes first: it gives the time unit (ps), the flops and the clock
 # buffers. Other flavours are only mixed in where slack needs them.
 set flavours {L}
-if {[info exists ::env(SYNTH_FLAVOURS)]} {
-  set flavours $::env(SYNTH_FLAVOURS)
+if {[info exists ::env(FLAVOURS)]} {
+  set flavours $::env(FLAVOURS)
 }
 
 foreach flavour $flavours {

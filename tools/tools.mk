@@ -22,8 +22,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 # The checker refuses linked paths and inputs in its own folder, so it
 # runs in the real folder with the reference, netlist and stages below.
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CELL_LIBS     = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz)) \
-                $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+CELL_LIBS     = $(foreach flavour,$(FLAVOURS), \
+                  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_2*.lib.gz)) \
+                  $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib)
 
 comma := ,
 empty :=
