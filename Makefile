@@ -7,6 +7,10 @@ SHELL       := /bin/bash
 
 BUILD ?= build
 
+# Vt flavours of synthesis and layout, LVT first
+FLAVOURS ?= L
+export FLAVOURS
+
 MODES_table_partition  := func shift mbist
 MACROS_table_partition := fakeram_256x64
 
@@ -32,11 +36,12 @@ timing_inputs    = $(BUILD)/$(1)/place.odb $(flow_common) flow/mode_timing.tcl \
                    constraints/$(1)_$(2).sdc $(wildcard $(call common_sdc,$(1)))
 
 # ---------------------------------------------------------------- stamps
-# A stamp holds the hashes of a stage's inputs and is rewritten only when
-# they change, so a stage is redone on new content, not on new dates.
+# A stamp holds the hashes of a stage's inputs and its settings, and is
+# rewritten only when they change, so a stage is redone on new content,
+# not on new dates.
 define write_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); echo "flavours $(FLAVOURS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

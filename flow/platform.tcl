@@ -10,8 +10,8 @@ set_thread_count 8
 
 # LVT first, as in synthesis; another flavour only where slack needs it
 set flavours {L}
-if {[info exists ::env(LAYOUT_FLAVOURS)]} {
-  set flavours $::env(LAYOUT_FLAVOURS)
+if {[info exists ::env(FLAVOURS)]} {
+  set flavours $::env(FLAVOURS)
 }
 
 foreach flavour $flavours {
