@@ -2,30 +2,32 @@
 // hje_mbist_ctrl.sv : top memory BIST sequencer
 // ======================================================================
 
-module hje_mbist_ctrl (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         mbist_request,
-  output logic         input_hold,
-  input  logic         front_idle,
-  input  logic         emission_idle,
-  input  logic [3:0]   rsp_wake,
-  output logic         mbist_select,
-  output logic         mbist_start,
-  input  logic [3:0]   partition_done,
-  input  logic [15:0]  partition_fail,
-  output logic         context_bist_en,
-  output logic         context_bist_we,
-  output logic [6:0]   context_bist_addr,
-  output logic [63:0]  context_bist_wdata,
-  input  logic [127:0] context_bist_rdata,
-  output logic         outbuf_bist_en,
-  output logic         outbuf_bist_we,
-  output logic [5:0]   outbuf_bist_addr,
-  output logic [255:0] outbuf_bist_wdata,
-  input  logic [511:0] outbuf_bist_rdata,
-  output logic         mbist_done,
-  output logic [19:0]  mbist_fail
+module hje_mbist_ctrl
+  import hje_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                mbist_request,
+  output logic                input_hold,
+  input  logic                front_idle,
+  input  logic                emission_idle,
+  input  logic [3:0]          rsp_wake,
+  output logic                mbist_select,
+  output logic                mbist_start,
+  input  logic [3:0]          partition_done,
+  input  logic [15:0]         partition_fail,
+  output logic                context_bist_en,
+  output logic                context_bist_we,
+  output logic [6:0]          context_bist_addr,
+  output logic [63:0]         context_bist_wdata,
+  input  logic [127:0]        context_bist_rdata,
+  output logic                outbuf_bist_en,
+  output logic                outbuf_bist_we,
+  output logic [5:0]          outbuf_bist_addr,
+  output logic [255:0]        outbuf_bist_wdata,
+  input  logic [511:0]        outbuf_bist_rdata,
+  output logic                mbist_done,
+  output logic [MEMORIES-1:0] mbist_fail
 );
 
   // ---------------------------------------------------------------- request from the TAP

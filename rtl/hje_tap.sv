@@ -2,18 +2,20 @@
 // hje_tap.sv : IEEE 1149.1 test access port
 // ======================================================================
 
-module hje_tap (
-  input  logic        tck,
-  input  logic        trst_n,
-  input  logic        rst_n,
-  input  logic        tms,
-  input  logic        tdi,
-  output logic        tdo,
-  input  logic        mbist_done,
-  input  logic [19:0] mbist_fail,
-  output logic        test_mode,
-  output logic        mbist_request,
-  output logic        core_reset_request
+module hje_tap
+  import hje_pkg::*;
+(
+  input  logic                tck,
+  input  logic                trst_n,
+  input  logic                rst_n,
+  input  logic                tms,
+  input  logic                tdi,
+  output logic                tdo,
+  input  logic                mbist_done,
+  input  logic [MEMORIES-1:0] mbist_fail,
+  output logic                test_mode,
+  output logic                mbist_request,
+  output logic                core_reset_request
 );
 
   // ---------------------------------------------------------------- codes
@@ -134,7 +136,7 @@ module hje_tap (
   assign core_reset_request = test_active & ~test_selected;
 
   // ---------------------------------------------------------------- MBIST status synchronizers
-  logic [20:0] mbist_status;
+  logic [MEMORIES:0] mbist_status;
 
   hje_sync_bit u_done_sync (
     .clk      (tck),
@@ -142,7 +144,7 @@ module hje_tap (
     .sync_out (mbist_status[0])
   );
 
-  for (genvar i = 0; i < 20; i++) begin : g_fail_sync
+  for (genvar i = 0; i < MEMORIES; i++) begin : g_fail_sync
     hje_sync_bit u_fail_sync (
       .clk      (tck),
       .async_in (mbist_fail[i]),
@@ -152,7 +154,7 @@ module hje_tap (
 
   // ---------------------------------------------------------------- data registers
   logic [31:0] idcode_register;
-  logic [20:0] mbist_register;
+  logic [MEMORIES:0] mbist_register;
   logic        bypass_register;
 
   always_ff @(posedge tck) begin
@@ -162,7 +164,7 @@ module hje_tap (
       bypass_register <= 1'b0;
     end else if (state == SHIFT_DR) begin
       idcode_register <= {tdi, idcode_register[31:1]};
-      mbist_register  <= {tdi, mbist_register[20:1]};
+      mbist_register  <= {tdi, mbist_register[MEMORIES:1]};
       bypass_register <= tdi;
     end
   end

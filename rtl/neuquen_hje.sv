@@ -2,7 +2,9 @@
 // neuquen_hje.sv : hash-join probe engine top level
 // ======================================================================
 
-module neuquen_hje (
+module neuquen_hje
+  import hje_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -42,11 +44,11 @@ module neuquen_hje (
   );
 
   // ---------------------------------------------------------------- test access
-  logic        test_mode;
-  logic        mbist_request;
-  logic        mbist_done;
-  logic [19:0] mbist_fail;
-  logic        scan_enable;
+  logic                test_mode;
+  logic                mbist_request;
+  logic                mbist_done;
+  logic [MEMORIES-1:0] mbist_fail;
+  logic                scan_enable;
 
   hje_tap u_tap (
     .tck                (tck),
