@@ -90,9 +90,9 @@ set_thread_count 8
 # ---------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff constraints/${design}_func.sdc
 
-# Instantiated clock gates and static buffers stay as written, also
-# where an enable is constant in a mode.
-set wrapped [get_cells -hierarchical -quiet -filter {ref_name =~ ICG* || ref_name =~ BUFx2_ASAP7*}]
+# The kit cells inside the clock gate and static buffer wrappers stay as
+# written, also where an enable is constant in a mode.
+set wrapped [get_cells -hierarchical -quiet {*u_icg *u_buf}]
 if {[llength $wrapped]} {
   set_dont_touch $wrapped
 }
