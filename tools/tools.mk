@@ -41,7 +41,7 @@ EQUIV_CLOCKS_neuquen_hje     = clk tck
 # judged by sign-off's crossing check instead.
 EQUIV_RULES_neuquen_hje = control_rule: off
 
-$(BUILD)/%/equiv/eqcheck.log: $(BUILD)/%/synth.v
+$(BUILD)/%/equiv/check.log: $(BUILD)/%/synth.v
 	rm -rf $(BUILD)/$*/equiv
 	mkdir -p $(BUILD)/$*/equiv/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(EQUIV_BOXES_$*) -o $(BUILD)/$*/equiv/in/ref.v $(RTL_SOURCES)
@@ -61,7 +61,7 @@ $(BUILD)/%/equiv/eqcheck.log: $(BUILD)/%/synth.v
 	  echo "threads: 8"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "$(EQUIV_RULES_$*)"; } > $(BUILD)/$*/equiv/job.yaml
-	cd $$(realpath $(BUILD)/$*/equiv) && $(PROVE) job.yaml 2>&1 | tee eqcheck.log.new && mv eqcheck.log.new eqcheck.log
+	cd $$(realpath $(BUILD)/$*/equiv) && $(PROVE) job.yaml 2>&1 | tee check.log.new && mv check.log.new check.log
 
 # ---------------------------------------------------------------- layout
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
