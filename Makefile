@@ -71,10 +71,10 @@ place-table_partition: $(BUILD)/table_partition/place.odb \
 
 synth-neuquen_hje: $(BUILD)/neuquen_hje/synth.v
 
-equiv-table_partition: $(BUILD)/table_partition/equiv/eqcheck.log
+equiv-table_partition: $(BUILD)/table_partition/equiv/check.log
 	@tail -1 $<
 
-equiv-neuquen_hje: $(BUILD)/neuquen_hje/equiv/eqcheck.log
+equiv-neuquen_hje: $(BUILD)/neuquen_hje/equiv/check.log
 	@tail -1 $<
 
 FORCE:
