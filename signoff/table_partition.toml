@@ -34,3 +34,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained in layout; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- port budgets
+# Every partition boundary signal is registered on both sides. Of the 882 ps
+# left after setup uncertainty, the top's register and wire take 450 ps and
+# the partition's the rest; inputs change no earlier than 20 ps after the
+# clock, because a top register of at least 25 ps clock-to-output drives each.
+[[timing.port]]
+name      = ["clk", "rst_n"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["req_*", "rsp_*", "mbist_*"]
+input_ns  = [0.02, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5.0
