@@ -45,7 +45,19 @@ foreach macro $macros($design) {
 # ---------------------------------------------------------------- cells
 # DFFHQx4 has no scan twin, so every flop maps to DFFHQN and is swapped
 # for SDFH after the floorplan. The rest is what the platform bars.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*}
+
+# ---------------------------------------------------------------- clock gating
+# At the top, register enables become clock gates, because its wide
+# holding registers cost a multiplexer per bit otherwise. The partition
+# keeps its one root gate. Layout ties each gate's SE pin to the scan
+# enable.
+if {$design eq "table_partition"} {
+  lappend barred ICG*
+} else {
+  set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
+}
+set_dont_use $barred
 
 # ---------------------------------------------------------------- sources
 set sources {}
@@ -100,6 +112,7 @@ if {[llength $wrapped]} {
 # ---------------------------------------------------------------- build
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
+write_hints $out_dir/stages
 
 report_results                 > $out_dir/synth_results.txt
 report_cell_usage              > $out_dir/synth_cells.txt
