@@ -73,3 +73,31 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 $(BUILD)/table_partition/timing/%_summary.txt: $(BUILD)/table_partition/timing/%.stamp
 	DESIGN=table_partition MODE=$* MACROS="$(MACROS_table_partition)" BUILD_DIR=$(BUILD)/table_partition \
 	  $(LAYOUT) flow/mode_timing.tcl 2>&1 | tee $(BUILD)/table_partition/timing/$*.log
+
+# ---------------------------------------------------------------- placed equivalence
+# The placed netlist holds scan flops whose enable is held low, and the
+# scan outputs that layout drives are compared on neither side.
+$(BUILD)/%/equiv-place/check.log: $(BUILD)/%/place.odb
+	rm -rf $(BUILD)/$*/equiv-place
+	mkdir -p $(BUILD)/$*/equiv-place/in
+	STAGE_DB=$< NETLIST=$(BUILD)/$*/equiv-place/place.v $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/$*/equiv-place/netlist.log 2>&1
+	python3 tools/drop_ports.py $(BUILD)/$*/equiv-place/place.v $(BUILD)/$*/equiv-place/in/net.v scan_out
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(EQUIV_BOXES_$*) --remove-port scan_out \
+	  -o $(BUILD)/$*/equiv-place/in/ref.v $(RTL_SOURCES)
+	cp -r $(BUILD)/$*/stages $(BUILD)/$*/equiv-place/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(call quoted_list,$(EQUIV_LIBS_$*))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS_$*))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "$(EQUIV_RULES_$*)"; } > $(BUILD)/$*/equiv-place/job.yaml
+	cd $$(realpath $(BUILD)/$*/equiv-place) && $(PROVE) job.yaml 2>&1 | tee check.log.new && mv check.log.new check.log
