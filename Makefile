@@ -81,3 +81,4 @@ FORCE:
 
 # Intermediate stamps and databases are kept between runs.
 .SECONDARY:
+include ci.mk
