@@ -1105,6 +1105,26 @@ module neuquen_hje_tb;
     end
     wait_idle();
 
+    // the largest item_count and run length
+    build_keys(0, 16, 1);
+    items.delete();
+    send_config(32, 1, 0, 2);
+    items.push_back(item(table_key(20), 16'hFFFF));
+    items.push_back(item(table_key(21), 2));
+    send_items(items);
+    items.delete();
+    send_config(32, 1, 1, 32'hFFFF_FFFF);
+    items.push_back(item(miss_key(9), 16'hFFFF));
+    items.push_back(item(table_key(4), 9000));
+    items.push_back(item(table_key(20), 3));
+    send_items(items);
+    items.delete();
+    send_config(32, 0, 1, 4, 1);
+    for (int i = 0; i < 4; i++)
+      items.push_back(item(table_key(20 + i)));
+    send_items(items);
+    wait_idle();
+
     // row counter wraps at 2^32
     build_keys(0, 16, 1);
     items.delete();
@@ -1373,6 +1393,26 @@ module neuquen_hje_tb;
     wait_cycles(10);
     model_reset_request = 1;
     tap_ir(IR_BYPASS);
+    wait_cycles(40);
+    monitor_quiet = 0;
+    wait_cycles(20);
+    scan_check_enable = 1;
+    probe_traffic(20, 0);
+    build_keys(0, 64, 0);
+    probe_traffic(20, 0);
+    wait_idle();
+
+    // SCAN_MODE left by trst_n
+    monitor_quiet     = 1;
+    scan_check_enable = 0;
+    tap_ir(IR_SCAN_MODE);
+    scan_en    = 1'b1;
+    scan_shift = 1;
+    wait_cycles(100);
+    scan_en    = 1'b0;
+    scan_shift = 0;
+    model_reset_request = 1;
+    tap_reset_pin();
     wait_cycles(40);
     monitor_quiet = 0;
     wait_cycles(20);
