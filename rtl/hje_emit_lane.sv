@@ -45,138 +45,136 @@ module hje_emit_lane
     logic [127:0] row;
   } result_t;
 
-  localparam logic [2:0] LAST_SLOT = 3'(RSP_CREDITS - 1);
-
-  // ==================================================================
-  // Input register
-  // ==================================================================
-
-  logic    in_valid;
-  result_t in_result;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      in_valid <= 1'b0;
-    else
-      in_valid <= rsp_valid;
-
-  always_ff @(posedge clk)
-    if (rsp_valid)
-      in_result <= {rsp_kind, rsp_hit, rsp_payload, rsp_row};
+  localparam int         ENTRIES    = RSP_CREDITS;
+  localparam logic [2:0] LAST_ENTRY = 3'(ENTRIES - 1);
 
   // ==================================================================
   // Receive buffer
   // ==================================================================
 
-  result_t    slot [RSP_CREDITS];
-  logic [2:0] fill;
-  logic [2:0] read_index;
+  // Each result is written once, straight from the pins, and stays in
+  // its entry until the active register loads it. The credit goes back
+  // at that load, so the buffer never holds more than RSP_CREDITS.
+  result_t    entry [ENTRIES];
   logic [2:0] write_index;
-  logic       through;
+  logic [2:0] head_index;
+  logic [2:0] read_index;
+  logic [2:0] fill;
+  logic [1:0] staged;
   logic       head_valid;
-  result_t    head;
-  result_t    oldest;
+  logic [1:0] head_kind;
+  logic [7:0] head_tag;
   logic       head_run;
   logic       head_go;
-  logic       push;
-  logic       pull;
+  logic       stage_room;
+  logic       active_load;
+  result_t    loaded;
 
-  // An empty buffer passes the input register straight to its head.
-  assign through    = (fill == 3'd0);
-  assign head_valid = in_valid | ~through;
-  assign head       = through ? in_result : oldest;
-  assign head_run   = (head.kind == RSP_RUN);
-  assign push       = in_valid & ~(through & head_go);
-  assign pull       = head_go & ~through;
+  function automatic logic [2:0] next_index(input logic [2:0] index);
+    next_index = (index == LAST_ENTRY) ? 3'd0 : index + 3'd1;
+  endfunction
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      fill        <= '0;
-      read_index  <= '0;
-      write_index <= '0;
-    end else begin
-      fill <= fill + {2'b0, push} - {2'b0, pull};
-      if (push)
-        write_index <= (write_index == LAST_SLOT) ? 3'd0 : write_index + 3'd1;
-      if (pull)
-        read_index <= (read_index == LAST_SLOT) ? 3'd0 : read_index + 3'd1;
-    end
-
-  always_ff @(posedge clk)
-    if (push)
-      slot[write_index] <= in_result;
+    for (int i = 0; i < ENTRIES; i++)
+      if (rsp_valid && write_index == 3'(i))
+        entry[i] <= {rsp_kind, rsp_hit, rsp_payload, rsp_row};
 
   always_comb begin
-    oldest = '0;
-    for (int i = 0; i < RSP_CREDITS; i++)
+    head_kind = '0;
+    head_tag  = '0;
+    loaded    = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (head_index == 3'(i)) begin
+        head_kind = entry[i].kind;
+        head_tag  = entry[i].payload[7:0];
+      end
       if (read_index == 3'(i))
-        oldest = slot[i];
+        loaded = entry[i];
+    end
   end
 
-  always_ff @(posedge clk)
-    if (!rst_n)
-      rsp_credit <= 1'b0;
-    else
-      rsp_credit <= head_go;
+  // Entries between the read and head indices are staged: their context
+  // word has been read, or they need none.
+  assign head_valid = (fill > {1'b0, staged});
+  assign head_run   = (head_kind == RSP_RUN);
+  assign stage_room = (staged != 2'd2);
 
-  // ==================================================================
-  // Staging, two entries, context word arrives here
-  // ==================================================================
+  // counts for both outcomes of the late load decision
+  logic [2:0] fill_if_load;
+  logic [2:0] fill_if_hold;
+  logic [1:0] staged_if_load;
+  logic [1:0] staged_if_hold;
 
-  logic [1:0]  stage_valid;
-  logic [1:0]  stage_wait;
-  result_t     stage_result  [2];
-  logic [63:0] stage_context [2];
-  logic [63:0] settled       [2];
-  logic        stage_room;
-  logic        stage_pop;
-  logic        write_low;
-  logic        write_high;
-  logic        wait_memory;
-  logic [63:0] live_context;
-  logic        reread_request;
-
-  assign stage_room   = ~stage_valid[1];
-  assign live_context = wait_memory ? context_data[127:64] : context_data[63:0];
-  assign settled[0]   = stage_wait[0] ? live_context : stage_context[0];
-  assign settled[1]   = stage_wait[1] ? live_context : stage_context[1];
-
-  // head request
-  assign head_go = head_valid & stage_room & (~head_run | (context_grant & ~reread_request));
-
-  assign write_low  = head_go & (stage_pop | ~stage_valid[0]);
-  assign write_high = head_go & ~stage_pop & stage_valid[0];
+  assign fill_if_hold   = fill + 3'(rsp_valid);
+  assign fill_if_load   = fill_if_hold - 3'd1;
+  assign staged_if_hold = staged + 2'(head_go);
+  assign staged_if_load = staged_if_hold - 2'd1;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      stage_valid <= '0;
-      stage_wait  <= '0;
+      write_index <= '0;
+      head_index  <= '0;
+      read_index  <= '0;
+      fill        <= '0;
+      staged      <= '0;
+      rsp_credit  <= 1'b0;
     end else begin
-      stage_valid[0] <= (stage_pop ? stage_valid[1] : stage_valid[0]) | head_go;
-      stage_valid[1] <= ~stage_pop & (stage_valid[1] | write_high);
-      stage_wait[0]  <= write_low & head_run;
-      stage_wait[1]  <= write_high & head_run;
+      if (rsp_valid)
+        write_index <= next_index(write_index);
+      if (head_go)
+        head_index <= next_index(head_index);
+      if (active_load)
+        read_index <= next_index(read_index);
+      fill       <= active_load ? fill_if_load   : fill_if_hold;
+      staged     <= active_load ? staged_if_load : staged_if_hold;
+      rsp_credit <= active_load;
+    end
+
+  // ==================================================================
+  // Context words of staged runs
+  // ==================================================================
+
+  // Two staged runs alternate between two held words. A word is used
+  // straight from the memory in the cycle it arrives.
+  logic [63:0] held [2];
+  logic        push_slot;
+  logic        pop_slot;
+  logic        stage_wait;
+  logic        wait_slot;
+  logic        wait_memory;
+  logic [63:0] live_context;
+  logic [63:0] load_context;
+  logic        reread_request;
+
+  assign live_context = wait_memory ? context_data[127:64] : context_data[63:0];
+  assign load_context = (stage_wait && wait_slot == pop_slot) ? live_context : held[pop_slot];
+
+  assign head_go = head_valid & stage_room & (~head_run | (context_grant & ~reread_request));
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      push_slot  <= 1'b0;
+      pop_slot   <= 1'b0;
+      stage_wait <= 1'b0;
+    end else begin
+      if (head_go)
+        push_slot <= ~push_slot;
+      if (active_load)
+        pop_slot <= ~pop_slot;
+      stage_wait <= head_go & head_run;
     end
 
   always_ff @(posedge clk) begin
-    if (write_low) begin
-      stage_result[0]  <= head;
-      stage_context[0] <= settled[0];
-    end else if (stage_pop) begin
-      stage_result[0]  <= stage_result[1];
-      stage_context[0] <= settled[1];
-    end else begin
-      stage_context[0] <= settled[0];
-    end
-
-    if (write_high)
-      stage_result[1] <= head;
-    stage_context[1] <= settled[1];
+    if (head_go)
+      wait_slot <= push_slot;
+    if (context_grant)
+      wait_memory <= context_memory;
   end
 
   always_ff @(posedge clk)
-    if (context_grant)
-      wait_memory <= context_memory;
+    for (int s = 0; s < 2; s++)
+      if (stage_wait && wait_slot == 1'(s))
+        held[s] <= live_context;
 
   // ==================================================================
   // Active result and run expansion
@@ -190,14 +188,11 @@ module hje_emit_lane
   logic [31:0]  active_row;
   logic [127:0] active_build;
   logic [7:0]   active_tag;
-  logic [30:0]  expanded;
   logic [30:0]  remaining;
   logic [30:0]  counted;
-  logic         none_left;
-  logic         one_left;
+  logic [30:0]  recounted;
   logic         closed;
   logic         reread_wait;
-  logic         refresh;
   logic         settle;
   logic         free_pending;
 
@@ -205,13 +200,13 @@ module hje_emit_lane
   logic         is_run;
   logic         is_marker;
   logic         has_hits;
+  logic         steady;
   logic         pending;
   logic         last_row;
   logic         cleared;
   logic         advance;
   logic         finish_run;
   logic         retire;
-  logic         active_load;
 
   function automatic logic [2:0] ones(input logic [3:0] bits);
     ones = {2'b0, bits[0]} + {2'b0, bits[1]} + {2'b0, bits[2]} + {2'b0, bits[3]};
@@ -221,41 +216,36 @@ module hje_emit_lane
   assign is_run    = (active_kind == RSP_RUN);
   assign is_marker = (active_kind == RSP_MARKER);
 
-  // A run that missed every way has no rows to expand. The row limit
-  // flags are kept in flops, ahead of the slot decision.
-  assign has_hits = (active_hit != 4'd0);
-  assign pending  = has_hits & ~none_left;
-  assign last_row = closed & one_left;
+  // A run that missed every way has no rows to expand. A re-read comes
+  // once the rows counted so far are done: the late word is stored as it
+  // is, with the old count negated beside it, and the rows left are their
+  // sum one cycle later.
+  assign has_hits  = (active_hit != 4'd0);
+  assign steady    = ~reread_wait & ~settle;
+  assign pending   = has_hits & (remaining != 31'd0);
+  assign last_row  = closed & (remaining == 31'd1);
+  assign recounted = remaining + counted;
 
   // slot decision
   assign cleared    = ((active_offer & ~take) == 4'd0);
-  assign advance    = active_valid & is_run & pending & cleared;
-  assign finish_run = is_run & ~free_pending & ~reread_wait & ~refresh & ~settle &
-                      ((advance & last_row) | (~pending & closed));
+  assign advance    = active_valid & is_run & steady & pending & cleared;
+  assign finish_run = is_run & steady & ~free_pending & ((advance & last_row) | (~pending & closed));
   assign retire     = active_valid & ((is_probe & cleared) | finish_run | (is_marker & marker_take));
 
-  assign active_load = stage_valid[0] & (~active_valid | retire);
-  assign stage_pop   = active_load;
+  assign active_load = (staged != 2'd0) & (~active_valid | retire);
 
-  assign reread_request = active_valid & is_run & ~pending & ~closed & ~reread_wait & ~refresh & ~settle;
+  assign reread_request = active_valid & is_run & steady & ~pending & ~closed;
 
   // load values
   logic        load_run;
-  logic [30:0] load_counted;
+  logic [30:0] load_count;
   logic [3:0]  load_offer;
 
-  assign load_run     = (stage_result[0].kind == RSP_RUN);
-  assign load_counted = settled[0][62:32];
-  assign load_offer   = (stage_result[0].kind == RSP_PROBE)  ? stage_result[0].hit :
-                        (load_run & (load_counted != 31'd0)) ? stage_result[0].hit :
-                                                               4'd0;
-
-  // A re-read word is stored in its first cycle, the rows left follow in
-  // the second and the limit flags in the third, to keep the arithmetic
-  // off the late context data and off the slot decision.
-  logic settle_offer;
-
-  assign settle_offer = has_hits & (remaining != 31'd0);
+  assign load_run   = (loaded.kind == RSP_RUN);
+  assign load_count = load_context[62:32];
+  assign load_offer = (loaded.kind == RSP_PROBE)       ? loaded.hit :
+                      (load_run & (load_count != '0)) ? loaded.hit :
+                                                        4'd0;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -263,7 +253,6 @@ module hje_emit_lane
       active_offer <= '0;
       active_count <= '0;
       reread_wait  <= 1'b0;
-      refresh      <= 1'b0;
       settle       <= 1'b0;
       free_pending <= 1'b0;
     end else begin
@@ -279,19 +268,18 @@ module hje_emit_lane
         active_offer <= '0;
         active_count <= '0;
       end else if (settle) begin
-        active_offer <= settle_offer ? active_hit : 4'd0;
-        active_count <= settle_offer ? ones(active_hit) : 3'd0;
+        active_offer <= (recounted != 31'd0) ? active_hit : 4'd0;
+        active_count <= (recounted != 31'd0) ? ones(active_hit) : 3'd0;
       end else if (advance) begin
-        active_offer <= one_left ? 4'd0 : active_hit;
-        active_count <= one_left ? 3'd0 : ones(active_hit);
+        active_offer <= (remaining == 31'd1) ? 4'd0 : active_hit;
+        active_count <= (remaining == 31'd1) ? 3'd0 : ones(active_hit);
       end else begin
         active_offer <= active_offer & ~take;
         active_count <= ones(active_offer & ~take);
       end
 
       reread_wait <= reread_request & context_grant;
-      refresh     <= reread_wait;
-      settle      <= refresh;
+      settle      <= reread_wait;
 
       if (free_pending)
         free_pending <= ~free_grant;
@@ -301,30 +289,23 @@ module hje_emit_lane
 
   always_ff @(posedge clk)
     if (active_load) begin
-      active_kind  <= stage_result[0].kind;
-      active_hit   <= stage_result[0].hit;
-      active_build <= stage_result[0].row;
-      active_tag   <= stage_result[0].payload[7:0];
-      active_row   <= load_run ? settled[0][31:0] : stage_result[0].payload;
-      expanded     <= '0;
-      remaining    <= load_counted;
-      none_left    <= (load_counted == 31'd0);
-      one_left     <= (load_counted == 31'd1);
-      closed       <= settled[0][63];
+      active_kind  <= loaded.kind;
+      active_hit   <= loaded.hit;
+      active_build <= loaded.row;
+      active_tag   <= loaded.payload[7:0];
+      active_row   <= load_run ? load_context[31:0] : loaded.payload;
+      remaining    <= load_count;
+      counted      <= load_count;
+      closed       <= load_context[63];
     end else if (reread_wait) begin
+      remaining    <= 31'd0 - counted;
       counted      <= live_context[62:32];
       closed       <= live_context[63];
-    end else if (refresh) begin
-      remaining    <= counted - expanded;
     end else if (settle) begin
-      none_left    <= (remaining == 31'd0);
-      one_left     <= (remaining == 31'd1);
+      remaining    <= recounted;
     end else if (advance) begin
       active_row   <= active_row + 32'd1;
-      expanded     <= expanded + 31'd1;
       remaining    <= remaining - 31'd1;
-      none_left    <= one_left;
-      one_left     <= (remaining == 31'd2);
     end
 
   always_ff @(posedge clk)
@@ -336,8 +317,8 @@ module hje_emit_lane
   // ==================================================================
 
   assign context_request = reread_request | (head_valid & head_run & stage_room);
-  assign context_memory  = reread_request ? active_tag[0]   : head.payload[0];
-  assign context_word    = reread_request ? active_tag[7:1] : head.payload[7:1];
+  assign context_memory  = reread_request ? active_tag[0]   : head_tag[0];
+  assign context_word    = reread_request ? active_tag[7:1] : head_tag[7:1];
 
   assign free_request = free_pending;
 
@@ -349,13 +330,13 @@ module hje_emit_lane
   assign marker_held  = active_valid & is_marker;
   assign marker_flags = active_row[3:0];
 
-  assign busy = in_valid | ~through | (stage_valid != 2'd0) | active_valid | free_pending | rsp_credit;
+  assign busy = (fill != 3'd0) | active_valid | free_pending | rsp_credit;
 
   // ==================================================================
   // Checks
   // ==================================================================
 
   receive_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && fill == 3'(RSP_CREDITS)));
+    !(rsp_valid && !active_load && fill == 3'(ENTRIES)));
 
 endmodule

@@ -40,9 +40,7 @@ module hje_output_buffer (
 
   typedef struct packed {
     logic [255:0] data;
-    logic [3:0]   keep;
-    logic         last;
-    logic [1:0]   user;
+    side_t        side;
   } beat_t;
 
   // ==================================================================
@@ -57,25 +55,39 @@ module hje_output_buffer (
   logic         bypass;
   logic         read_pending;
   logic         read_bank;
-  logic [2:0]   queue_valid;
-  logic         queue_room;
+  logic         read_room;
+  logic         dropped;
   logic [1:0]   bank_en;
   logic [1:0]   bank_we;
   logic [5:0]   bank_addr  [2];
   logic [255:0] bank_rdata [2];
-  side_t        side       [WORDS];
+  side_t        side_pair  [WORDS/2][2];
+  side_t        side_in;
+  side_t        side_even;
   side_t        side_read;
+  logic         out_valid;
+  logic         spare_valid;
 
-  // Every decision below uses registered state only, so that the bank
-  // pins never wait for m_axis_tready.
-  assign bypass     = beat_valid & (stored == 8'd0) & ~read_pending & ~queue_valid[2];
+  // Every decision at the bank pins uses registered state only, so that
+  // they never wait for m_axis_tready. A word read while both output
+  // registers may still be full is dropped on arrival and read again.
+  // counts for both outcomes of the late drop decision
+  logic [7:0] stored_if_drop;
+  logic [7:0] stored_if_take;
+
+  assign stored_if_drop = stored + {7'd0, bank_write};
+  assign stored_if_take = stored_if_drop - {7'd0, read_pending};
+
+  assign bypass     = beat_valid & (stored == 8'd0) & ~read_pending & ~spare_valid;
   assign bank_write = beat_valid & ~bypass;
-  assign queue_room = read_pending ? ~queue_valid[1] : ~queue_valid[2];
-  assign bank_read  = (stored != 8'd0) & queue_room &
+  assign read_room  = ~(out_valid & spare_valid & read_pending);
+  assign bank_read  = (stored > {7'd0, read_pending}) & read_room &
                       ~(bank_write & (write_pointer[0] == read_pointer[0]));
 
-  // beat produced now is written two edges later
-  assign beat_ready = ({1'b0, stored} + {8'd0, beat_valid}) < 9'(WORDS);
+  // A beat produced now is written two edges later. One word is kept
+  // free, so that an even write never meets the unread odd word of the
+  // lap before at its side register.
+  assign beat_ready = ({1'b0, stored} + {8'd0, beat_valid}) < 9'(WORDS - 1);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -88,19 +100,33 @@ module hje_output_buffer (
         write_pointer <= write_pointer + 7'd1;
       if (bank_read)
         read_pointer <= read_pointer + 7'd1;
-      stored       <= stored + {7'd0, bank_write} - {7'd0, bank_read};
+      else if (dropped)
+        read_pointer <= read_pointer - 7'd1;
+      stored       <= dropped ? stored_if_drop : stored_if_take;
       read_pending <= bank_read;
     end
 
   always_ff @(posedge clk)
     if (bank_read) begin
       read_bank <= read_pointer[0];
-      side_read <= side[read_pointer];
+      side_read <= side_pair[read_pointer[6:1]][read_pointer[0]];
     end
 
+  // Side fields of the two banks' words at one address share a register,
+  // written whole at each write: an odd word brings the even word's
+  // fields along from a copy, so the register needs one enable only.
+  assign side_in = '{pairs: beat_pairs, last: beat_last, user: beat_user};
+
   always_ff @(posedge clk)
-    if (bank_write)
-      side[write_pointer] <= '{pairs: beat_pairs, last: beat_last, user: beat_user};
+    if (bank_write && !write_pointer[0])
+      side_even <= side_in;
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < WORDS / 2; a++)
+      if (bank_write && write_pointer[6:1] == 6'(a)) begin
+        side_pair[a][0] <= write_pointer[0] ? side_even : side_in;
+        side_pair[a][1] <= side_in;
+      end
 
   // banks
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -140,71 +166,65 @@ module hje_output_buffer (
   );
 
   // ==================================================================
-  // Output queue, entry 0 is the m_axis register
+  // Output register and its spare
   // ==================================================================
 
-  beat_t      queue [3];
-  beat_t      arrival;
-  side_t      arrival_side;
-  logic       push;
-  logic       pop;
-  logic [2:0] valid_if_pop;
-  logic [2:0] write_if_pop;
-  logic [2:0] write_if_hold;
-  beat_t      next_if_pop  [3];
-  beat_t      next_if_hold [3];
+  beat_t out_beat;
+  beat_t spare_beat;
+  beat_t arrival;
+  logic  arrival_valid;
+  logic  pop;
+  logic  out_free;
+  logic  spare_load;
 
   function automatic logic [3:0] pair_mask(input logic [2:0] pairs);
     pair_mask = 4'((5'd1 << pairs) - 5'd1);
   endfunction
 
-  assign push         = read_pending | bypass;
-  assign arrival_side = read_pending ? side_read : '{pairs: beat_pairs, last: beat_last, user: beat_user};
-  assign arrival      = '{data: read_pending ? bank_rdata[read_bank] : beat_data,
-                          keep: pair_mask(arrival_side.pairs),
-                          last: arrival_side.last,
-                          user: arrival_side.user};
+  assign arrival_valid = read_pending | bypass;
+  assign arrival       = read_pending ? '{data: bank_rdata[read_bank], side: side_read} :
+                                        '{data: beat_data, side: side_in};
 
-  // Both outcomes are prepared, so that m_axis_tready, which arrives
-  // late, only picks one of them.
-  assign valid_if_pop  = {1'b0, queue_valid[2:1]};
-  assign write_if_pop  = {push & valid_if_pop[1], push & valid_if_pop[0] & ~valid_if_pop[1], push & ~valid_if_pop[0]};
-  assign write_if_hold = {push & queue_valid[1] & ~queue_valid[2], push & queue_valid[0] & ~queue_valid[1],
-                          push & ~queue_valid[0]};
+  assign pop        = out_valid & m_axis_tready;
+  assign out_free   = ~out_valid | pop;
+  assign dropped    = read_pending & out_valid & spare_valid & ~pop;
+  assign spare_load = arrival_valid & (out_free ? spare_valid : ~spare_valid);
 
-  always_comb
-    for (int i = 0; i < 3; i++) begin
-      next_if_hold[i] = write_if_hold[i] ? arrival : queue[i];
-      next_if_pop[i]  = write_if_pop[i]  ? arrival : queue[(i < 2) ? i + 1 : 2];
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (out_free)
+        out_valid <= spare_valid | arrival_valid;
+      spare_valid <= out_free ? (spare_valid & arrival_valid) : (spare_valid | arrival_valid);
     end
 
-  assign pop = queue_valid[0] & m_axis_tready;
+  always_ff @(posedge clk) begin
+    if (out_free)
+      out_beat <= spare_valid ? spare_beat : arrival;
+    if (spare_load)
+      spare_beat <= arrival;
+  end
 
-  always_ff @(posedge clk)
-    if (!rst_n)
-      queue_valid <= '0;
-    else
-      queue_valid <= pop ? (valid_if_pop | write_if_pop) : (queue_valid | write_if_hold);
+  assign m_axis_tvalid = out_valid;
+  assign m_axis_tdata  = out_beat.data;
+  assign m_axis_tkeep  = {{8{pair_mask(out_beat.side.pairs)[3]}}, {8{pair_mask(out_beat.side.pairs)[2]}},
+                          {8{pair_mask(out_beat.side.pairs)[1]}}, {8{pair_mask(out_beat.side.pairs)[0]}}};
+  assign m_axis_tlast  = out_beat.side.last;
+  assign m_axis_tuser  = out_beat.side.user;
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < 3; i++)
-      queue[i] <= pop ? next_if_pop[i] : next_if_hold[i];
-
-  assign m_axis_tvalid = queue_valid[0];
-  assign m_axis_tdata  = queue[0].data;
-  assign m_axis_tkeep  = {{8{queue[0].keep[3]}}, {8{queue[0].keep[2]}},
-                          {8{queue[0].keep[1]}}, {8{queue[0].keep[0]}}};
-  assign m_axis_tlast  = queue[0].last;
-  assign m_axis_tuser  = queue[0].user;
-
-  assign busy = queue_valid[0] | (stored != 8'd0) | read_pending;
+  assign busy = out_valid | spare_valid | (stored != 8'd0) | read_pending;
 
   // ==================================================================
   // Checks
   // ==================================================================
 
   bank_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(bank_write && !bank_read && stored == 8'(WORDS)));
+    !(bank_write && stored >= 8'(WORDS - 1)));
+
+  no_drop_at_issue: assert property (@(posedge clk) disable iff (!rst_n)
+    !(dropped && bank_read));
 
   keep_from_slot_0: assert property (@(posedge clk) disable iff (!rst_n)
     m_axis_tvalid |-> (m_axis_tkeep == 32'h0        || m_axis_tkeep == 32'h000000FF ||
