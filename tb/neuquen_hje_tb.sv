@@ -681,6 +681,21 @@ module neuquen_hje_tb;
     tap_step(0, 0, out);
     if (value !== IDCODE_VALUE)
       fail($sformatf("IDCODE through Pause-DR read %h", value));
+
+    // scans without a shift: Update-IR loads the captured 0001
+    tap_ir(IR_BYPASS);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    check_idcode("IR scan without a shift");
   endtask
 
   task automatic check_idcode(string where);
@@ -1297,8 +1312,17 @@ module neuquen_hje_tb;
 
     watchdog_limit = 60000;
 
-    // rst_n alone in mid-traffic
+    // rst_n alone in mid-traffic, with both flags set
     build_keys(0, 256, 1);
+    items.delete();
+    send_config(32, 1, 0, 1);
+    items.push_back(item(table_key(900), WAYS + 1));
+    send_items(items);
+    items.delete();
+    send_config(32, 0, 1, 9);
+    for (int i = 0; i < 8; i++)
+      items.push_back(item(table_key(i)));
+    send_items(items);
     wait_idle();
     ready_mode    = READY_RANDOM;
     ready_percent = 60;
@@ -1450,30 +1474,68 @@ module neuquen_hje_tb;
   endtask
 
   // ---------------------------------------------------------------- test: MBIST with a faulty memory
-  function automatic int fault_bit(string token);
-    int digit_1;
-    int digit_2;
-    digit_1 = -1;
-    digit_2 = -1;
-    for (int i = 0; i < token.len(); i++)
-      if (token.getc(i) >= "0" && token.getc(i) <= "9") begin
-        if (digit_1 < 0)
-          digit_1 = token.getc(i) - "0";
-        else
-          digit_2 = token.getc(i) - "0";
+  // letters and digits only, lower case
+  function automatic string plain(string text);
+    string result;
+    byte   letter;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      letter = text.getc(i);
+      if (letter >= "A" && letter <= "Z")
+        letter = letter + 8'd32;
+      if ((letter >= "a" && letter <= "z") || (letter >= "0" && letter <= "9"))
+        result = {result, string'(letter)};
+    end
+    return result;
+  endfunction
+
+  // The memory models fail when every dot-separated part of the token
+  // occurs, in order, in their own instance path.
+  function automatic bit token_matches(string token, string path);
+    string text;
+    string part;
+    int    from;
+    int    found;
+    text = plain(path);
+    from = 0;
+    part = "";
+    for (int i = 0; i <= token.len(); i++) begin
+      if (i == token.len() || token.getc(i) == ".") begin
+        part  = plain(part);
+        found = -1;
+        for (int j = from; j + part.len() <= text.len() && found < 0; j++)
+          if (text.substr(j, j + part.len() - 1) == part)
+            found = j;
+        if (part.len() != 0 && found < 0)
+          return 0;
+        if (part.len() != 0)
+          from = found + part.len();
+        part = "";
       end
-    if (token.substr(0, 11) == "u_partition_")
-      return 4 * digit_1 + digit_2;
-    if (token.substr(0, 9) == "u_context_")
-      return 16 + digit_1;
-    if (token.substr(0, 8) == "u_outbuf_")
-      return 18 + digit_1;
-    return -1;
+      else begin
+        part = {part, string'(token.getc(i))};
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic logic [19:0] fault_bits(string token);
+    logic [19:0] bits;
+    string       path;
+    for (int m = 0; m < 20; m++) begin
+      if (m < 16)
+        path = $sformatf("neuquen_hje_tb.dut.u_partition_%0d.u_bank_%0d.u_ram", m / 4, m % 4);
+      else if (m < 18)
+        path = $sformatf("neuquen_hje_tb.dut.u_context_%0d.u_ram", m - 16);
+      else
+        path = $sformatf("neuquen_hje_tb.dut.u_outbuf_%0d.u_ram", m - 18);
+      bits[m] = token_matches(token, path);
+    end
+    return bits;
   endfunction
 
   task automatic test_mbist_fault();
     string       token;
-    int          bit_number;
     logic [19:0] expected;
 
     watchdog_limit = 40000;
@@ -1483,13 +1545,12 @@ module neuquen_hje_tb;
       fail("+ram_fault=TOKEN is missing");
       return;
     end
-    bit_number = fault_bit(token);
-    if (bit_number < 0 || bit_number > 19) begin
+    expected = fault_bits(token);
+    if (expected == '0) begin
       fail($sformatf("no memory for +ram_fault=%s", token));
       return;
     end
-    expected[bit_number] = 1'b1;
-    $display("fault in %s: expecting fail bit %0d", token, bit_number);
+    $display("fault in %s: expecting fail flags %h", token, expected);
     mbist_run(expected, 0);
   endtask
 
