@@ -19,7 +19,8 @@ package hje_ref_model;
   localparam int FLAG_FORMAT   = 1;
 
   // ---------------------------------------------------------------- random numbers
-  // Own generator, so that a seed gives the same stimulus in every simulator.
+  // Use an own generator, so that a seed gives the same stimulus in
+  // every simulator.
   class hje_random;
 
     bit [63:0] state;
@@ -63,7 +64,7 @@ package hje_ref_model;
     return key_hash(key);
   endfunction
 
-  // a key with the given hash, the other bits from upper
+  // key of a given hash
   function automatic logic [31:0] key_with_hash(logic [9:0] hash, logic [21:0] upper);
     logic [31:0] key;
     key[31:10] = upper;
@@ -102,7 +103,7 @@ package hje_ref_model;
         valid[p][s][w] = 0;
     endfunction
 
-    // returns 0 when the set was full and the insert dropped
+    // 0 for a dropped insert
     function bit insert(logic [31:0] key, logic [31:0] row);
       logic [9:0] hash;
       hash = hash_of(key);
@@ -160,7 +161,7 @@ package hje_ref_model;
       this.remaining        = 0;
     endfunction
 
-    // pair word: build row in the upper half, probe row in the lower half
+    // build row above probe row
     function void add(logic [31:0] probe_row, logic [31:0] build_row);
       bit [63:0] pair;
       pair = {build_row, probe_row};
@@ -172,7 +173,7 @@ package hje_ref_model;
       remaining++;
     endfunction
 
-    // returns 0 when the pair was not expected (or not any more)
+    // 0 for a pair not expected
     function bit take(bit [63:0] pair);
       if (!pairs.exists(pair))
         return 0;
@@ -207,7 +208,7 @@ package hje_ref_model;
     int           buffer_bits;
     hje_packet    current;
 
-    // output packets not yet fully seen, oldest first
+    // outstanding output packets
     hje_packet    expected[$];
     int           packets_made;
 
@@ -292,7 +293,7 @@ package hje_ref_model;
       bit bad;
       bad = !last || data[31:9] != 0 || data[255:96] != 0;
 
-      // a configuration beat ends the data packet in progress
+      // late configuration beat
       if (in_packet) begin
         close_packet();
         flags[FLAG_FORMAT] = 1;
@@ -339,7 +340,7 @@ package hje_ref_model;
           length[b] = raw[key_width + b];
       end
 
-      // build: one insert per row, at most WAYS for a pair
+      // build rows
       if (!phase) begin
         for (int unsigned i = 0; i < length && i < WAYS; i++) begin
           if (!table_state.insert(key, row + i))
@@ -352,7 +353,7 @@ package hje_ref_model;
         return;
       end
 
-      // probe: one pair per probe row and matching build row
+      // probe rows
       table_state.lookup(key, hits);
       for (int unsigned i = 0; i < length; i++)
         foreach (hits[b]) begin

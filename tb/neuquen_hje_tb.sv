@@ -100,23 +100,23 @@ module neuquen_hje_tb;
   beat_t       send_queue[$];
   beat_t       offered;
   beat_t       staged;
-  bit          offering         = 0;
-  bit          staged_valid     = 0;
-  int          gap_left         = 0;
-  bit          input_must_stall = 0;
+  bit          offering          = 0;
+  bit          staged_valid      = 0;
+  int          gap_left          = 0;
+  bit          input_must_stall  = 0;
   longint      last_accept_cycle = 0;
 
   // output monitor
-  bit          held_valid   = 0;
-  logic [255:0] held_data   = '0;
-  logic [31:0] held_keep    = '0;
-  logic        held_last    = 1'b0;
-  logic [1:0]  held_user    = '0;
-  longint      pairs_out    = 0;
+  bit          held_valid        = 0;
+  logic [255:0] held_data        = '0;
+  logic [31:0] held_keep         = '0;
+  logic        held_last         = 1'b0;
+  logic [1:0]  held_user         = '0;
+  longint      pairs_out         = 0;
   longint      last_output_cycle = 0;
-  longint      packets_out  = 0;
+  longint      packets_out       = 0;
   longint      first_pair_delay[int];
-  bit          monitor_quiet = 0;
+  bit          monitor_quiet     = 0;
 
   // output ready pattern
   int          ready_mode    = READY_ALWAYS;
@@ -124,15 +124,15 @@ module neuquen_hje_tb;
   int          stall_left    = 0;
 
   // core reset pin
-  int          reset_request    = 0;
-  int          reset_cycles     = 12;
-  int          reset_low_count  = 0;
-  int          reset_high_count = 0;
-  int          reset_last_low   = 0;
-  bit          core_in_reset    = 0;
-  bit          ready_pending    = 0;
-  longint      release_cycle    = 0;
-  bit          powered_up       = 0;
+  int          reset_request       = 0;
+  int          reset_cycles        = 12;
+  int          reset_low_count     = 0;
+  int          reset_high_count    = 0;
+  int          reset_last_low      = 0;
+  bit          core_in_reset       = 0;
+  bit          ready_pending       = 0;
+  longint      release_cycle       = 0;
+  bit          powered_up          = 0;
   bit          model_reset_request = 0;
 
   // test ports
@@ -148,7 +148,7 @@ module neuquen_hje_tb;
   longint      window_keys;
   longint      window_pairs;
 
-  // tb copy of the configuration, used to pack data packets
+  // configuration for packing
   int          tb_width    = 32;
   bit          tb_encoding = 0;
   bit          tb_phase    = 0;
@@ -299,7 +299,7 @@ module neuquen_hje_tb;
 
     cycle = cycle + 1;
 
-    // reset pin, as sampled
+    // reset pin
     if (rst_n === 1'b1) begin
       if (reset_low_count != 0)
         reset_last_low = reset_low_count;
@@ -362,7 +362,7 @@ module neuquen_hje_tb;
       end
     end
 
-    // model reset, with the beats not yet accepted
+    // model reset
     if (model_reset_request) begin
       model_reset_request = 0;
       model.reset();
@@ -439,7 +439,7 @@ module neuquen_hje_tb;
     return send_queue.size() == 0 && !staged_valid && !offering && model.idle();
   endfunction
 
-  // all input taken and all output seen, then some quiet cycles
+  // input taken, output seen
   task automatic wait_idle(int quiet = 20, int limit = 100000);
     longint start;
     start = cycle;
@@ -492,7 +492,7 @@ module neuquen_hje_tb;
     tb_count    = item_count;
   endfunction
 
-  // a configuration beat that must be dropped: tlast low or a reserved bit set
+  // tlast low or a reserved bit
   function automatic void send_bad_config(int kind, int width, bit encoding, bit phase,
                                           int item_count, bit clear);
     logic [255:0] word;
@@ -555,7 +555,7 @@ module neuquen_hje_tb;
     return result;
   endfunction
 
-  // evenly hashed keys: the hash runs through 0..1023, copy picks the upper bits
+  // evenly hashed keys
   function automatic logic [31:0] table_key(int index);
     return key_with_hash(10'(index % 1024), 22'((index / 1024) * 499 + 341));
   endfunction
@@ -572,7 +572,7 @@ module neuquen_hje_tb;
     return key;
   endfunction
 
-  // build packet of keys first..first+count-1 of table_key
+  // build packet of table keys
   function automatic void build_keys(int first, int count, bit clear = 0);
     item_t items[$];
     send_config(32, 0, 0, count, clear);
@@ -590,7 +590,7 @@ module neuquen_hje_tb;
     tdo_value = tdo;
   endtask
 
-  // TAP reset pin with tck running, ends in Run-Test/Idle
+  // trst_n pulse, then Run-Test/Idle
   task automatic tap_reset_pin();
     bit out;
     tck_run = 1;
@@ -604,7 +604,7 @@ module neuquen_hje_tb;
     tap_step(0, 0, out);
   endtask
 
-  // from Run-Test/Idle back to Run-Test/Idle
+  // instruction scan
   task automatic tap_ir(logic [3:0] code);
     bit         out;
     logic [3:0] captured;
@@ -636,7 +636,7 @@ module neuquen_hje_tb;
     tap_step(0, 0, out);
   endtask
 
-  // IDCODE in two halves through Pause-DR, after an IR scan through Pause-IR
+  // scans through the pause states
   task automatic check_paused_scans();
     bit          out;
     logic [3:0]  code;
@@ -682,7 +682,7 @@ module neuquen_hje_tb;
     if (value !== IDCODE_VALUE)
       fail($sformatf("IDCODE through Pause-DR read %h", value));
 
-    // scans without a shift: Update-IR loads the captured 0001
+    // scans without a shift
     tap_ir(IR_BYPASS);
     tap_step(1, 0, out);
     tap_step(1, 0, out);
@@ -705,7 +705,7 @@ module neuquen_hje_tb;
       fail($sformatf("%s: IDCODE read %h", where, value[31:0]));
   endtask
 
-  // a one-bit register between tdi and tdo that captures 0
+  // one-bit delay, captures 0
   task automatic check_bypass(string where);
     logic [63:0] pattern;
     logic [63:0] value;
@@ -722,7 +722,7 @@ module neuquen_hje_tb;
     fail_bits = value[20:1];
   endtask
 
-  // load MBIST_RUN, poll until done, check the flags, leave by BYPASS
+  // MBIST run through the TAP
   task automatic mbist_run(logic [19:0] expected_fail, bit traffic);
     bit         done;
     logic [19:0] fail_bits;
@@ -752,7 +752,7 @@ module neuquen_hje_tb;
     if (traffic && model.beats_taken == 0)
       fail("no traffic before MBIST_RUN");
 
-    // the held beat is withdrawn: leaving MBIST_RUN resets the core
+    // Withdraw the held beat, because leaving MBIST_RUN resets the core.
     model_reset_request = 1;
     wait_cycles(2);
     input_must_stall = 0;
@@ -795,7 +795,7 @@ module neuquen_hje_tb;
     pairs   = real'(pairs_out - start_pairs) / real'(cycle - start_cycle);
     $display("%s burst: %0.3f lookups and %0.3f pairs per cycle", name, lookups, pairs);
 
-    // pairs of keys from partitions 0..3 in every beat
+    // runs in every partition
     items.delete();
     send_config(32, 0, 1, 1200);
     for (int b = 0; b < 150; b++)
@@ -851,7 +851,7 @@ module neuquen_hje_tb;
     build_keys(0, 512, 1);
     wait_idle();
 
-    // one word, only lane 7 matches, on an idle engine
+    // lane 7 match on an idle engine
     send_config(32, 0, 1, 8);
     wait_idle(60);
     for (int lane = 0; lane < 7; lane++)
@@ -865,7 +865,7 @@ module neuquen_hje_tb;
     else
       $display("FIGURE first_match_cycles %0d", first_pair_delay[id]);
 
-    // the same for every lane, as a check
+    // match in each lane
     for (hit_lane = 0; hit_lane < 8; hit_lane++) begin
       items.delete();
       for (int lane = 0; lane < 8; lane++)
@@ -879,7 +879,7 @@ module neuquen_hje_tb;
         fail($sformatf("no pair for the probe in lane %0d", hit_lane));
     end
 
-    // a run of 100 beats of one key must start to return pairs at once
+    // run of 100 beats
     items.delete();
     send_config(32, 0, 1, 800);
     for (int i = 0; i < 800; i++)
@@ -904,7 +904,7 @@ module neuquen_hje_tb;
 
     watchdog_limit = 80000;
 
-    // every key width, both encodings, short packets
+    // key widths 1 to 32
     for (int width = 1; width <= 32; width++) begin
       pool.delete();
       for (int i = 0; i < 6; i++)
@@ -941,7 +941,7 @@ module neuquen_hje_tb;
     end
     wait_idle();
 
-    // run-length build with 1, 3 and WAYS+2 rows
+    // run-length build repeats
     items.delete();
     send_config(32, 1, 0, 4, 1, 1, 32'd1000);
     items.push_back(item(table_key(1), 1));
@@ -956,7 +956,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // set overflow: five keys of one set, the fifth never matches
+    // five keys in one set
     items.delete();
     send_config(32, 0, 0, 5, 1);
     for (int i = 0; i < 5; i++) begin
@@ -977,7 +977,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // two inserts of one key, a probe before a later insert
+    // repeated inserts
     build_keys(10, 16, 1);
     items.delete();
     send_config(32, 0, 0, 3);
@@ -1003,7 +1003,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // padding after item_count: the extra items would all match
+    // padding after item_count
     build_keys(0, 64, 1);
     items.delete();
     send_config(32, 0, 1, 5);
@@ -1027,14 +1027,14 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // a packet that keeps only its items, all of them missing
+    // packet of misses
     items.delete();
     send_config(32, 0, 1, 8);
     for (int i = 0; i < 8; i++)
       items.push_back(item(miss_key(i)));
     send_items(items);
 
-    // short packet: 10 of 16 items
+    // short packet
     items.delete();
     send_config(32, 0, 1, 16);
     for (int i = 0; i < 10; i++)
@@ -1048,7 +1048,7 @@ module neuquen_hje_tb;
     build_keys(0, 64, 1);
     wait_idle();
 
-    // bad configuration beats are dropped whole
+    // bad configuration beats
     send_config(32, 0, 1, 8);
     send_bad_config(0, 16, 1, 0, 3, 1);
     items.delete();
@@ -1064,7 +1064,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // configuration beat inside a data packet
+    // late configuration beat
     send_config(32, 0, 1, 24, 1);
     build_keys(0, 64, 0);
     send_config(32, 0, 1, 24);
@@ -1079,7 +1079,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // clear with requests in flight, back to back
+    // clear in flight
     build_keys(0, 64, 1);
     items.delete();
     send_config(32, 0, 1, 16, 1);
@@ -1099,7 +1099,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // configuration changes mid-stream: build to probe and back
+    // build and probe alternating
     send_config(32, 0, 0, 0, 1);
     for (int round = 0; round < 6; round++) begin
       int width;
@@ -1120,7 +1120,7 @@ module neuquen_hje_tb;
     end
     wait_idle();
 
-    // the largest item_count and run length
+    // largest counts and lengths
     build_keys(0, 16, 1);
     items.delete();
     send_config(32, 1, 0, 2);
@@ -1140,7 +1140,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // row counter wraps at 2^32
+    // row counter wrap
     build_keys(0, 16, 1);
     items.delete();
     send_config(32, 1, 1, 2, 0, 1, 32'hFFFF_FFFE);
@@ -1169,7 +1169,7 @@ module neuquen_hje_tb;
     watchdog_limit = 80000;
     gaps = '{1, 2, 3, 10};
 
-    // keys inserted one to four times, some not at all
+    // keys with one to four copies
     send_config(32, 1, 0, 16, 1, 1, 32'd5000);
     items.delete();
     for (int i = 0; i < 16; i++) begin
@@ -1178,14 +1178,14 @@ module neuquen_hje_tb;
     end
     send_items(items);
 
-    // runs across beat boundaries, lanes 5..7 and 0..2
+    // runs across beats
     items.delete();
     send_config(32, 0, 1, 32);
     for (int i = 0; i < 32; i++)
       items.push_back(item(i >= 5 && i < 11 ? keys[1] : (i >= 13 && i < 27 ? keys[2] : keys[i % 16])));
     send_items(items);
 
-    // runs across input pauses of 1, 2, 3 and 10 cycles
+    // runs across pauses
     for (int g = 0; g < 4; g++) begin
       items.delete();
       send_config(32, 0, 1, 16);
@@ -1194,14 +1194,14 @@ module neuquen_hje_tb;
       send_items(items, 0, 0, 1, -1, gaps[g]);
     end
 
-    // run-length pairs of one key in a row, with empty pairs between
+    // repeated run-length keys
     items.delete();
     send_config(32, 1, 1, 12);
     for (int i = 0; i < 12; i++)
       items.push_back(item(i < 6 ? keys[3] : keys[5], i % 3 == 1 ? 0 : stimulus.range(1, 7)));
     send_items(items, 50, 4);
 
-    // every partition returns runs in the same cycles
+    // runs in every partition
     items.delete();
     send_config(32, 0, 1, 400);
     for (int b = 0; b < 50; b++)
@@ -1212,7 +1212,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // random runs over a small pool of keys
+    // random runs
     for (int packet = 0; packet < 60; packet++) begin
       int count;
       bit encoding;
@@ -1276,11 +1276,11 @@ module neuquen_hje_tb;
             for (int r = 0; r < length && items.size() < count; r++)
               items.push_back(item(key));
         end
-        // input stops mid-burst now and then
+        // input pauses mid-burst
         send_items(items, 15, stimulus.chance(20) ? 300 : 8);
       end
 
-      // runs of all four partitions at once
+      // runs in every partition
       items.delete();
       send_config(32, 0, 1, 160);
       for (int b = 0; b < 20; b++)
@@ -1312,7 +1312,7 @@ module neuquen_hje_tb;
 
     watchdog_limit = 60000;
 
-    // rst_n alone in mid-traffic, with both flags set
+    // rst_n in mid-traffic
     build_keys(0, 256, 1);
     items.delete();
     send_config(32, 1, 0, 1);
@@ -1335,7 +1335,7 @@ module neuquen_hje_tb;
       @(posedge clk);
     wait_idle();
 
-    // a beat offered as the core leaves reset: build, under reset values
+    // beat waiting through reset
     reset_request = 6;
     wait_cycles(5);
     items.delete();
@@ -1351,7 +1351,7 @@ module neuquen_hje_tb;
       fail("the first beat after reset was not accepted at once");
     wait_idle();
 
-    // keys built before the reset miss, those after it match
+    // table after reset
     items.delete();
     send_config(32, 0, 1, 16);
     for (int i = 0; i < 8; i++) begin
@@ -1361,7 +1361,7 @@ module neuquen_hje_tb;
     send_items(items);
     wait_idle();
 
-    // trst_n alone in mid-traffic, and a core reset leaves the TAP alone
+    // trst_n in mid-traffic
     ready_mode = READY_ALWAYS;
     build_keys(0, 256, 1);
     probe_traffic(150, 0);
@@ -1385,7 +1385,7 @@ module neuquen_hje_tb;
     watchdog_limit = 120000;
     tck_run = 1;
 
-    // IDCODE after reset and after Test-Logic-Reset by tms
+    // IDCODE and BYPASS
     check_idcode("after trst_n");
     tap_ir(IR_BYPASS);
     check_bypass("BYPASS");
@@ -1402,7 +1402,7 @@ module neuquen_hje_tb;
     tap_ir(IR_BYPASS);
     check_paused_scans();
 
-    // SCAN_MODE: shift with scan_en high, then the core is reset on leaving
+    // SCAN_MODE left by BYPASS
     build_keys(0, 256, 1);
     wait_idle();
     scan_check_enable = 0;
@@ -1446,7 +1446,7 @@ module neuquen_hje_tb;
     probe_traffic(20, 0);
     wait_idle();
 
-    // MBIST_RUN with traffic in flight; the core is reset on leaving
+    // MBIST_RUN with traffic
     build_keys(0, 256, 1);
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
@@ -1460,7 +1460,7 @@ module neuquen_hje_tb;
     probe_traffic(30, 0);
     wait_idle();
 
-    // trst_n during MBIST
+    // trst_n during MBIST_RUN
     tap_ir(IR_MBIST_RUN);
     wait_cycles(1500);
     model_reset_request = 1;
@@ -1474,7 +1474,7 @@ module neuquen_hje_tb;
   endtask
 
   // ---------------------------------------------------------------- test: MBIST with a faulty memory
-  // letters and digits only, lower case
+  // letters and digits, lower case
   function automatic string plain(string text);
     string result;
     byte   letter;
@@ -1614,7 +1614,8 @@ module neuquen_hje_tb;
         for (int r = 0; r < repeats && items.size() < count; r++)
           items.push_back(item(key, stimulus.chance(10) ? 0 : stimulus.range(1, 6)));
       end
-      // cut short by a configuration beat, only where the first beat cannot hold every item
+      // Cut a packet short only where its first beat cannot hold every item,
+      // or the closing configuration beat would find the packet complete.
       if (action < 35 && tb_count * (tb_encoding ? width + 16 : width) > 256) begin
         send_items(items, 10, 20, 0, 1);
         phase = stimulus.chance(50);
@@ -1642,7 +1643,7 @@ module neuquen_hje_tb;
     ready_random = new(seed + 7);
     $display("test %s, seed %0d", test_name, seed);
 
-    // power-up: both resets with tck running
+    // power-up
     #1 trst_n = 1'b0;
     tap_reset_pin();
     wait (reset_cycles == 0);
@@ -1669,7 +1670,7 @@ module neuquen_hje_tb;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // credits and tags must all be back
+    // credits and tags back
     if (!fault_run) begin
       rate_burst("last", last_lookups, last_pairs);
       if (last_lookups < 0.97 * first_lookups || last_pairs < 0.97 * first_pairs)
