@@ -39,11 +39,17 @@ set_input_delay  {*}$outside -min 20  $boundary_inputs
 set_output_delay {*}$outside -max 450 $boundary_outputs
 set_output_delay {*}$outside -min 0   $boundary_outputs
 
-# scan pins: half of this mode's period
+# scan inputs: half of this mode's period
 set scan_delay [expr {$clock_period / 2.0}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 
 set_input_delay  {*}$outside -max $scan_delay $scan_inputs
 set_input_delay  {*}$outside -min 0           $scan_inputs
-set_output_delay {*}$outside -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$outside -min 0           [get_ports scan_out*]
+
+# Each chain ends in a lockup latch that launches on the falling edge,
+# and the top captures on the next rising one. Of that half period the
+# top takes 30% of the period, and the latch and port buffer the rest.
+set scan_out_delay [expr {0.3 * $clock_period}]
+
+set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out*]
+set_output_delay {*}$outside -min 0               [get_ports scan_out*]

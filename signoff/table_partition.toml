@@ -35,6 +35,11 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained in layout; the RTL ties scan_out low"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "one lockup latch ends each scan chain, open while the gated clock is low, so that the top captures scan_out on another clock branch with half a period of hold"
+
 # ---------------------------------------------------------------- port budgets
 # Every partition boundary signal is registered on both sides. Of the 882 ps
 # left after setup uncertainty, the top's register and wire take 450 ps and
@@ -52,9 +57,11 @@ output_ns = [0.0, 0.45]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
+# The lockup latch at each chain's end launches on the falling edge, so
+# the top's share of a scan output is 30% of the period, not half.
 [[timing.port]]
 name       = ["scan_*"]
 input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+output_pct = [0.0, 30.0]
 driver     = "BUFx2_ASAP7_75t_L"
 load_ff    = 5.0
