@@ -64,6 +64,9 @@ $(BUILD)/%/equiv/check.log: $(BUILD)/%/synth.v
 	cd $$(realpath $(BUILD)/$*/equiv) && $(PROVE) job.yaml 2>&1 | tee check.log.new && mv check.log.new check.log
 
 # ---------------------------------------------------------------- layout
+# The router's tree builder spends skew on timing unless a bound is set.
+export CTS_ARGS ?= -max_skew 30
+
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	BUILD_DIR=$(BUILD)/$* $(LAYOUT) flow/$*/floorplan.tcl 2>&1 | tee $(BUILD)/$*/floorplan.log
 
