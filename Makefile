@@ -60,6 +60,7 @@ $(BUILD)/table_partition/timing/%.stamp: $(BUILD)/table_partition/place.odb FORC
 # ---------------------------------------------------------------- stages
 include tools/tools.mk
 include flow/neuquen_hje/top.mk
+include flow/table_partition/partition.mk
 
 synth-table_partition: $(BUILD)/table_partition/synth.v
 
