@@ -25,14 +25,20 @@ set_load 5 [all_outputs]
 # ---------------------------------------------------------------- clock crossings
 set crossing_bound 909
 
-# clk and tck are asynchronous. Every crossing ends in a two-flop
-# synchronizer, so each path is bounded by one core period.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks tck]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks tck] -to [get_clocks clk]
+# First stages of the synchronizers on each side
+set tck_sync_inputs [get_pins -of_objects [get_cells {*u_done_sync*stage_1* *u_fail_sync*stage_1*}] -filter "lib_pin_name == D"]
+set clk_sync_inputs [get_pins -of_objects [get_cells {*u_reset_sync*stage_1* *u_request_sync*stage_1*}] -filter "lib_pin_name == D"]
+
+# clk and tck are asynchronous, and every crossing enters a two-flop
+# synchronizer. The bound of one core period ends at the first stages
+# alone, because a clock-wide bound also took in TAP paths to ports that
+# carry their own delays (test mode to scan_out in shift).
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $tck_sync_inputs
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks tck] -to $clk_sync_inputs
 
 # synchronized crossings, no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to $tck_sync_inputs
+set_false_path -hold -from [get_clocks tck] -to $clk_sync_inputs
 
 # ---------------------------------------------------------------- input stream
 source /opt/signoff/sdc.tcl
@@ -67,8 +73,12 @@ set scan_delay [expr {$clock_period / 2.0}]
 
 set_input_delay  {*}$core_outside -max $scan_delay [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$core_outside -min 0           [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0           [get_ports scan_out*]
+
+# Each chain ends in the partition's lockup latch, which passes its bit
+# on the falling edge of clk, so the budget of scan_out counts from that
+# edge as well.
+set_output_delay {*}$core_outside -clock_fall -max $scan_delay [get_ports scan_out*]
+set_output_delay {*}$core_outside -clock_fall -min 0           [get_ports scan_out*]
 
 # ---------------------------------------------------------------- TAP
 set tap_outside [at_mean_arrival tck]

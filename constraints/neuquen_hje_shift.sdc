@@ -8,13 +8,18 @@ create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name tck -period 40000         [get_ports tck]
 
 # ---------------------------------------------------------------- mode
+# The static buffers are flat cells with escaped names once synthesized,
+# so they are found by pattern and held at their output pin.
+set test_mode_pin    [get_pins -of_objects [get_cells *u_test_mode_buf*]    -filter "direction == output"]
+set mbist_select_pin [get_pins -of_objects [get_cells *u_mbist_select_buf*] -filter "direction == output"]
+
 # Every scan flop shifts, and the clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
 
 # SCAN_MODE is the instruction, which qualifies scan_en.
-set_case_analysis 1 [get_pins u_tap.u_test_mode_buf.u_buf/Y]
+set_case_analysis 1 $test_mode_pin
 
 # MBIST_RUN is not the instruction, so the memories are under functional control.
-set_case_analysis 0 [get_pins u_mbist_ctrl.u_mbist_select_buf.u_buf/Y]
+set_case_analysis 0 $mbist_select_pin
 
 source constraints/neuquen_hje_common.sdc
