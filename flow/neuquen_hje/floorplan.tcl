@@ -22,38 +22,69 @@ read_lef $::env(PARTITION_LEF)
 
 read_verilog $build/synth.v
 link_design $design
-read_sdc constraints/${design}_func.sdc
 
 # ---------------------------------------------------------------- outline
 # The die is two partition columns with the spine between them and a
 # channel on each side of it across, and two partition rows with one
-# channel between them up. With the 118 x 106 um partition that gives
-# 2 x 118 + 2 x 10 + 40 = 296 um by 2 x 106 + 10 = 222 um, snapped up to
-# whole sites and rows. Rows fill the die, so the partitions, placed
-# flush with its edges, lie inside the core. The spine holds 40 um of
-# rows for the top's planned 17,000 cells at about 40%; a larger top
-# netlist widens it (SPINE_WIDTH).
+# channel between them up. The partitions sit flush with the die edges,
+# so the height is that of the stack, and the spine is sized from the
+# netlist's cell area, every flop outside the TAP counted as its scan
+# twin, at 55% of the top's own area (spine and channels):
+#
+#   die area = 4 partitions + 4 memories + cell area / 0.55
+#   spine    = die area / stack height - 2 partitions - 2 channels
+#
+# The 59,355-cell netlist has 9,441 um2 of cells once scanned, so
+# 50,032 + 3,674 + 9,441 / 0.55 = 70,871 um2 over 222.2 um of height
+# gives a 62.9 um spine and a die of 319.0 x 222.2 um (1.44:1). A 4:3 die
+# would need 4.4 um bands along the north and south edges instead, half
+# of which the row halo takes, and the placer then saw 72% of its rows
+# filled. The spine stays 40 um or wider, where the output buffer banks
+# fit one above the other. SPINE_WIDTH sets it by hand.
 set site_width  0.054
 set row_height  0.27
 set channel     10.0
-set spine       40.0
-if {[info exists ::env(SPINE_WIDTH)]} {
-  set spine $::env(SPINE_WIDTH)
-}
+set utilisation 0.55
+set least_spine 40.0
 
-set partition_master [[ord::get_db] findMaster table_partition]
+set db               [ord::get_db]
+set partition_master [$db findMaster table_partition]
 set partition_width  [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+set cell_area  0.0
+set block_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match u_tap.* [$inst getName]] &&
+      [regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_${flavour}]
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 
 # The north row starts on a multiple of 0.192 um, where the M4 and M6
 # tracks of the top and the partition agree, so its pins are on track.
 set track_step 0.192
 set north_y    [expr {ceil(($partition_height + $channel) / $track_step) * $track_step}]
+set die_height [expr {int(ceil(($north_y + $partition_height) / $row_height)) * $row_height}]
 
-set sites      [expr {int(ceil((2 * $partition_width + 2 * $channel + $spine) / $site_width))}]
-set rows       [expr {int(ceil(($north_y + $partition_height) / $row_height))}]
-set die_width  [expr {$sites * $site_width}]
-set die_height [expr {$rows * $row_height}]
+set stack_width [expr {2 * $partition_width + 2 * $channel}]
+set die_area    [expr {$block_area + $cell_area / $utilisation}]
+if {[info exists ::env(SPINE_WIDTH)] && $::env(SPINE_WIDTH) ne ""} {
+  set spine $::env(SPINE_WIDTH)
+} else {
+  set spine [expr {max($die_area / $die_height - $stack_width, $least_spine)}]
+}
+set die_width [expr {int(ceil(($stack_width + $spine) / $site_width)) * $site_width}]
+
+puts [format "outline: cells %.0f um2, blocks %.0f um2, die %.0f um2 at %.0f%%, spine %.2f um" \
+  $cell_area $block_area $die_area [expr {100 * $utilisation}] $spine]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -81,8 +112,8 @@ place_macro -macro_name $partition(1) -location [list $east_x 0]          -orien
 place_macro -macro_name $partition(3) -location [list $east_x $north_y]   -orientation MY -exact
 
 # ---------------------------------------------------------------- spine memories
-# The output buffer banks (33.25 um) fit the 40 um spine only one above
-# the other, so they fill its north end, and the context memories sit
+# The output buffer banks (33.25 um) fit a spine of 40 to 66 um only one
+# above the other, so they fill its north end, and the context memories sit
 # below them, back to back on the spine's axis, at the height of the
 # channel between the partition rows. Every pin edge faces a column of
 # logic: bank 0 and context memory 0 face west (R0), bank 1 and context
@@ -113,9 +144,9 @@ set macro_gap  4.0
 set spine_axis [expr {$die_width / 2.0}]
 
 # Output band: 292 m_axis flops (SDFHx1, 0.36 um2) with a source mux
-# each (about 0.1 um2) fill 134 um2. At 60% density across the 60 um of
-# spine and channels that is 3.7 um, rounded up to 5.4 um (20 rows) to
-# leave room for the output drivers.
+# each (about 0.1 um2) fill 134 um2. At 60% density across at least
+# 60 um of spine and channels that is 3.7 um or less, rounded up to
+# 5.4 um (20 rows) to leave room for the output drivers.
 set output_band 5.4
 
 lassign [macro_size $outbuf(0)] bank_width bank_height
@@ -192,7 +223,11 @@ foreach inst [concat $outbuf(0) $outbuf(1) $context(0) $context(1)] {
 source flow/neuquen_hje/grid.tcl
 
 # ---------------------------------------------------------------- scan flops
-source flow/scan_swap.tcl
+source flow/neuquen_hje/scan.tcl
+
+# The constraints name the synchronizers' scan flops, so they are read
+# once the flops are swapped.
+read_sdc constraints/${design}_func.sdc
 
 # ---------------------------------------------------------------- pins
 # The streams enter and leave within the spine's width (spine and both
