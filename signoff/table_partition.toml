@@ -15,6 +15,15 @@ gds   = "build/table_partition/final.gds"
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# the top's memories, for the top bench in which the partition is tested
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
