@@ -1,0 +1,641 @@
+// ======================================================================
+// hje_run_collapser.sv : merges equal keys into runs, writes contexts
+// ======================================================================
+
+module hje_run_collapser (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         bundle_valid,
+  output logic         bundle_take,
+  input  logic [7:0]   bundle_lanes,
+  input  logic [7:0]   bundle_single_row,
+  input  logic [255:0] bundle_key,
+  input  logic [127:0] bundle_length,
+  input  logic         bundle_run_length,
+  input  logic         bundle_probe,
+  input  logic         bundle_end,
+  input  logic         bundle_short,
+  input  logic         bundle_config,
+  input  logic         bundle_late,
+  input  logic         bundle_bad,
+  input  logic         bundle_clear,
+  input  logic         bundle_set_base,
+  input  logic [31:0]  bundle_base_row,
+
+  input  logic [1:0]   tag_valid,
+  input  logic [13:0]  tag_word,
+  output logic [1:0]   tag_allocate,
+
+  input  logic         format_error,
+  input  logic         overflow,
+  output logic         format_set,
+  output logic         overflow_set,
+  output logic         flags_clear,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [7:0]   out_lanes,
+  output logic [15:0]  out_op,
+  output logic [255:0] out_key,
+  output logic [255:0] out_payload,
+  output logic [7:0]   out_add_base,
+  output logic [15:0]  out_row_step,
+  output logic [31:0]  out_base,
+
+  output logic [1:0]   ctx_wr_en,
+  output logic [13:0]  ctx_wr_addr,
+  output logic [127:0] ctx_wr_mask,
+  output logic [127:0] ctx_wr_data,
+
+  output logic         busy
+);
+
+  import hje_pkg::LANES;
+  import hje_pkg::OP_INSERT;
+  import hje_pkg::OP_PROBE;
+  import hje_pkg::OP_RUN;
+  import hje_pkg::OP_MARKER;
+  import hje_pkg::MARK_CLEAR;
+  import hje_pkg::MARK_END;
+  import hje_pkg::MARK_OVERFLOW;
+  import hje_pkg::MARK_FORMAT;
+
+  localparam int OFFSET_BITS = 19;
+
+  // ---------------------------------------------------------------- state
+  logic [LANES-1:0] processed;
+  logic [5:0]       insert_base;
+  logic             open_valid;
+  logic [31:0]      open_key;
+  logic [7:0]       open_tag;
+  logic             alloc_memory;
+  logic [31:0]      row_base;
+
+  logic [LANES-1:0] present;
+  logic [LANES-1:0] live;
+  logic [31:0]      key [0:LANES-1];
+  logic [15:0]      length [0:LANES-1];
+  logic             out_room;
+  logic             data_bundle;
+  logic             probe_step;
+  logic             build_step;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      key[i]    = bundle_key[32*i +: 32];
+      length[i] = bundle_length[16*i +: 16];
+    end
+  end
+
+  assign data_bundle = bundle_valid & ~bundle_config;
+  assign probe_step  = data_bundle & bundle_probe;
+  assign build_step  = data_bundle & ~bundle_probe;
+  assign present     = data_bundle ? bundle_lanes : '0;
+  assign live        = present & ~processed;
+  assign out_room    = ~out_valid | out_ready;
+
+  // ================================================================
+  // Row offsets within the bundle
+  // ================================================================
+
+  logic [OFFSET_BITS-1:0] rows_item   [0:LANES-1];
+  logic [OFFSET_BITS-1:0] rows_pair   [0:LANES-1];
+  logic [OFFSET_BITS-1:0] rows_quad   [0:LANES-1];
+  logic [OFFSET_BITS-1:0] rows_octet  [0:LANES-1];
+  logic [OFFSET_BITS-1:0] rows_before [0:LANES];
+  logic [OFFSET_BITS-1:0] rows_total;
+
+  // log-depth prefix sum
+  always_comb begin
+    for (int i = 0; i < LANES; i++)
+      rows_item[i] = present[i] ? {3'b000, length[i]} : '0;
+    for (int i = 0; i < LANES; i++)
+      rows_pair[i] = rows_item[i] + ((i >= 1) ? rows_item[(i >= 1) ? i - 1 : 0] : '0);
+    for (int i = 0; i < LANES; i++)
+      rows_quad[i] = rows_pair[i] + ((i >= 2) ? rows_pair[(i >= 2) ? i - 2 : 0] : '0);
+    for (int i = 0; i < LANES; i++)
+      rows_octet[i] = rows_quad[i] + ((i >= 4) ? rows_quad[(i >= 4) ? i - 4 : 0] : '0);
+    rows_before[0] = '0;
+    for (int i = 0; i < LANES; i++)
+      rows_before[i+1] = rows_octet[i];
+  end
+
+  assign rows_total = rows_before[LANES];
+
+  // ================================================================
+  // Probe phase: runs
+  // ================================================================
+
+  logic [LANES-1:0] equal_open;
+  logic [LANES-1:0] same_as_prior;
+  logic [LANES-1:0] run_start;
+  logic [LANES-1:0] later_start;
+  logic [LANES-1:0] later_present;
+  logic [LANES-1:0] next_is_start;
+  logic [LANES-1:0] run_closes;
+  logic [LANES-1:0] single;
+  logic [LANES-1:0] run_probe;
+  logic [OFFSET_BITS-1:0] run_end_offset [0:LANES-1];
+  logic [OFFSET_BITS-1:0] open_added;
+  logic             any_start;
+  logic             open_write;
+  logic             open_closed;
+
+  // ---------------------------------------------------------------- run starts
+  // Each key is compared with every earlier lane in parallel, and the
+  // nearest present lane picks the result. Empty pairs leave holes.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      equal_open[i]    = open_valid & (key[i] == open_key);
+      same_as_prior[i] = equal_open[i];
+      for (int j = 0; j < i; j++)
+        if (present[j])
+          same_as_prior[i] = key[i] == key[j];
+      run_start[i] = present[i] & ~same_as_prior[i];
+    end
+  end
+
+  // ---------------------------------------------------------------- run ends
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      later_start[i]   = 1'b0;
+      later_present[i] = 1'b0;
+      next_is_start[i] = 1'b0;
+      for (int j = LANES - 1; j > i; j--) begin
+        later_start[i]   = later_start[i] | run_start[j];
+        later_present[i] = later_present[i] | present[j];
+        if (present[j])
+          next_is_start[i] = run_start[j];
+      end
+      run_closes[i] = later_start[i] | bundle_end;
+      single[i]     = run_start[i] & bundle_single_row[i] &
+                      (later_present[i] ? next_is_start[i] : bundle_end);
+      run_probe[i]  = run_start[i] & ~single[i];
+    end
+  end
+
+  always_comb begin
+    run_end_offset[LANES-1] = rows_total;
+    for (int i = LANES - 2; i >= 0; i--)
+      run_end_offset[i] = run_start[i+1] ? rows_before[i+1] : run_end_offset[i+1];
+    open_added = run_start[0] ? '0 : run_end_offset[0];
+  end
+
+  assign any_start   = |run_start;
+  assign open_write  = open_valid & bundle_valid;
+  assign open_closed = any_start | bundle_end;
+
+  // ---------------------------------------------------------------- step limits
+  // The open run's word and the first new tag are in different memories,
+  // because tags alternate and the open run holds the newest one. A
+  // second new tag therefore waits while the open run is written.
+  logic             other_memory;
+  logic             second_allowed;
+  logic [1:0]       tag_limit;
+  logic [LANES-1:0] probe_live;
+  logic [LANES-1:0] one_before;
+  logic [LANES-1:0] two_before;
+  logic [LANES-1:0] blocked;
+  logic [LANES-1:0] probe_in_step;
+  logic [LANES-1:0] first_tag;
+  logic [LANES-1:0] second_tag;
+
+  assign other_memory   = ~alloc_memory;
+  assign second_allowed = tag_valid[other_memory] & ~open_write;
+  assign tag_limit      = ~tag_valid[alloc_memory] ? 2'd0 : (second_allowed ? 2'd2 : 2'd1);
+  assign probe_live     = probe_step ? live : '0;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      one_before[i] = 1'b0;
+      two_before[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        two_before[i] = two_before[i] | (one_before[i] & run_probe[j] & probe_live[j]);
+        one_before[i] = one_before[i] | (run_probe[j] & probe_live[j]);
+      end
+      blocked[i] = probe_live[i] &
+                   ((run_start[i] & ~out_room) |
+                    (run_probe[i] & ((tag_limit == 2'd0) |
+                                     ((tag_limit == 2'd1) & one_before[i]) |
+                                     two_before[i])));
+    end
+    for (int i = 0; i < LANES; i++) begin
+      probe_in_step[i] = probe_live[i];
+      for (int j = 0; j <= i; j++)
+        probe_in_step[i] = probe_in_step[i] & ~blocked[j];
+      first_tag[i]  = probe_in_step[i] & run_probe[i] & ~one_before[i];
+      second_tag[i] = probe_in_step[i] & run_probe[i] & one_before[i];
+    end
+  end
+
+  // ================================================================
+  // Build phase: inserts
+  // ================================================================
+
+  logic [2:0]       inserts        [0:LANES-1];
+  logic [5:0]       inserts_pair   [0:LANES-1];
+  logic [5:0]       inserts_quad   [0:LANES-1];
+  logic [5:0]       inserts_octet  [0:LANES-1];
+  logic [5:0]       inserts_before [0:LANES];
+  logic [5:0]       slot_start     [0:LANES-1];
+  logic [5:0]       slot_end       [0:LANES-1];
+  logic [LANES-1:0] build_in_step;
+  logic [LANES-1:0] long_pair;
+  logic [5:0]       slots_used;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      long_pair[i] = bundle_run_length & (length[i] > 16'd4);
+      if (!present[i])
+        inserts[i] = 3'd0;
+      else if (bundle_run_length)
+        inserts[i] = long_pair[i] ? 3'd4 : length[i][2:0];
+      else
+        inserts[i] = 3'd1;
+    end
+    for (int i = 0; i < LANES; i++)
+      inserts_pair[i] = {3'b000, inserts[i]} + ((i >= 1) ? {3'b000, inserts[(i >= 1) ? i - 1 : 0]} : 6'd0);
+    for (int i = 0; i < LANES; i++)
+      inserts_quad[i] = inserts_pair[i] + ((i >= 2) ? inserts_pair[(i >= 2) ? i - 2 : 0] : 6'd0);
+    for (int i = 0; i < LANES; i++)
+      inserts_octet[i] = inserts_quad[i] + ((i >= 4) ? inserts_quad[(i >= 4) ? i - 4 : 0] : 6'd0);
+    inserts_before[0] = '0;
+    for (int i = 0; i < LANES; i++)
+      inserts_before[i+1] = inserts_octet[i];
+
+    slots_used = '0;
+    for (int i = 0; i < LANES; i++) begin
+      slot_start[i]    = inserts_before[i] - insert_base;
+      slot_end[i]      = inserts_before[i+1] - insert_base;
+      build_in_step[i] = build_step & live[i] & out_room & (slot_end[i] <= 6'd8);
+      if (build_in_step[i])
+        slots_used = slot_end[i];
+    end
+  end
+
+  // ================================================================
+  // Step outcome
+  // ================================================================
+
+  logic [LANES-1:0] in_step;
+  logic             lanes_done;
+  logic             lane_7_free;
+  logic             end_now;
+  logic             data_done;
+  logic             config_markers;
+  logic             config_clear;
+  logic             config_done;
+  logic             overflow_now;
+
+  assign in_step    = probe_step ? probe_in_step : build_in_step;
+  assign lanes_done = ~|(live & ~in_step);
+  assign lane_7_free = probe_step ? ~(probe_in_step[7] & run_start[7]) : (slots_used <= 6'd7);
+  assign end_now    = data_bundle & bundle_end & lanes_done & out_room & lane_7_free;
+  assign data_done  = lanes_done & (~bundle_end | end_now);
+
+  assign config_clear   = ~bundle_bad & bundle_clear;
+  assign config_markers = bundle_end | config_clear;
+  assign config_done    = ~config_markers | out_room;
+
+  assign bundle_take  = bundle_valid & (bundle_config ? config_done : data_done);
+
+  always_comb begin
+    overflow_now = 1'b0;
+    for (int i = 0; i < LANES; i++)
+      overflow_now = overflow_now | (build_step & build_in_step[i] & long_pair[i]);
+  end
+
+  assign overflow_set = overflow_now;
+  assign format_set   = (end_now & bundle_short) |
+                        (bundle_valid & bundle_config & config_done & (bundle_late | bundle_bad));
+  assign flags_clear  = bundle_valid & bundle_config & config_done & config_clear;
+
+  // ---------------------------------------------------------------- marker payloads
+  logic [31:0] end_marker;
+  logic [31:0] clear_marker;
+
+  always_comb begin
+    end_marker                = '0;
+    end_marker[MARK_END]      = 1'b1;
+    end_marker[MARK_OVERFLOW] = overflow | overflow_now;
+    end_marker[MARK_FORMAT]   = format_error | bundle_short;
+    clear_marker              = '0;
+    clear_marker[MARK_CLEAR]  = 1'b1;
+  end
+
+  // ================================================================
+  // Requests
+  // ================================================================
+
+  logic [LANES-1:0] lane_valid;
+  logic [1:0]       lane_op      [0:LANES-1];
+  logic [31:0]      lane_key     [0:LANES-1];
+  logic [31:0]      lane_payload [0:LANES-1];
+  logic [LANES-1:0] lane_add_base;
+  logic [1:0]       lane_row_step [0:LANES-1];
+  logic [7:0]       first_tag_value;
+  logic [7:0]       second_tag_value;
+  logic             out_load;
+
+  assign first_tag_value  = {tag_word[7*alloc_memory +: 7], alloc_memory};
+  assign second_tag_value = {tag_word[7*other_memory +: 7], other_memory};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_valid[lane]    = 1'b0;
+      lane_op[lane]       = OP_PROBE;
+      lane_key[lane]      = key[lane];
+      lane_payload[lane]  = {{(32 - OFFSET_BITS){1'b0}}, rows_before[lane]};
+      lane_add_base[lane] = 1'b1;
+      lane_row_step[lane] = 2'd0;
+
+      if (probe_step) begin
+        lane_valid[lane] = probe_in_step[lane] & run_start[lane];
+        if (run_probe[lane]) begin
+          lane_op[lane]       = OP_RUN;
+          lane_payload[lane]  = {24'd0, second_tag[lane] ? second_tag_value : first_tag_value};
+          lane_add_base[lane] = 1'b0;
+        end
+      end
+      else begin
+        // insert crossbar: output slot to source pair
+        lane_op[lane] = OP_INSERT;
+        for (int i = 0; i < LANES; i++) begin
+          if (build_in_step[i] && 6'(lane) >= slot_start[i] && 6'(lane) < slot_end[i]) begin
+            lane_valid[lane]    = 1'b1;
+            lane_key[lane]      = key[i];
+            lane_payload[lane]  = {{(32 - OFFSET_BITS){1'b0}}, rows_before[i]};
+            lane_row_step[lane] = 2'(6'(lane) - slot_start[i]);
+          end
+        end
+      end
+    end
+
+    // markers take the top lanes, after every request of the step
+    if (bundle_valid & bundle_config) begin
+      if (bundle_end) begin
+        lane_valid[6]    = 1'b1;
+        lane_op[6]       = OP_MARKER;
+        lane_payload[6]  = end_marker;
+        lane_add_base[6] = 1'b0;
+      end
+      if (config_clear) begin
+        lane_valid[7]    = 1'b1;
+        lane_op[7]       = OP_MARKER;
+        lane_payload[7]  = clear_marker;
+        lane_add_base[7] = 1'b0;
+      end
+    end
+    else if (end_now) begin
+      lane_valid[7]    = 1'b1;
+      lane_op[7]       = OP_MARKER;
+      lane_payload[7]  = end_marker;
+      lane_add_base[7] = 1'b0;
+    end
+  end
+
+  assign out_load = out_room & (|lane_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (out_room)
+      out_valid <= |lane_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_lanes <= lane_valid;
+      out_base  <= row_base;
+      for (int lane = 0; lane < LANES; lane++) begin
+        out_op[2*lane +: 2]        <= lane_op[lane];
+        out_key[32*lane +: 32]     <= lane_key[lane];
+        out_payload[32*lane +: 32] <= lane_payload[lane];
+        out_add_base[lane]         <= lane_add_base[lane];
+        out_row_step[2*lane +: 2]  <= lane_row_step[lane];
+      end
+    end
+  end
+
+  // ================================================================
+  // Bundle, run and row state
+  // ================================================================
+
+  logic [LANES-1:0] new_open;
+  logic [31:0]      new_open_key;
+  logic [7:0]       new_open_tag;
+
+  always_comb begin
+    new_open     = probe_in_step & run_start & ~run_closes;
+    new_open_key = '0;
+    new_open_tag = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (new_open[i]) begin
+        new_open_key = key[i];
+        new_open_tag = second_tag[i] ? second_tag_value : first_tag_value;
+      end
+    end
+  end
+
+  assign tag_allocate[0] = alloc_memory ? |second_tag : |first_tag;
+  assign tag_allocate[1] = alloc_memory ? |first_tag  : |second_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      processed    <= '0;
+      insert_base  <= '0;
+      open_valid   <= 1'b0;
+      open_key     <= '0;
+      open_tag     <= '0;
+      alloc_memory <= 1'b0;
+      row_base     <= '0;
+    end
+    else begin
+      if (bundle_take) begin
+        processed   <= '0;
+        insert_base <= '0;
+      end
+      else begin
+        processed   <= processed | in_step;
+        insert_base <= insert_base + (build_step ? slots_used : 6'd0);
+      end
+
+      if (|new_open) begin
+        open_valid <= 1'b1;
+        open_key   <= new_open_key;
+        open_tag   <= new_open_tag;
+      end
+      else if (open_write) begin
+        open_valid <= ~open_closed;
+      end
+
+      alloc_memory <= alloc_memory ^ (|first_tag & ~|second_tag);
+
+      if (bundle_take & data_bundle)
+        row_base <= row_base + {{(32 - OFFSET_BITS){1'b0}}, rows_total};
+      else if (bundle_take & bundle_config & ~bundle_bad & bundle_set_base)
+        row_base <= bundle_base_row;
+    end
+  end
+
+  // ================================================================
+  // Context writes
+  // ================================================================
+  // Writes are decided with the step and finished two cycles later: the
+  // first register holds row offsets, the second the full word. Results
+  // of a run come back far later than that.
+
+  logic [1:0]             write_valid;
+  logic [6:0]             write_word   [0:1];
+  logic [1:0]             write_full;
+  logic [1:0]             write_closed;
+  logic [OFFSET_BITS-1:0] write_start  [0:1];
+  logic [OFFSET_BITS-1:0] write_end    [0:1];
+  logic [31:0]            write_base;
+  logic [30:0]            open_rows;
+
+  logic [1:0]             step_write;
+  logic [6:0]             step_word    [0:1];
+  logic [1:0]             step_full;
+  logic [1:0]             step_closed;
+  logic [OFFSET_BITS-1:0] step_start   [0:1];
+  logic [OFFSET_BITS-1:0] step_end     [0:1];
+  logic [OFFSET_BITS-1:0] first_start;
+  logic [OFFSET_BITS-1:0] first_end;
+  logic                   first_closed;
+  logic [OFFSET_BITS-1:0] second_start;
+  logic [OFFSET_BITS-1:0] second_end;
+  logic                   second_closed;
+
+  always_comb begin
+    first_start   = '0;
+    first_end     = '0;
+    first_closed  = 1'b0;
+    second_start  = '0;
+    second_end    = '0;
+    second_closed = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      if (first_tag[i]) begin
+        first_start  = rows_before[i];
+        first_end    = run_end_offset[i];
+        first_closed = run_closes[i];
+      end
+      if (second_tag[i]) begin
+        second_start  = rows_before[i];
+        second_end    = run_end_offset[i];
+        second_closed = run_closes[i];
+      end
+    end
+
+    for (int m = 0; m < 2; m++) begin
+      if (open_write && open_tag[0] == 1'(m)) begin
+        step_write[m]  = 1'b1;
+        step_word[m]   = open_tag[7:1];
+        step_full[m]   = 1'b0;
+        step_closed[m] = open_closed;
+        step_start[m]  = '0;
+        step_end[m]    = open_added;
+      end
+      else if (alloc_memory == 1'(m)) begin
+        step_write[m]  = |first_tag;
+        step_word[m]   = tag_word[7*m +: 7];
+        step_full[m]   = 1'b1;
+        step_closed[m] = first_closed;
+        step_start[m]  = first_start;
+        step_end[m]    = first_end;
+      end
+      else begin
+        step_write[m]  = |second_tag;
+        step_word[m]   = tag_word[7*m +: 7];
+        step_full[m]   = 1'b1;
+        step_closed[m] = second_closed;
+        step_start[m]  = second_start;
+        step_end[m]    = second_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= '0;
+    else
+      write_valid <= step_write;
+  end
+
+  always_ff @(posedge clk) begin
+    write_base <= row_base;
+    for (int m = 0; m < 2; m++) begin
+      if (step_write[m]) begin
+        write_word[m]   <= step_word[m];
+        write_full[m]   <= step_full[m];
+        write_closed[m] <= step_closed[m];
+        write_start[m]  <= step_start[m];
+        write_end[m]    <= step_end[m];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- context words
+  logic [30:0] word_rows  [0:1];
+  logic [31:0] word_start [0:1];
+  logic        keep_open;
+  logic [30:0] keep_rows;
+
+  always_comb begin
+    keep_open = 1'b0;
+    keep_rows = open_rows;
+    for (int m = 0; m < 2; m++) begin
+      if (write_full[m])
+        word_rows[m] = {{(31 - OFFSET_BITS){1'b0}}, write_end[m] - write_start[m]};
+      else
+        word_rows[m] = open_rows + {{(31 - OFFSET_BITS){1'b0}}, write_end[m]};
+      word_start[m] = write_base + {{(32 - OFFSET_BITS){1'b0}}, write_start[m]};
+    end
+    // a new open run wins over the update of the one it follows
+    for (int m = 0; m < 2; m++) begin
+      if (write_valid[m] && !write_full[m] && !write_closed[m]) begin
+        keep_open = 1'b1;
+        keep_rows = word_rows[m];
+      end
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (write_valid[m] && write_full[m] && !write_closed[m]) begin
+        keep_open = 1'b1;
+        keep_rows = word_rows[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_wr_en <= '0;
+      open_rows <= '0;
+    end
+    else begin
+      ctx_wr_en <= write_valid;
+      if (keep_open)
+        open_rows <= keep_rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (write_valid[m]) begin
+        ctx_wr_addr[7*m +: 7]   <= write_word[m];
+        ctx_wr_mask[64*m +: 64] <= write_full[m] ? '1 : {32'hFFFF_FFFF, 32'h0000_0000};
+        ctx_wr_data[64*m +: 64] <= {write_closed[m], word_rows[m], write_full[m] ? word_start[m] : 32'd0};
+      end
+    end
+  end
+
+  assign busy = out_valid | (|write_valid) | (|ctx_wr_en);
+
+  // ---------------------------------------------------------------- checks
+  one_write_per_memory : assert property (@(posedge clk) disable iff (!rst_n)
+    !(open_write && |first_tag && open_tag[0] == alloc_memory) && !(open_write && |second_tag));
+
+  tag_when_free : assert property (@(posedge clk) disable iff (!rst_n)
+    (!tag_allocate[0] || tag_valid[0]) && (!tag_allocate[1] || tag_valid[1]));
+
+endmodule

@@ -1,0 +1,82 @@
+// ======================================================================
+// hje_tag_free_list.sv : free list of 128 run context words
+// ======================================================================
+
+module hje_tag_free_list (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       allocate,
+  output logic       head_valid,
+  output logic [6:0] head_word,
+
+  input  logic       release_valid,
+  input  logic [6:0] release_word,
+
+  output logic       all_free,
+  output logic       busy
+);
+
+  localparam int WORDS = 128;
+
+  logic [WORDS-1:0] free_words;
+  logic [WORDS-1:0] first_mask;
+  logic [6:0]       first_word;
+  logic             first_valid;
+  logic             take;
+  logic [7:0]       outstanding;
+
+  // ---------------------------------------------------------------- first free word
+  // The head is held apart from the bitmap, so that an allocation only
+  // selects a register and the search runs on registers alone.
+  always_comb begin
+    first_mask  = '0;
+    first_word  = '0;
+    first_valid = 1'b0;
+    for (int i = WORDS - 1; i >= 0; i--) begin
+      if (free_words[i]) begin
+        first_word = 7'(i);
+        first_valid = 1'b1;
+      end
+    end
+    first_mask[first_word] = first_valid;
+  end
+
+  assign take = ~head_valid | allocate;
+
+  // ---------------------------------------------------------------- bitmap and head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_words <= '1;
+      head_valid <= 1'b0;
+      head_word  <= '0;
+    end
+    else begin
+      free_words <= (free_words & ~(take ? first_mask : '0)) |
+                    ((release_valid ? WORDS'(1) : '0) << release_word);
+      if (take) begin
+        head_valid <= first_valid;
+        head_word  <= first_word;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- words in use
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      outstanding <= '0;
+    else
+      outstanding <= outstanding + {7'd0, allocate} - {7'd0, release_valid};
+  end
+
+  assign all_free = outstanding == 8'd0;
+  assign busy     = ~head_valid & (|free_words);
+
+  // ---------------------------------------------------------------- checks
+  no_double_release : assert property (@(posedge clk) disable iff (!rst_n)
+    release_valid |-> !free_words[release_word] && !(head_valid && head_word == release_word));
+
+  allocate_from_head : assert property (@(posedge clk) disable iff (!rst_n)
+    allocate |-> head_valid && !free_words[head_word]);
+
+endmodule
