@@ -336,7 +336,7 @@ module hje_emit_lane
   // Checks
   // ==================================================================
 
-  receive_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  receive_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rsp_valid && !active_load && fill == 3'(ENTRIES)));
 
 endmodule

@@ -160,7 +160,7 @@ module hje_hash_dispatch (
 
   // ---------------------------------------------------------------- checks
   for (genvar p = 0; p < PARTS; p++) begin : g_credit_check
-    credit_range : assert property (@(posedge clk) disable iff (!rst_n)
+    credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       ({1'b0, credits[p]} + {6'd0, req_credit[p]} >= {3'd0, sent[p]}) &&
       ({1'b0, credits[p]} + {6'd0, req_credit[p]} - {3'd0, sent[p]} <= 7'(REQ_CREDITS)));
   end

@@ -109,7 +109,7 @@ module hje_match_emitter
 
     assign ctx_rd_en[m] = (read_request[m] != 4'd0);
 
-    one_read: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(read_grant[m]));
+    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(read_grant[m]));
   end
 
   assign context_grant = read_grant[0] | read_grant[1];
@@ -147,7 +147,7 @@ module hje_match_emitter
         if (release_grant[m][p])
           tag_free_word[7*m +: 7] <= free_tag[p][7:1];
 
-    one_free: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(release_grant[m]));
+    one_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(release_grant[m]));
   end
 
   assign free_grant = release_grant[0] | release_grant[1];
@@ -218,7 +218,7 @@ module hje_match_emitter
   // The beat already waiting closes the packet, unless it closes one itself.
   assign merge = end_take & beat_valid & ~beat_last_q;
 
-  same_marker: assert property (@(posedge clk) disable iff (!rst_n)
+  same_marker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     all_markers |-> (marker_flags[0][1:0] == marker_flags[1][1:0] &&
                      marker_flags[0][1:0] == marker_flags[2][1:0] &&
                      marker_flags[0][1:0] == marker_flags[3][1:0]));

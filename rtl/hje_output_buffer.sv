@@ -220,13 +220,13 @@ module hje_output_buffer (
   // Checks
   // ==================================================================
 
-  bank_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(bank_write && stored >= 8'(WORDS - 1)));
 
-  no_drop_at_issue: assert property (@(posedge clk) disable iff (!rst_n)
+  no_drop_at_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(dropped && bank_read));
 
-  keep_from_slot_0: assert property (@(posedge clk) disable iff (!rst_n)
+  keep_from_slot_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     m_axis_tvalid |-> (m_axis_tkeep == 32'h0        || m_axis_tkeep == 32'h000000FF ||
                        m_axis_tkeep == 32'h0000FFFF || m_axis_tkeep == 32'h00FFFFFF ||
                        m_axis_tkeep == 32'hFFFFFFFF));

@@ -632,10 +632,10 @@ module hje_run_collapser (
   assign busy = out_valid | (|write_valid) | (|ctx_wr_en);
 
   // ---------------------------------------------------------------- checks
-  one_write_per_memory : assert property (@(posedge clk) disable iff (!rst_n)
+  one_write_per_memory : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(open_write && |first_tag && open_tag[0] == alloc_memory) && !(open_write && |second_tag));
 
-  tag_when_free : assert property (@(posedge clk) disable iff (!rst_n)
+  tag_when_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (!tag_allocate[0] || tag_valid[0]) && (!tag_allocate[1] || tag_valid[1]));
 
 endmodule

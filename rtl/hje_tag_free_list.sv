@@ -45,6 +45,12 @@ module hje_tag_free_list (
   assign take = ~head_valid | allocate;
 
   // ---------------------------------------------------------------- bitmap and head
+  // The word is decoded only on a release, because the emitter leaves it
+  // unknown until its first one.
+  logic [WORDS-1:0] release_mask;
+
+  assign release_mask = release_valid ? (WORDS'(1) << release_word) : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_words <= '1;
@@ -52,8 +58,7 @@ module hje_tag_free_list (
       head_word  <= '0;
     end
     else begin
-      free_words <= (free_words & ~(take ? first_mask : '0)) |
-                    ((release_valid ? WORDS'(1) : '0) << release_word);
+      free_words <= (free_words & ~(take ? first_mask : '0)) | release_mask;
       if (take) begin
         head_valid <= first_valid;
         head_word  <= first_word;
@@ -73,10 +78,10 @@ module hje_tag_free_list (
   assign busy     = ~head_valid & (|free_words);
 
   // ---------------------------------------------------------------- checks
-  no_double_release : assert property (@(posedge clk) disable iff (!rst_n)
+  no_double_release : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid |-> !free_words[release_word] && !(head_valid && head_word == release_word));
 
-  allocate_from_head : assert property (@(posedge clk) disable iff (!rst_n)
+  allocate_from_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     allocate |-> head_valid && !free_words[head_word]);
 
 endmodule

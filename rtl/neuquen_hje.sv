@@ -377,20 +377,20 @@ module neuquen_hje
 
   // ---------------------------------------------------------------- wake and gate checks
   for (genvar p = 0; p < 4; p++) begin : g_wake_check
-    assert property (@(posedge clk) disable iff (!rst_n_sync)
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
       (|req_valid[8*p +: 8]) |-> $past(req_wake[p]))
       else $error("req_valid to partition %0d without req_wake", p);
 
-    assert property (@(posedge clk) disable iff (!rst_n_sync)
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
       rsp_valid[p] |-> $past(rsp_wake[p]))
       else $error("rsp_valid from partition %0d without rsp_wake", p);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n_sync)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     u_front.beat_take |-> front_enable)
     else $error("decode clock gated while a beat enters the branch");
 
-  assert property (@(posedge clk) disable iff (!rst_n_sync)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     (|rsp_valid || m_axis_tvalid) |-> emission_enable)
     else $error("emission clock gated with a result or beat pending");
 
