@@ -137,7 +137,9 @@ module neuquen_hje_tb;
 
   // test ports
   bit          tck_run           = 0;
+  bit          scan_enable       = 0;
   bit          scan_shift        = 0;
+  bit          scan_noise        = 0;
   bit          scan_check_enable = 0;
 
   // figure windows
@@ -199,6 +201,11 @@ module neuquen_hje_tb;
       #20 tck = 1'b0;
     end
   end
+
+  // tdo moves on falling edges of tck only
+  always @(tdo)
+    if (powered_up && trst_n === 1'b1 && tck === 1'b1)
+      fail("tdo changed while tck was high");
 
   // ---------------------------------------------------------------- output checks
   function automatic void take_output_beat();
@@ -416,10 +423,14 @@ module neuquen_hje_tb;
     m_axis_tready <= ready_next;
 
     // scan ports
-    if (scan_shift)
+    if (scan_shift || scan_noise)
       scan_in <= ready_random.next();
     else
       scan_in <= '0;
+    if (scan_noise)
+      scan_en <= ready_random.chance(50);
+    else
+      scan_en <= scan_enable;
     if (scan_check_enable && scan_out !== '0)
       fail($sformatf("scan_out %h outside SCAN_MODE", scan_out));
 
@@ -803,6 +814,33 @@ module neuquen_hje_tb;
         items.push_back(item(table_key(4 * b + p)));
         items.push_back(item(table_key(4 * b + p)));
       end
+    send_items(items);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------- full table
+  // Every way of every set, then a key of the same set that is not there.
+  task automatic full_table();
+    item_t items[$];
+
+    wait_idle();
+    send_config(32, 0, 0, 4096, 1, 1, 32'h0010_0000);
+    for (int i = 0; i < 4096; i++)
+      items.push_back(item(table_key(i)));
+    send_items(items);
+
+    items.delete();
+    send_config(32, 0, 0, 4);
+    for (int i = 0; i < 4; i++)
+      items.push_back(item(miss_key(4096 + 257 * i)));
+    send_items(items);
+
+    items.delete();
+    send_config(32, 0, 1, 8192);
+    for (int i = 0; i < 4096; i++) begin
+      items.push_back(item(table_key(4095 - i)));
+      items.push_back(item(miss_key(i)));
+    end
     send_items(items);
     wait_idle();
   endtask
@@ -1381,6 +1419,8 @@ module neuquen_hje_tb;
   // ---------------------------------------------------------------- test: TAP
   task automatic test_tap();
     logic [63:0] value;
+    bit          done;
+    logic [19:0] fail_bits;
 
     watchdog_limit = 120000;
     tck_run = 1;
@@ -1409,11 +1449,11 @@ module neuquen_hje_tb;
     monitor_quiet     = 1;
     tap_ir(IR_SCAN_MODE);
     wait_cycles(10);
-    scan_en    = 1'b1;
-    scan_shift = 1;
+    scan_enable = 1;
+    scan_shift  = 1;
     wait_cycles(300);
-    scan_en    = 1'b0;
-    scan_shift = 0;
+    scan_enable = 0;
+    scan_shift  = 0;
     wait_cycles(10);
     model_reset_request = 1;
     tap_ir(IR_BYPASS);
@@ -1430,11 +1470,11 @@ module neuquen_hje_tb;
     monitor_quiet     = 1;
     scan_check_enable = 0;
     tap_ir(IR_SCAN_MODE);
-    scan_en    = 1'b1;
-    scan_shift = 1;
+    scan_enable = 1;
+    scan_shift  = 1;
     wait_cycles(100);
-    scan_en    = 1'b0;
-    scan_shift = 0;
+    scan_enable = 0;
+    scan_shift  = 0;
     model_reset_request = 1;
     tap_reset_pin();
     wait_cycles(40);
@@ -1462,7 +1502,10 @@ module neuquen_hje_tb;
 
     // trst_n during MBIST_RUN
     tap_ir(IR_MBIST_RUN);
-    wait_cycles(1500);
+    mbist_poll(done, fail_bits);
+    if (done !== 1'b0)
+      fail("MBIST done still set from the previous run");
+    wait_cycles(300);
     model_reset_request = 1;
     tap_reset_pin();
     wait_cycles(40);
@@ -1561,6 +1604,7 @@ module neuquen_hje_tb;
     int          width;
 
     watchdog_limit = 150000;
+    scan_noise    = 1;
     ready_mode    = READY_BURSTY;
     ready_percent = stimulus.range(30, 100);
     width         = 32;
@@ -1626,6 +1670,7 @@ module neuquen_hje_tb;
     end
     wait_idle();
     ready_mode = READY_ALWAYS;
+    scan_noise = 0;
   endtask
 
   // ---------------------------------------------------------------- run
@@ -1672,6 +1717,7 @@ module neuquen_hje_tb;
 
     // credits and tags back
     if (!fault_run) begin
+      full_table();
       rate_burst("last", last_lookups, last_pairs);
       if (last_lookups < 0.97 * first_lookups || last_pairs < 0.97 * first_pairs)
         fail($sformatf("final burst slower: %0.3f and %0.3f against %0.3f and %0.3f per cycle",
