@@ -13,25 +13,38 @@ if {[info exists ::env(PARTITION_VIEW)] && [file exists $::env(PARTITION_VIEW)]}
 read_db $build/floorplan.odb
 read_sdc constraints/${design}_func.sdc
 
-# The layout serves every mode at once: with the scan enable, test mode
-# and MBIST select free, the shift, MBIST and functional paths are
-# placed and repaired together.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins {u_tap.u_test_mode_buf.u_buf/Y u_mbist_ctrl.u_mbist_select_buf.u_buf/Y}]
+source flow/neuquen_hje/layout_modes.tcl
 
 source flow/rules.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# ---------------------------------------------------------------- static buffers
+# The mode constraints hold the outputs of the two static buffers, which
+# timing-driven placement would otherwise drop as plain buffers.
+set_dont_touch [get_cells {*u_test_mode_buf* *u_mbist_select_buf*}]
+
 # ---------------------------------------------------------------- placement
-# The top's cells take about 30% of the spine and channel rows, so the
-# target density only bounds the clusters at the pins and memories.
-set density 0.60
+# The floorplan sizes the top's rows for its cells at 55%, and the row
+# halos round the blocks leave the placer some 68%, which it raises by
+# the timing repair it does on the way.
+set density 0.70
 
 global_placement -timing_driven -density $density
-estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
+# The qualified scan enable reaches every scan flop and clock gate, over
+# 13,000 pins: a fanout limit gives it, and the other wide enables, a
+# buffer tree.
+set_max_fanout 24 [current_design]
+
+estimate_parasitics -placement
 repair_design
+
+# ---------------------------------------------------------------- scan chains
+# The chains are stitched once the repair is done, so that no buffer
+# stands between two cells of a chain in the placed design.
+source flow/neuquen_hje/scan_chains.tcl
+
 detailed_placement
 improve_placement
 check_placement

@@ -1,5 +1,5 @@
 # ======================================================================
-# top.mk : neuquen_hje floorplan, early IR and placement stages
+# top.mk : neuquen_hje layout stages up to global route
 # ======================================================================
 
 BUILD ?= build
@@ -18,27 +18,41 @@ else
 TOP_PARTITION_LEF = $(TOP_BUILD)/table_partition_outline.lef
 endif
 
-# Spine width in um between the two channels; 40 holds the planned top.
-TOP_SPINE ?= 40
+# The partition's scan chains give the length of its segments; its
+# placed DEF stands in until the chain file exists.
+PARTITION_CHAINS ?= $(BUILD)/table_partition/views/table_partition_scan_chains.txt
+PARTITION_DEF    ?= $(BUILD)/table_partition/place.def
+TOP_CHAINS        = $(TOP_BUILD)/views/neuquen_hje_scan_chains.txt
+
+# Spine width in um between the two channels; empty derives it from the
+# netlist's cell area (floorplan.tcl).
+TOP_SPINE ?=
 
 TOP_ENV = BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_VIEW=$(PARTITION_VIEW) \
-          SPINE_WIDTH=$(TOP_SPINE)
+          SPINE_WIDTH=$(TOP_SPINE) SCAN_CHAINS=$(TOP_CHAINS) PARTITION_CHAINS=$(PARTITION_CHAINS) \
+          PARTITION_DEF=$(PARTITION_DEF)
 
-.PHONY: floorplan-neuquen_hje ir-early-neuquen_hje place-neuquen_hje bumps-neuquen_hje picture-neuquen_hje
+.PHONY: floorplan-neuquen_hje ir-early-neuquen_hje place-neuquen_hje bumps-neuquen_hje picture-neuquen_hje \
+        cts-neuquen_hje grt-neuquen_hje check-floorplan-neuquen_hje
 
 # ---------------------------------------------------------------- inputs
 top_common_sdc       = constraints/neuquen_hje_common.sdc
-top_flow_common      = flow/platform.tcl flow/rules.tcl
+top_flow_common      = flow/platform.tcl flow/rules.tcl flow/neuquen_hje/layout_modes.tcl
 
-top_floorplan_inputs = $(TOP_BUILD)/synth.v $(TOP_BUILD)/spine_width.txt $(TOP_PARTITION_LEF) $(top_flow_common) flow/scan_swap.tcl \
+top_floorplan_inputs = $(TOP_BUILD)/synth.v $(TOP_BUILD)/spine_width.txt $(TOP_PARTITION_LEF) $(top_flow_common) flow/neuquen_hje/scan.tcl \
                        flow/neuquen_hje/floorplan.tcl flow/neuquen_hje/grid.tcl \
                        constraints/neuquen_hje_func.sdc $(top_common_sdc)
 top_ir_inputs        = $(TOP_BUILD)/floorplan.odb flow/platform.tcl flow/neuquen_hje/ir_early.tcl \
                        flow/neuquen_hje/bumps.toml
-top_place_inputs     = $(TOP_BUILD)/floorplan.odb $(top_flow_common) flow/neuquen_hje/place.tcl \
-                       constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW))
-top_timing_inputs    = $(TOP_BUILD)/place.odb $(top_flow_common) flow/neuquen_hje/timing.tcl \
-                       constraints/neuquen_hje_$(1).sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW))
+top_place_inputs     = $(TOP_BUILD)/floorplan.odb $(top_flow_common) flow/neuquen_hje/place.tcl flow/neuquen_hje/scan_chains.tcl \
+                       constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW) $(PARTITION_CHAINS))
+top_cts_inputs       = $(TOP_BUILD)/place.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/cts.tcl \
+                       constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
+top_grt_inputs       = $(TOP_BUILD)/cts.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/grt.tcl \
+                       constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
+top_timing_inputs    = $(TOP_BUILD)/$(1).odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/timing.tcl \
+                       constraints/neuquen_hje_$(2).sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
+top_stage_timing     = $(foreach mode,$(MODES_neuquen_hje),$(TOP_BUILD)/timing/$(1)/$(mode)_summary.txt)
 
 # ---------------------------------------------------------------- partition outline
 $(TOP_BUILD)/table_partition_outline.lef: $(BUILD)/table_partition/floorplan.odb flow/neuquen_hje/outline.tcl
@@ -77,18 +91,49 @@ ir-early-neuquen_hje: $(TOP_BUILD)/ir/early_summary.txt
 	@cat $<
 
 # ---------------------------------------------------------------- placement
+# Placement also stitches the scan chains and writes their file.
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb FORCE
 	$(call write_stamp,$(top_place_inputs))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_ENV) $(LAYOUT) flow/neuquen_hje/place.tcl 2>&1 | tee $(TOP_BUILD)/place.log
 
-$(TOP_BUILD)/timing/%.stamp: $(TOP_BUILD)/place.odb FORCE
-	$(call write_stamp,$(call top_timing_inputs,$*))
+$(TOP_CHAINS) $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb ;
 
-$(TOP_BUILD)/timing/%_summary.txt: $(TOP_BUILD)/timing/%.stamp
-	MODE=$* $(TOP_ENV) $(LAYOUT) flow/neuquen_hje/timing.tcl 2>&1 | tee $(TOP_BUILD)/timing/$*.log
-
-place-neuquen_hje: $(TOP_BUILD)/place.odb \
-                   $(foreach mode,$(MODES_neuquen_hje),$(TOP_BUILD)/timing/$(mode)_summary.txt)
+place-neuquen_hje: $(TOP_BUILD)/place.odb $(call top_stage_timing,place)
 	@cat $(filter %_summary.txt,$^)
+
+check-floorplan-neuquen_hje: $(TOP_BUILD)/place.def
+	python3 checks/floorplan_check.py neuquen_hje $< --lef '$(FLOW_HOME)/platforms/asap7/lef/*.lef' $(TOP_PARTITION_LEF) \
+	  --flow flow/neuquen_hje/floorplan.tcl flow/neuquen_hje/place.tcl
+
+# ---------------------------------------------------------------- clock tree
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb FORCE
+	$(call write_stamp,$(top_cts_inputs))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(TOP_ENV) $(LAYOUT) flow/neuquen_hje/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log
+
+cts-neuquen_hje: $(TOP_BUILD)/cts.odb $(call top_stage_timing,cts)
+	@cat $(filter %_summary.txt,$^)
+
+# ---------------------------------------------------------------- global route
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb FORCE
+	$(call write_stamp,$(top_grt_inputs))
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
+	$(TOP_ENV) $(LAYOUT) flow/neuquen_hje/grt.tcl 2>&1 | tee $(TOP_BUILD)/grt.log
+
+grt-neuquen_hje: $(TOP_BUILD)/grt.odb $(call top_stage_timing,grt)
+	@cat $(filter %_summary.txt,$^)
+
+# ---------------------------------------------------------------- timing per mode
+# One session for each stage and mode: timing/STAGE/MODE_summary.txt.
+define top_timing_rules
+$(TOP_BUILD)/timing/$(1)/%.stamp: $(TOP_BUILD)/$(1).odb FORCE
+	$$(call write_stamp,$$(call top_timing_inputs,$(1),$$*))
+
+$(TOP_BUILD)/timing/$(1)/%_summary.txt: $(TOP_BUILD)/timing/$(1)/%.stamp
+	STAGE=$(1) MODE=$$* $$(TOP_ENV) $$(LAYOUT) flow/neuquen_hje/timing.tcl 2>&1 | tee $(TOP_BUILD)/timing/$(1)/$$*.log
+endef
+$(foreach stage,place cts grt,$(eval $(call top_timing_rules,$(stage))))
