@@ -153,7 +153,6 @@ module neuquen_hje_tb;
   // configuration for packing
   int          tb_width    = 32;
   bit          tb_encoding = 0;
-  bit          tb_phase    = 0;
   int          tb_count    = 8;
 
   // ---------------------------------------------------------------- failures and end of run
@@ -499,7 +498,6 @@ module neuquen_hje_tb;
     push_beat(config_word(width, encoding, phase, clear, set_base, base_row, item_count), 1, 1, gap);
     tb_width    = width;
     tb_encoding = encoding;
-    tb_phase    = phase;
     tb_count    = item_count;
   endfunction
 
@@ -1143,13 +1141,13 @@ module neuquen_hje_tb;
       int width;
       width = round < 3 ? 32 : 12 + round;
       items.delete();
-      send_config(width, round % 2, 0, 6);
+      send_config(width, 1'(round % 2), 0, 6);
       for (int i = 0; i < 6; i++)
         items.push_back(item(table_key(round * 6 + i) & ((width == 32) ? 32'hFFFFFFFF : (32'h1 << width) - 1),
                              stimulus.range(1, 3)));
       send_items(items);
       items.delete();
-      send_config(width, (round + 1) % 2, 1, 10);
+      send_config(width, 1'((round + 1) % 2), 1, 10);
       for (int i = 0; i < 10; i++) begin
         key = table_key(stimulus.range(0, round * 6 + 5)) & ((width == 32) ? 32'hFFFFFFFF : (32'h1 << width) - 1);
         items.push_back(item(key, stimulus.range(0, 3)));
@@ -1162,12 +1160,12 @@ module neuquen_hje_tb;
     build_keys(0, 16, 1);
     items.delete();
     send_config(32, 1, 0, 2);
-    items.push_back(item(table_key(20), 16'hFFFF));
+    items.push_back(item(table_key(20), 65535));
     items.push_back(item(table_key(21), 2));
     send_items(items);
     items.delete();
     send_config(32, 1, 1, 32'hFFFF_FFFF);
-    items.push_back(item(miss_key(9), 16'hFFFF));
+    items.push_back(item(miss_key(9), 65535));
     items.push_back(item(table_key(4), 9000));
     items.push_back(item(table_key(20), 3));
     send_items(items);
