@@ -109,22 +109,65 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- order
-# Each branch is walked in bands 5 um high, west to east and back, and
-# the branches follow each other from the south (root) to the north
-# (emission), so a chain changes branch twice at most.
+# Flops behind one leaf clock gate follow each other, so that neighbours
+# on a chain share a branch of the tree and their shift paths need few
+# hold buffers. Each branch is walked in bands 5 um high, west to east
+# and back, gate group by gate group (by their centres) and within each
+# group; flops on a branch clock itself count as groups of one. The
+# branches follow each other from the root to the emission branch, so a
+# chain changes branch twice at most.
 set band [expr {5.0 * [$block getDbUnitsPerMicron]}]
+
+proc walk_key {x y} {
+  global band
+  set row [expr {int($y / $band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc walk {items} {
+  set keyed {}
+  foreach item $items {
+    lassign $item payload x y
+    lappend keyed [concat [walk_key $x $y] [list $payload]]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+}
 
 set order {}
 foreach branch $branch_order {
-  set walk {}
+  array unset groups
   foreach member $members($branch) {
     lassign $member inst x y
-    set row [expr {int($y / $band)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend walk [list $row $key $inst $branch]
+    set clock [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach term [$clock getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] &&
+        ![string match *u_gate_* [$driver getName]]} {
+      lappend groups([$clock getName]) $member
+    } else {
+      lappend groups([$inst getName]) $member
+    }
   }
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $walk]] {
-    lappend order [lrange $item 2 3]
+
+  set centres {}
+  foreach key [array names groups] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $groups($key) {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set count [llength $groups($key)]
+    lappend centres [list $key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  foreach key [walk $centres] {
+    foreach inst [walk $groups($key)] {
+      lappend order [list $inst $branch]
+    }
   }
 }
 
