@@ -43,9 +43,9 @@ module hje_front (
   logic [255:0] beat_data;
   logic         beat_last;
   logic         beat_user;
-  logic         beat_ready;
   logic         beat_bad;
   logic         beat_take;
+  logic         window_full;
 
   logic [4:0]   key_width;
   logic         run_length;
@@ -71,10 +71,9 @@ module hje_front (
     .beat_data     (beat_data),
     .beat_last     (beat_last),
     .beat_user     (beat_user),
-    .beat_ready    (beat_ready)
+    .beat_take     (beat_take),
+    .window_full   (window_full)
   );
-
-  assign beat_take = beat_valid & beat_ready;
 
   hje_config u_config (
     .clk          (root_clk),
@@ -113,9 +112,6 @@ module hje_front (
   logic         bundle_config;
   logic         bundle_late;
   logic         bundle_bad;
-  logic         bundle_clear;
-  logic         bundle_set_base;
-  logic [31:0]  bundle_base_row;
   logic         decoder_busy;
 
   hje_key_decoder u_key_decoder (
@@ -126,7 +122,8 @@ module hje_front (
     .beat_last         (beat_last),
     .beat_user         (beat_user),
     .beat_bad          (beat_bad),
-    .beat_ready        (beat_ready),
+    .beat_take         (beat_take),
+    .window_full       (window_full),
     .key_width         (key_width),
     .run_length        (run_length),
     .probe             (probe),
@@ -145,9 +142,6 @@ module hje_front (
     .bundle_config     (bundle_config),
     .bundle_late       (bundle_late),
     .bundle_bad        (bundle_bad),
-    .bundle_clear      (bundle_clear),
-    .bundle_set_base   (bundle_set_base),
-    .bundle_base_row   (bundle_base_row),
     .busy              (decoder_busy)
   );
 
@@ -184,10 +178,12 @@ module hje_front (
   logic [7:0]   request_lanes;
   logic [15:0]  request_op;
   logic [255:0] request_key;
-  logic [255:0] request_payload;
-  logic [7:0]   request_add_base;
+  logic [15:0]  request_part;
+  logic [151:0] request_payload;
   logic [15:0]  request_row_step;
   logic [31:0]  request_base;
+  logic         request_load;
+  logic [3:0]   request_load_parts;
   logic         collapser_busy;
 
   hje_run_collapser u_run_collapser (
@@ -206,9 +202,6 @@ module hje_front (
     .bundle_config     (bundle_config),
     .bundle_late       (bundle_late),
     .bundle_bad        (bundle_bad),
-    .bundle_clear      (bundle_clear),
-    .bundle_set_base   (bundle_set_base),
-    .bundle_base_row   (bundle_base_row),
     .tag_valid         (tag_valid),
     .tag_word          (tag_word),
     .tag_allocate      (tag_allocate),
@@ -222,10 +215,12 @@ module hje_front (
     .out_lanes         (request_lanes),
     .out_op            (request_op),
     .out_key           (request_key),
+    .out_part          (request_part),
     .out_payload       (request_payload),
-    .out_add_base      (request_add_base),
     .out_row_step      (request_row_step),
     .out_base          (request_base),
+    .out_load          (request_load),
+    .out_load_parts    (request_load_parts),
     .ctx_wr_en         (ctx_wr_en),
     .ctx_wr_addr       (ctx_wr_addr),
     .ctx_wr_mask       (ctx_wr_mask),
@@ -240,25 +235,27 @@ module hje_front (
   logic dispatch_busy;
 
   hje_hash_dispatch u_hash_dispatch (
-    .clk          (gated_clk),
-    .rst_n        (rst_n),
-    .in_valid     (request_valid),
-    .in_ready     (request_ready),
-    .in_lanes     (request_lanes),
-    .in_op        (request_op),
-    .in_key       (request_key),
-    .in_payload   (request_payload),
-    .in_add_base  (request_add_base),
-    .in_row_step  (request_row_step),
-    .in_base      (request_base),
-    .req_valid    (req_valid),
-    .req_op       (req_op),
-    .req_key      (req_key),
-    .req_set      (req_set),
-    .req_payload  (req_payload),
-    .req_wake     (req_wake),
-    .req_credit   (req_credit),
-    .busy         (dispatch_busy)
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .in_valid      (request_valid),
+    .in_ready      (request_ready),
+    .in_lanes      (request_lanes),
+    .in_op         (request_op),
+    .in_key        (request_key),
+    .in_part       (request_part),
+    .in_payload    (request_payload),
+    .in_row_step   (request_row_step),
+    .in_base       (request_base),
+    .in_load       (request_load),
+    .in_load_parts (request_load_parts),
+    .req_valid     (req_valid),
+    .req_op        (req_op),
+    .req_key       (req_key),
+    .req_set       (req_set),
+    .req_payload   (req_payload),
+    .req_wake      (req_wake),
+    .req_credit    (req_credit),
+    .busy          (dispatch_busy)
   );
 
   // ================================================================

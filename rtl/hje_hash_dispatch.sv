@@ -11,10 +11,12 @@ module hje_hash_dispatch (
   input  logic [7:0]   in_lanes,
   input  logic [15:0]  in_op,
   input  logic [255:0] in_key,
-  input  logic [255:0] in_payload,
-  input  logic [7:0]   in_add_base,
+  input  logic [15:0]  in_part,
+  input  logic [151:0] in_payload,
   input  logic [15:0]  in_row_step,
   input  logic [31:0]  in_base,
+  input  logic         in_load,
+  input  logic [3:0]   in_load_parts,
 
   output logic [31:0]  req_valid,
   output logic [15:0]  req_op,
@@ -33,95 +35,61 @@ module hje_hash_dispatch (
   import hje_pkg::OP_MARKER;
   import hje_pkg::key_hash;
 
+  localparam int OFFSET_BITS = 19;
+
   // ================================================================
-  // Hash stage
+  // Targets
   // ================================================================
 
-  logic [LANES-1:0] target [0:PARTS-1];
+  logic [LANES-1:0] target       [0:PARTS-1];
   logic [3:0]       target_count [0:PARTS-1];
-  logic [7:0]       lane_set [0:LANES-1];
-  logic [31:0]      lane_payload [0:LANES-1];
+  logic [PARTS-1:0] target_any;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [9:0]  hash;
-      logic [31:0] key;
-      logic        marker;
-      key    = in_key[32*lane +: 32];
-      hash   = key_hash(key);
-      marker = in_op[2*lane +: 2] == OP_MARKER;
-      lane_set[lane] = hash[9:2];
-      for (int p = 0; p < PARTS; p++)
-        target[p][lane] = in_lanes[lane] & (marker | (hash[1:0] == 2'(p)));
-      if (in_add_base[lane])
-        lane_payload[lane] = in_base + in_payload[32*lane +: 32] + {30'd0, in_row_step[2*lane +: 2]};
-      else
-        lane_payload[lane] = in_payload[32*lane +: 32];
-    end
     for (int p = 0; p < PARTS; p++) begin
       target_count[p] = '0;
-      for (int lane = 0; lane < LANES; lane++)
-        target_count[p] = target_count[p] + {3'd0, target[p][lane]};
-    end
-  end
-
-  logic             hash_valid;
-  logic [LANES-1:0] hash_target [0:PARTS-1];
-  logic [3:0]       hash_count  [0:PARTS-1];
-  logic [15:0]      hash_op;
-  logic [255:0]     hash_key;
-  logic [63:0]      hash_set;
-  logic [255:0]     hash_payload;
-  logic             fire;
-  logic             load;
-
-  assign in_ready = ~hash_valid | fire;
-  assign load     = in_valid & in_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      hash_valid <= 1'b0;
-    else if (in_ready)
-      hash_valid <= in_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hash_op  <= in_op;
-      hash_key <= in_key;
-      for (int p = 0; p < PARTS; p++) begin
-        hash_target[p] <= target[p];
-        hash_count[p]  <= target_count[p];
-      end
       for (int lane = 0; lane < LANES; lane++) begin
-        hash_set[8*lane +: 8]      <= lane_set[lane];
-        hash_payload[32*lane +: 32] <= lane_payload[lane];
+        target[p][lane] = in_lanes[lane] &
+                          ((in_op[2*lane +: 2] == OP_MARKER) | (in_part[2*lane +: 2] == 2'(p)));
+        target_count[p] = target_count[p] + {3'd0, target[p][lane]};
       end
+      target_any[p] = |target[p];
     end
   end
 
   // ================================================================
-  // Dispatch stage
+  // Credits
   // ================================================================
 
-  logic [5:0] credits [0:PARTS-1];
-  logic [3:0] sent    [0:PARTS-1];
+  logic [5:0]       credits [0:PARTS-1];
+  logic [3:0]       sent    [0:PARTS-1];
   logic [PARTS-1:0] enough;
+  logic             fire;
 
   // A bundle leaves whole, so that a marker reaches every partition in
   // the same cycle as the requests beside it.
   always_comb begin
     for (int p = 0; p < PARTS; p++)
-      enough[p] = {2'b00, hash_count[p]} <= credits[p];
+      enough[p] = {2'b00, target_count[p]} <= credits[p];
   end
 
-  assign fire = hash_valid & (&enough);
+  assign fire     = in_valid & (&enough);
+  assign in_ready = fire;
+
+  // Both credit sums are formed ahead of the late fire.
+  logic [5:0] credits_kept [0:PARTS-1];
+  logic [5:0] credits_sent [0:PARTS-1];
 
   always_comb begin
-    for (int p = 0; p < PARTS; p++)
-      sent[p] = fire ? hash_count[p] : 4'd0;
+    for (int p = 0; p < PARTS; p++) begin
+      sent[p]         = fire ? target_count[p] : 4'd0;
+      credits_kept[p] = credits[p] + {5'd0, req_credit[p]};
+      credits_sent[p] = credits_kept[p] - {2'b00, target_count[p]};
+    end
   end
 
+  // The wake leads the requests by one cycle: it follows the bundle being
+  // loaded, then the bundle waiting here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= '0;
@@ -131,19 +99,43 @@ module hje_hash_dispatch (
     end
     else begin
       for (int p = 0; p < PARTS; p++) begin
-        req_valid[8*p +: 8] <= fire ? hash_target[p] : 8'd0;
-        req_wake[p]         <= (load & (|target[p])) | (hash_valid & (|hash_target[p]));
-        credits[p]          <= credits[p] - {2'b00, sent[p]} + {5'd0, req_credit[p]};
+        req_valid[8*p +: 8] <= fire ? target[p] : 8'd0;
+        req_wake[p]         <= (in_load & in_load_parts[p]) | (in_valid & target_any[p]);
+        credits[p]          <= fire ? credits_sent[p] : credits_kept[p];
       end
+    end
+  end
+
+  // ================================================================
+  // Broadcast bus
+  // ================================================================
+
+  logic [7:0]  lane_set     [0:LANES-1];
+  logic [31:0] lane_payload [0:LANES-1];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [9:0]  hash;
+      logic [31:0] offset;
+      hash   = key_hash(in_key[32*lane +: 32]);
+      offset = 32'(in_payload[OFFSET_BITS*lane +: OFFSET_BITS]);
+      lane_set[lane] = hash[9:2];
+      // inserts and single probes carry a row, runs a tag, markers their bits
+      if (in_op[2*lane + 1])
+        lane_payload[lane] = offset;
+      else
+        lane_payload[lane] = in_base + offset + {30'd0, in_row_step[2*lane +: 2]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (fire) begin
-      req_op      <= hash_op;
-      req_key     <= hash_key;
-      req_set     <= hash_set;
-      req_payload <= hash_payload;
+      req_op  <= in_op;
+      req_key <= in_key;
+      for (int lane = 0; lane < LANES; lane++) begin
+        req_set[8*lane +: 8]      <= lane_set[lane];
+        req_payload[32*lane +: 32] <= lane_payload[lane];
+      end
     end
   end
 
@@ -156,7 +148,7 @@ module hje_hash_dispatch (
       credits_home = credits_home & (credits[p] == 6'(REQ_CREDITS));
   end
 
-  assign busy = hash_valid | (|req_valid) | (|req_wake) | ~credits_home;
+  assign busy = (|req_valid) | (|req_wake) | ~credits_home;
 
   // ---------------------------------------------------------------- checks
   for (genvar p = 0; p < PARTS; p++) begin : g_credit_check

@@ -17,27 +17,33 @@ module hje_input_port (
   output logic [255:0] beat_data,
   output logic         beat_last,
   output logic         beat_user,
-  input  logic         beat_ready
+  input  logic         beat_take,
+  input  logic         window_full
 );
 
-  logic beat_take;
   logic beat_load;
+  logic beat_held;
 
   // ---------------------------------------------------------------- handshake
-  // beat_ready comes straight from decoder flops, so tready stays a
-  // short path from registers.
-  assign beat_take     = beat_valid & beat_ready;
-  assign s_axis_tready = rst_n & ~input_hold & (~beat_valid | beat_ready);
-  assign beat_load     = s_axis_tvalid & s_axis_tready;
+  // tready is a register. It is raised only when the beat that may arrive
+  // next finds room: either this register is free after the edge, or the
+  // decoder's window is, and the window then takes the beat held here.
+  assign beat_load = s_axis_tvalid & s_axis_tready;
+  assign beat_held = beat_load | (beat_valid & ~beat_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s_axis_tready <= 1'b0;
+    else
+      s_axis_tready <= ~input_hold & ~(beat_held & window_full);
+  end
 
   // ---------------------------------------------------------------- register
   always_ff @(posedge clk) begin
     if (!rst_n)
       beat_valid <= 1'b0;
-    else if (beat_load)
-      beat_valid <= 1'b1;
-    else if (beat_take)
-      beat_valid <= 1'b0;
+    else
+      beat_valid <= beat_held;
   end
 
   always_ff @(posedge clk) begin

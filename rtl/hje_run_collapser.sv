@@ -19,9 +19,6 @@ module hje_run_collapser (
   input  logic         bundle_config,
   input  logic         bundle_late,
   input  logic         bundle_bad,
-  input  logic         bundle_clear,
-  input  logic         bundle_set_base,
-  input  logic [31:0]  bundle_base_row,
 
   input  logic [1:0]   tag_valid,
   input  logic [13:0]  tag_word,
@@ -38,10 +35,12 @@ module hje_run_collapser (
   output logic [7:0]   out_lanes,
   output logic [15:0]  out_op,
   output logic [255:0] out_key,
-  output logic [255:0] out_payload,
-  output logic [7:0]   out_add_base,
+  output logic [15:0]  out_part,
+  output logic [151:0] out_payload,
   output logic [15:0]  out_row_step,
   output logic [31:0]  out_base,
+  output logic         out_load,
+  output logic [3:0]   out_load_parts,
 
   output logic [1:0]   ctx_wr_en,
   output logic [13:0]  ctx_wr_addr,
@@ -71,6 +70,8 @@ module hje_run_collapser (
   logic [7:0]       open_tag;
   logic             alloc_memory;
   logic [31:0]      row_base;
+  logic [OFFSET_BITS-1:0] row_pending;
+  logic [31:0]      row_current;
 
   logic [LANES-1:0] present;
   logic [LANES-1:0] live;
@@ -94,6 +95,9 @@ module hje_run_collapser (
   assign present     = data_bundle ? bundle_lanes : '0;
   assign live        = present & ~processed;
   assign out_room    = ~out_valid | out_ready;
+
+  // The rows of a taken bundle are added one cycle late, off the row sums.
+  assign row_current = row_base + 32'(row_pending);
 
   // ================================================================
   // Row offsets within the bundle
@@ -136,8 +140,8 @@ module hje_run_collapser (
   logic [LANES-1:0] run_closes;
   logic [LANES-1:0] single;
   logic [LANES-1:0] run_probe;
-  logic [OFFSET_BITS-1:0] run_end_offset [0:LANES-1];
   logic [OFFSET_BITS-1:0] open_added;
+  logic [LANES:0]         open_end;
   logic             any_start;
   logic             open_write;
   logic             open_closed;
@@ -175,11 +179,15 @@ module hje_run_collapser (
     end
   end
 
+  // The open run grows by the rows before the first start.
   always_comb begin
-    run_end_offset[LANES-1] = rows_total;
-    for (int i = LANES - 2; i >= 0; i--)
-      run_end_offset[i] = run_start[i+1] ? rows_before[i+1] : run_end_offset[i+1];
-    open_added = run_start[0] ? '0 : run_end_offset[0];
+    open_end = '0;
+    for (int j = 0; j <= LANES; j++)
+      open_end[j] = ((j == LANES) ? 1'b1 : run_start[(j == LANES) ? 0 : j]) &
+                    ((j == 0) ? 1'b1 : ~|(run_start & LANES'((1 << j) - 1)));
+    open_added = '0;
+    for (int j = 0; j <= LANES; j++)
+      open_added = open_added | (open_end[j] ? rows_before[j] : '0);
   end
 
   assign any_start   = |run_start;
@@ -294,7 +302,15 @@ module hje_run_collapser (
   assign end_now    = data_bundle & bundle_end & lanes_done & out_room & lane_7_free;
   assign data_done  = lanes_done & (~bundle_end | end_now);
 
-  assign config_clear   = ~bundle_bad & bundle_clear;
+  // A configuration bundle carries its flags in lane 0 and base_row in lane 1.
+  logic        bundle_clear;
+  logic        bundle_set_base;
+  logic [31:0] bundle_base_row;
+
+  assign bundle_clear    = bundle_key[7];
+  assign bundle_set_base = bundle_key[8];
+  assign bundle_base_row = bundle_key[63:32];
+  assign config_clear    = ~bundle_bad & bundle_clear;
   assign config_markers = bundle_end | config_clear;
   assign config_done    = ~config_markers | out_room;
 
@@ -328,34 +344,42 @@ module hje_run_collapser (
   // Requests
   // ================================================================
 
-  logic [LANES-1:0] lane_valid;
-  logic [1:0]       lane_op      [0:LANES-1];
-  logic [31:0]      lane_key     [0:LANES-1];
-  logic [31:0]      lane_payload [0:LANES-1];
-  logic [LANES-1:0] lane_add_base;
-  logic [1:0]       lane_row_step [0:LANES-1];
-  logic [7:0]       first_tag_value;
-  logic [7:0]       second_tag_value;
-  logic             out_load;
+  logic [LANES-1:0]       lane_valid;
+  logic [1:0]             lane_op      [0:LANES-1];
+  logic [31:0]            lane_key     [0:LANES-1];
+  logic [1:0]             lane_part    [0:LANES-1];
+  logic [OFFSET_BITS-1:0] lane_payload [0:LANES-1];
+  logic [1:0]             lane_row_step [0:LANES-1];
+  logic [1:0]             key_part     [0:LANES-1];
+  logic [7:0]             first_tag_value;
+  logic [7:0]             second_tag_value;
 
   assign first_tag_value  = {tag_word[7*alloc_memory +: 7], alloc_memory};
   assign second_tag_value = {tag_word[7*other_memory +: 7], other_memory};
+
+  // partition of each key, hash bits 1:0
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [9:0] hash;
+      hash        = hje_pkg::key_hash(key[i]);
+      key_part[i] = hash[1:0];
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane]    = 1'b0;
       lane_op[lane]       = OP_PROBE;
       lane_key[lane]      = key[lane];
-      lane_payload[lane]  = {{(32 - OFFSET_BITS){1'b0}}, rows_before[lane]};
-      lane_add_base[lane] = 1'b1;
+      lane_part[lane]     = key_part[lane];
+      lane_payload[lane]  = rows_before[lane];
       lane_row_step[lane] = 2'd0;
 
       if (probe_step) begin
         lane_valid[lane] = probe_in_step[lane] & run_start[lane];
         if (run_probe[lane]) begin
-          lane_op[lane]       = OP_RUN;
-          lane_payload[lane]  = {24'd0, second_tag[lane] ? second_tag_value : first_tag_value};
-          lane_add_base[lane] = 1'b0;
+          lane_op[lane]      = OP_RUN;
+          lane_payload[lane] = OFFSET_BITS'(second_tag[lane] ? second_tag_value : first_tag_value);
         end
       end
       else begin
@@ -365,7 +389,8 @@ module hje_run_collapser (
           if (build_in_step[i] && 6'(lane) >= slot_start[i] && 6'(lane) < slot_end[i]) begin
             lane_valid[lane]    = 1'b1;
             lane_key[lane]      = key[i];
-            lane_payload[lane]  = {{(32 - OFFSET_BITS){1'b0}}, rows_before[i]};
+            lane_part[lane]     = key_part[i];
+            lane_payload[lane]  = rows_before[i];
             lane_row_step[lane] = 2'(6'(lane) - slot_start[i]);
           end
         end
@@ -375,23 +400,30 @@ module hje_run_collapser (
     // markers take the top lanes, after every request of the step
     if (bundle_valid & bundle_config) begin
       if (bundle_end) begin
-        lane_valid[6]    = 1'b1;
-        lane_op[6]       = OP_MARKER;
-        lane_payload[6]  = end_marker;
-        lane_add_base[6] = 1'b0;
+        lane_valid[6]   = 1'b1;
+        lane_op[6]      = OP_MARKER;
+        lane_payload[6] = OFFSET_BITS'(end_marker);
       end
       if (config_clear) begin
-        lane_valid[7]    = 1'b1;
-        lane_op[7]       = OP_MARKER;
-        lane_payload[7]  = clear_marker;
-        lane_add_base[7] = 1'b0;
+        lane_valid[7]   = 1'b1;
+        lane_op[7]      = OP_MARKER;
+        lane_payload[7] = OFFSET_BITS'(clear_marker);
       end
     end
     else if (end_now) begin
-      lane_valid[7]    = 1'b1;
-      lane_op[7]       = OP_MARKER;
-      lane_payload[7]  = end_marker;
-      lane_add_base[7] = 1'b0;
+      lane_valid[7]   = 1'b1;
+      lane_op[7]      = OP_MARKER;
+      lane_payload[7] = OFFSET_BITS'(end_marker);
+    end
+  end
+
+  // partitions that the loaded requests reach, for the dispatch wake
+  always_comb begin
+    for (int p = 0; p < hje_pkg::PARTS; p++) begin
+      out_load_parts[p] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        out_load_parts[p] = out_load_parts[p] |
+                            (lane_valid[lane] & ((lane_op[lane] == OP_MARKER) | (lane_part[lane] == 2'(p))));
     end
   end
 
@@ -407,13 +439,13 @@ module hje_run_collapser (
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_lanes <= lane_valid;
-      out_base  <= row_base;
+      out_base  <= row_current;
       for (int lane = 0; lane < LANES; lane++) begin
-        out_op[2*lane +: 2]        <= lane_op[lane];
-        out_key[32*lane +: 32]     <= lane_key[lane];
-        out_payload[32*lane +: 32] <= lane_payload[lane];
-        out_add_base[lane]         <= lane_add_base[lane];
-        out_row_step[2*lane +: 2]  <= lane_row_step[lane];
+        out_op[2*lane +: 2]                         <= lane_op[lane];
+        out_key[32*lane +: 32]                      <= lane_key[lane];
+        out_part[2*lane +: 2]                       <= lane_part[lane];
+        out_payload[OFFSET_BITS*lane +: OFFSET_BITS] <= lane_payload[lane];
+        out_row_step[2*lane +: 2]                   <= lane_row_step[lane];
       end
     end
   end
@@ -450,6 +482,7 @@ module hje_run_collapser (
       open_tag     <= '0;
       alloc_memory <= 1'b0;
       row_base     <= '0;
+      row_pending  <= '0;
     end
     else begin
       if (bundle_take) begin
@@ -472,10 +505,14 @@ module hje_run_collapser (
 
       alloc_memory <= alloc_memory ^ (|first_tag & ~|second_tag);
 
-      if (bundle_take & data_bundle)
-        row_base <= row_base + {{(32 - OFFSET_BITS){1'b0}}, rows_total};
-      else if (bundle_take & bundle_config & ~bundle_bad & bundle_set_base)
-        row_base <= bundle_base_row;
+      if (bundle_take & bundle_config & ~bundle_bad & bundle_set_base) begin
+        row_base    <= bundle_base_row;
+        row_pending <= '0;
+      end
+      else begin
+        row_base    <= row_current;
+        row_pending <= (bundle_take & data_bundle) ? rows_total : '0;
+      end
     end
   end
 
@@ -508,26 +545,38 @@ module hje_run_collapser (
   logic [OFFSET_BITS-1:0] second_end;
   logic                   second_closed;
 
+  // Each run ends at the next start or at the end of the bundle, picked
+  // one-hot so that the row sums feed a single selection level.
+  logic [LANES:0] first_end_at;
+  logic [LANES:0] second_end_at;
+
   always_comb begin
     first_start   = '0;
-    first_end     = '0;
-    first_closed  = 1'b0;
     second_start  = '0;
-    second_end    = '0;
+    first_closed  = 1'b0;
     second_closed = 1'b0;
+    first_end_at  = '0;
+    second_end_at = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (first_tag[i]) begin
-        first_start  = rows_before[i];
-        first_end    = run_end_offset[i];
-        first_closed = run_closes[i];
+      for (int j = i + 1; j <= LANES; j++) begin
+        logic ends_here;
+        ends_here = ((j == LANES) ? 1'b1 : run_start[(j == LANES) ? 0 : j]);
+        for (int k = i + 1; k < j; k++)
+          ends_here = ends_here & ~run_start[k];
+        first_end_at[j]  = first_end_at[j]  | (first_tag[i]  & ends_here);
+        second_end_at[j] = second_end_at[j] | (second_tag[i] & ends_here);
       end
-      if (second_tag[i]) begin
-        second_start  = rows_before[i];
-        second_end    = run_end_offset[i];
-        second_closed = run_closes[i];
-      end
+      first_start   = first_start   | (first_tag[i]  ? rows_before[i] : '0);
+      second_start  = second_start  | (second_tag[i] ? rows_before[i] : '0);
+      first_closed  = first_closed  | (first_tag[i]  & run_closes[i]);
+      second_closed = second_closed | (second_tag[i] & run_closes[i]);
     end
-
+    first_end  = '0;
+    second_end = '0;
+    for (int j = 1; j <= LANES; j++) begin
+      first_end  = first_end  | (first_end_at[j]  ? rows_before[j] : '0);
+      second_end = second_end | (second_end_at[j] ? rows_before[j] : '0);
+    end
     for (int m = 0; m < 2; m++) begin
       if (open_write && open_tag[0] == 1'(m)) begin
         step_write[m]  = 1'b1;
@@ -564,7 +613,7 @@ module hje_run_collapser (
   end
 
   always_ff @(posedge clk) begin
-    write_base <= row_base;
+    write_base <= row_current;
     for (int m = 0; m < 2; m++) begin
       if (step_write[m]) begin
         write_word[m]   <= step_word[m];
@@ -619,14 +668,22 @@ module hje_run_collapser (
     end
   end
 
+  logic [1:0] ctx_full;
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (write_valid[m]) begin
+        ctx_full[m]             <= write_full[m];
         ctx_wr_addr[7*m +: 7]   <= write_word[m];
-        ctx_wr_mask[64*m +: 64] <= write_full[m] ? '1 : {32'hFFFF_FFFF, 32'h0000_0000};
         ctx_wr_data[64*m +: 64] <= {write_closed[m], word_rows[m], write_full[m] ? word_start[m] : 32'd0};
       end
     end
+  end
+
+  // the length half is always written
+  always_comb begin
+    for (int m = 0; m < 2; m++)
+      ctx_wr_mask[64*m +: 64] = {32'hFFFF_FFFF, {32{ctx_full[m]}}};
   end
 
   assign busy = out_valid | (|write_valid) | (|ctx_wr_en);
