@@ -117,14 +117,19 @@ module hje_hash_dispatch (
     for (int lane = 0; lane < LANES; lane++) begin
       logic [9:0]  hash;
       logic [31:0] offset;
+      logic [OFFSET_BITS:0]    low;
+      logic [31-OFFSET_BITS:0] high;
       hash   = key_hash(in_key[32*lane +: 32]);
       offset = 32'(in_payload[OFFSET_BITS*lane +: OFFSET_BITS]);
       lane_set[lane] = hash[9:2];
       // inserts and single probes carry a row, runs a tag, markers their bits
+      // carry select: the offset reaches bit 18 only
+      low  = {1'b0, in_base[OFFSET_BITS-1:0]} + {1'b0, offset[OFFSET_BITS-1:0]} + (OFFSET_BITS+1)'(in_row_step[2*lane +: 2]);
+      high = in_base[31:OFFSET_BITS] + (32-OFFSET_BITS)'(low[OFFSET_BITS]);
       if (in_op[2*lane + 1])
         lane_payload[lane] = offset;
       else
-        lane_payload[lane] = in_base + offset + {30'd0, in_row_step[2*lane +: 2]};
+        lane_payload[lane] = {high, low[OFFSET_BITS-1:0]};
     end
   end
 

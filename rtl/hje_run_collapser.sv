@@ -64,7 +64,7 @@ module hje_run_collapser (
 
   // ---------------------------------------------------------------- state
   logic [LANES-1:0] processed;
-  logic [5:0]       insert_base;
+  logic [4:0]       group_base;
   logic             open_valid;
   logic [31:0]      open_key;
   logic [7:0]       open_tag;
@@ -92,7 +92,8 @@ module hje_run_collapser (
   assign data_bundle = bundle_valid & ~bundle_config;
   assign probe_step  = data_bundle & bundle_probe;
   assign build_step  = data_bundle & ~bundle_probe;
-  assign present     = data_bundle ? bundle_lanes : '0;
+  // Lanes of a bundle not yet valid reach no register: every step needs bundle_valid.
+  assign present     = bundle_config ? '0 : bundle_lanes;
   assign live        = present & ~processed;
   assign out_room    = ~out_valid | out_ready;
 
@@ -241,44 +242,74 @@ module hje_run_collapser (
   // Build phase: inserts
   // ================================================================
 
-  logic [2:0]       inserts        [0:LANES-1];
-  logic [5:0]       inserts_pair   [0:LANES-1];
-  logic [5:0]       inserts_quad   [0:LANES-1];
-  logic [5:0]       inserts_octet  [0:LANES-1];
-  logic [5:0]       inserts_before [0:LANES];
-  logic [5:0]       slot_start     [0:LANES-1];
-  logic [5:0]       slot_end       [0:LANES-1];
+  // Bit-packed keys are inserted from their own lanes. A run-length pair
+  // takes one lane pair for one or two rows and two lane pairs for three
+  // or four, at most four lane pairs a step, so that the rows of one pair
+  // stay together and in input order.
+  localparam int GROUPS = LANES / 2;
+
+  logic [2:0]       inserts       [0:LANES-1];
+  logic [1:0]       groups        [0:LANES-1];
+  logic [4:0]       groups_pair   [0:LANES-1];
+  logic [4:0]       groups_quad   [0:LANES-1];
+  logic [4:0]       groups_before [0:LANES];
+  logic [4:0]       group_start   [0:LANES-1];
+  logic [4:0]       group_end     [0:LANES-1];
   logic [LANES-1:0] build_in_step;
   logic [LANES-1:0] long_pair;
-  logic [5:0]       slots_used;
+  logic [4:0]       groups_used;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       long_pair[i] = bundle_run_length & (length[i] > 16'd4);
-      if (!present[i])
-        inserts[i] = 3'd0;
-      else if (bundle_run_length)
-        inserts[i] = long_pair[i] ? 3'd4 : length[i][2:0];
-      else
-        inserts[i] = 3'd1;
+      inserts[i]   = long_pair[i] ? 3'd4 : length[i][2:0];
+      groups[i]    = ~present[i] ? 2'd0 : ((inserts[i] > 3'd2) ? 2'd2 : 2'd1);
     end
-    for (int i = 0; i < LANES; i++)
-      inserts_pair[i] = {3'b000, inserts[i]} + ((i >= 1) ? {3'b000, inserts[(i >= 1) ? i - 1 : 0]} : 6'd0);
-    for (int i = 0; i < LANES; i++)
-      inserts_quad[i] = inserts_pair[i] + ((i >= 2) ? inserts_pair[(i >= 2) ? i - 2 : 0] : 6'd0);
-    for (int i = 0; i < LANES; i++)
-      inserts_octet[i] = inserts_quad[i] + ((i >= 4) ? inserts_quad[(i >= 4) ? i - 4 : 0] : 6'd0);
-    inserts_before[0] = '0;
-    for (int i = 0; i < LANES; i++)
-      inserts_before[i+1] = inserts_octet[i];
 
-    slots_used = '0;
+    for (int i = 0; i < LANES; i++)
+      groups_pair[i] = {3'b000, groups[i]} + ((i >= 1) ? {3'b000, groups[(i >= 1) ? i - 1 : 0]} : 5'd0);
+    for (int i = 0; i < LANES; i++)
+      groups_quad[i] = groups_pair[i] + ((i >= 2) ? groups_pair[(i >= 2) ? i - 2 : 0] : 5'd0);
+    groups_before[0] = '0;
+    for (int i = 0; i < LANES; i++)
+      groups_before[i+1] = groups_quad[i] + ((i >= 4) ? groups_quad[(i >= 4) ? i - 4 : 0] : 5'd0);
+
+    groups_used = '0;
     for (int i = 0; i < LANES; i++) begin
-      slot_start[i]    = inserts_before[i] - insert_base;
-      slot_end[i]      = inserts_before[i+1] - insert_base;
-      build_in_step[i] = build_step & live[i] & out_room & (slot_end[i] <= 6'd8);
+      group_start[i]   = groups_before[i] - group_base;
+      group_end[i]     = groups_before[i+1] - group_base;
+      build_in_step[i] = build_step & live[i] & out_room & (~bundle_run_length | (group_end[i] <= 5'(GROUPS)));
       if (build_in_step[i])
-        slots_used = slot_end[i];
+        groups_used = group_end[i];
+    end
+  end
+
+  // ---------------------------------------------------------------- lane pairs
+  logic [GROUPS-1:0]      group_valid;
+  logic                   group_half    [0:GROUPS-1];
+  logic [2:0]             group_inserts [0:GROUPS-1];
+  logic [31:0]            group_key     [0:GROUPS-1];
+  logic [1:0]             group_part    [0:GROUPS-1];
+  logic [OFFSET_BITS-1:0] group_rows    [0:GROUPS-1];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_valid[g]   = 1'b0;
+      group_half[g]    = 1'b0;
+      group_inserts[g] = '0;
+      group_key[g]     = '0;
+      group_part[g]    = '0;
+      group_rows[g]    = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (build_in_step[i] && 5'(g) >= group_start[i] && 5'(g) < group_end[i]) begin
+          group_valid[g]   = 1'b1;
+          group_half[g]    = 5'(g) != group_start[i];
+          group_inserts[g] = inserts[i];
+          group_key[g]     = key[i];
+          group_part[g]    = key_part[i];
+          group_rows[g]    = rows_before[i];
+        end
+      end
     end
   end
 
@@ -289,6 +320,7 @@ module hje_run_collapser (
   logic [LANES-1:0] in_step;
   logic             lanes_done;
   logic             lane_7_free;
+  logic             build_lane_7;
   logic             end_now;
   logic             data_done;
   logic             config_markers;
@@ -298,7 +330,9 @@ module hje_run_collapser (
 
   assign in_step    = probe_step ? probe_in_step : build_in_step;
   assign lanes_done = ~|(live & ~in_step);
-  assign lane_7_free = probe_step ? ~(probe_in_step[7] & run_start[7]) : (slots_used <= 6'd7);
+  assign build_lane_7 = bundle_run_length ? (group_valid[GROUPS-1] & group_half[GROUPS-1] & (group_inserts[GROUPS-1] == 3'd4))
+                                         : build_in_step[LANES-1];
+  assign lane_7_free = probe_step ? ~(probe_in_step[7] & run_start[7]) : ~build_lane_7;
   assign end_now    = data_bundle & bundle_end & lanes_done & out_room & lane_7_free;
   assign data_done  = lanes_done & (~bundle_end | end_now);
 
@@ -368,6 +402,8 @@ module hje_run_collapser (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] row_step;
+      row_step            = {group_half[lane/2], 1'(lane % 2)};
       lane_valid[lane]    = 1'b0;
       lane_op[lane]       = OP_PROBE;
       lane_key[lane]      = key[lane];
@@ -383,16 +419,16 @@ module hje_run_collapser (
         end
       end
       else begin
-        // insert crossbar: output slot to source pair
         lane_op[lane] = OP_INSERT;
-        for (int i = 0; i < LANES; i++) begin
-          if (build_in_step[i] && 6'(lane) >= slot_start[i] && 6'(lane) < slot_end[i]) begin
-            lane_valid[lane]    = 1'b1;
-            lane_key[lane]      = key[i];
-            lane_part[lane]     = key_part[i];
-            lane_payload[lane]  = rows_before[i];
-            lane_row_step[lane] = 2'(6'(lane) - slot_start[i]);
-          end
+        if (bundle_run_length) begin
+          lane_valid[lane]    = group_valid[lane/2] & ({1'b0, row_step} < group_inserts[lane/2]);
+          lane_key[lane]      = group_key[lane/2];
+          lane_part[lane]     = group_part[lane/2];
+          lane_payload[lane]  = group_rows[lane/2];
+          lane_row_step[lane] = row_step;
+        end
+        else begin
+          lane_valid[lane] = build_in_step[lane];
         end
       end
     end
@@ -436,8 +472,10 @@ module hje_run_collapser (
       out_valid <= |lane_valid;
   end
 
+  // The register follows every step that finds room, which keeps the
+  // late lane decisions off its enable.
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (out_room) begin
       out_lanes <= lane_valid;
       out_base  <= row_current;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -476,7 +514,7 @@ module hje_run_collapser (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       processed    <= '0;
-      insert_base  <= '0;
+      group_base   <= '0;
       open_valid   <= 1'b0;
       open_key     <= '0;
       open_tag     <= '0;
@@ -487,11 +525,11 @@ module hje_run_collapser (
     else begin
       if (bundle_take) begin
         processed   <= '0;
-        insert_base <= '0;
+        group_base  <= '0;
       end
       else begin
         processed   <= processed | in_step;
-        insert_base <= insert_base + (build_step ? slots_used : 6'd0);
+        group_base  <= group_base + ((build_step & bundle_run_length) ? groups_used : 5'd0);
       end
 
       if (|new_open) begin
