@@ -23,19 +23,23 @@ module hje_input_port (
 
   logic beat_load;
   logic beat_held;
+  logic ready;
 
   // ---------------------------------------------------------------- handshake
-  // tready is a register. It is raised only when the beat that may arrive
-  // next finds room: either this register is free after the edge, or the
-  // decoder's window is, and the window then takes the beat held here.
-  assign beat_load = s_axis_tvalid & s_axis_tready;
-  assign beat_held = beat_load | (beat_valid & ~beat_take);
+  // The room decision is a register. It is raised only when the beat that
+  // may arrive next finds room: either this register is free after the
+  // edge, or the decoder's window is, and the window then takes the beat
+  // held here. The reset and the MBIST hold, both registers too, mask it
+  // in the same cycle, so no beat is taken while the core is in reset.
+  assign beat_load     = s_axis_tvalid & s_axis_tready;
+  assign beat_held     = beat_load | (beat_valid & ~beat_take);
+  assign s_axis_tready = ready & rst_n & ~input_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     else
-      s_axis_tready <= ~input_hold & ~(beat_held & window_full);
+      ready <= ~input_hold & ~(beat_held & window_full);
   end
 
   // ---------------------------------------------------------------- register
