@@ -286,8 +286,9 @@ as it is.
 
 ``trst_n`` resets the TAP to Test-Logic-Reset with IDCODE selected and
 leaves the core alone, unless SCAN_MODE or MBIST_RUN was the current
-instruction (section 8.3). After power-up ``trst_n`` must be asserted
-while ``tck`` runs for at least one cycle.
+instruction (section 8.3). After power-up ``rst_n`` and ``trst_n`` must
+be low together at least once, which clears the TAP's record of an
+active test mode; ``tck`` need not run for the core to leave reset.
 
 8 Test
 ======
