@@ -733,9 +733,9 @@ module neuquen_hje_tb;
 
   // MBIST run through the TAP
   task automatic mbist_run(logic [19:0] expected_fail, bit traffic);
-    bit         done;
+    bit          done;
     logic [19:0] fail_bits;
-    int         polls;
+    int          polls;
 
     tap_ir(IR_MBIST_RUN);
     wait_cycles(40);
