@@ -20,7 +20,7 @@ read_spef $build/final.spef
 # ---------------------------------------------------------------- views
 file mkdir $views
 write_abstract_lef $views/${design}.lef
-write_verilog      $views/final.v
+write_verilog      -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $views/final.v
 write_sdc          $views/${design}.sdc
 
 set chain_file $views/${design}_scan_chains.txt
