@@ -108,8 +108,19 @@ module hje_result_queue
   assign busy = (fill != '0) || rsp_valid || rsp_wake || (credits != CREDITS_FULL);
 
   // ---------------------------------------------------------------- checks
+  // Checks start at the first reset, because simulation from a random
+  // start holds arbitrary state until then. The flag is not logic of the
+  // design: only the checks read it, and synthesis drops it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n == 1'b0)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!send || credits != '0)
         else $error("result sent without a credit");
       assert (credits <= CREDITS_FULL)

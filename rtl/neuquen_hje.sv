@@ -376,21 +376,32 @@ module neuquen_hje
   assign scan_out = partition_scan_out & {32{test_mode}};
 
   // ---------------------------------------------------------------- wake and gate checks
+  // Checks start at the first reset, because simulation from a random
+  // start holds arbitrary state until then. The flag is not logic of the
+  // design: only the checks read it, and synthesis drops it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n_sync == 1'b0)
+      checks_armed <= 1'b1;
+
   for (genvar p = 0; p < 4; p++) begin : g_wake_check
-    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
       (|req_valid[8*p +: 8]) |-> $past(req_wake[p]))
       else $error("req_valid to partition %0d without req_wake", p);
 
-    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
       rsp_valid[p] |-> $past(rsp_wake[p]))
       else $error("rsp_valid from partition %0d without rsp_wake", p);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
     u_front.beat_take |-> front_enable)
     else $error("decode clock gated while a beat enters the branch");
 
-  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
     (|rsp_valid || m_axis_tvalid) |-> emission_enable)
     else $error("emission clock gated with a result or beat pending");
 
