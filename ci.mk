@@ -24,9 +24,9 @@ ci:
 
 # ---------------------------------------------------------------- function
 ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_OUT)/$*-function
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j 12 --out $(CI_OUT)/$*-function
 
-CI_FUNCTION = lock,design,bench
+CI_FUNCTION = lock,design,bench,mutants
 
 # ---------------------------------------------------------------- partition flow
 # The flow through global placement fails on an untimed end, a constraint
