@@ -16,8 +16,6 @@ set_propagated_clock [all_clocks]
 source flow/rules.tcl
 source flow/table_partition/report.tcl
 
-set rules $platform/rcx_patterns.rules
-
 # ---------------------------------------------------------------- detailed route
 read_guides $build/grt.guide
 
@@ -33,13 +31,15 @@ global_connect
 check_placement
 source flow/table_partition/taps.tcl
 
+# ---------------------------------------------------------------- results
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_db  $build/final.odb
+write_def $build/final.def
+
 # ---------------------------------------------------------------- extracted timing
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef  $build/final.spef
 report_design_area
 stage_report $build route
-
-# ---------------------------------------------------------------- results
-write_db  $build/final.odb
-write_def $build/final.def
