@@ -23,12 +23,13 @@ module hje_tag_free_list (
   logic [WORDS-1:0] first_mask;
   logic [6:0]       first_word;
   logic             first_valid;
-  logic             take;
+  logic             next_valid;
+  logic [6:0]       next_word;
+  logic             fill;
+  logic             fill_valid;
   logic [7:0]       outstanding;
 
   // ---------------------------------------------------------------- first free word
-  // The head is held apart from the bitmap, so that an allocation only
-  // selects a register and the search runs on registers alone.
   always_comb begin
     first_mask  = '0;
     first_word  = '0;
@@ -42,9 +43,12 @@ module hje_tag_free_list (
     first_mask[first_word] = first_valid;
   end
 
-  assign take = ~head_valid | allocate;
+  // ---------------------------------------------------------------- two-word queue
+  // The queue refills whenever its second place is empty, so the search and
+  // the bitmap never wait for the late allocation of this cycle.
+  assign fill       = ~next_valid;
+  assign fill_valid = fill & first_valid;
 
-  // ---------------------------------------------------------------- bitmap and head
   // The word is decoded only on a release, because the emitter leaves it
   // unknown until its first one.
   logic [WORDS-1:0] release_mask;
@@ -55,31 +59,53 @@ module hje_tag_free_list (
     if (!rst_n) begin
       free_words <= '1;
       head_valid <= 1'b0;
-      head_word  <= '0;
+      next_valid <= 1'b0;
     end
     else begin
-      free_words <= (free_words & ~(take ? first_mask : '0)) | release_mask;
-      if (take) begin
-        head_valid <= first_valid;
-        head_word  <= first_word;
+      free_words <= (free_words & ~(fill ? first_mask : '0)) | release_mask;
+      if (allocate) begin
+        head_valid <= next_valid | fill_valid;
+        next_valid <= 1'b0;
+      end
+      else begin
+        head_valid <= head_valid | fill_valid;
+        next_valid <= next_valid | (head_valid & fill_valid);
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (allocate)
+      head_word <= next_valid ? next_word : first_word;
+    else if (!head_valid)
+      head_word <= first_word;
+
+    if (!allocate && head_valid && fill_valid)
+      next_word <= first_word;
+  end
+
   // ---------------------------------------------------------------- words in use
+  logic [7:0] outstanding_held;
+  logic [7:0] outstanding_taken;
+
+  assign outstanding_held  = outstanding - {7'd0, release_valid};
+  assign outstanding_taken = outstanding_held + 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       outstanding <= '0;
     else
-      outstanding <= outstanding + {7'd0, allocate} - {7'd0, release_valid};
+      outstanding <= allocate ? outstanding_taken : outstanding_held;
   end
 
   assign all_free = outstanding == 8'd0;
-  assign busy     = ~head_valid & (|free_words);
+  assign busy     = fill & (|free_words);
 
   // ---------------------------------------------------------------- checks
   no_double_release : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    release_valid |-> !free_words[release_word] && !(head_valid && head_word == release_word));
+    release_valid |-> !free_words[release_word] &&
+                      !(head_valid && head_word == release_word) &&
+                      !(next_valid && next_word == release_word));
 
   allocate_from_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     allocate |-> head_valid && !free_words[head_word]);
