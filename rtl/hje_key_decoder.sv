@@ -313,8 +313,8 @@ module hje_key_decoder (
       length = stage_1_run_length ? shift[k+1][15:0] : 16'd1;
 
       item_key[32*k +: 32]    = shift[k][47:16] & key_mask;
-      item_length[16*k +: 16] = length;
       item_lanes[k]           = (4'(k) < stage_1_count) & (length != 16'd0);
+      item_length[16*k +: 16] = item_lanes[k] ? length : 16'd0;
       item_single[k]          = length == 16'd1;
     end
   end
@@ -353,35 +353,24 @@ module hje_key_decoder (
     end
   end
 
+  // The source is picked by the spare's valid bit alone, so the late take
+  // of the collapser reaches only the enable of the main register.
   always_ff @(posedge clk) begin
-    if (main_free & spare_valid) begin
-      bundle_lanes      <= spare_lanes;
-      bundle_single_row <= spare_single_row;
-      bundle_key        <= spare_key;
-      bundle_length     <= spare_length;
-      bundle_run_length <= spare_run_length;
-      bundle_probe      <= spare_probe;
-      bundle_end        <= spare_end;
-      bundle_short      <= spare_short;
-      bundle_config     <= spare_config;
-      bundle_late       <= spare_late;
-      bundle_bad        <= spare_bad;
-    end
-    else if (main_free & stage_2_push) begin
-      bundle_lanes      <= item_lanes;
-      bundle_single_row <= item_single;
-      bundle_key        <= item_key;
-      bundle_length     <= item_length;
-      bundle_run_length <= stage_1_run_length;
-      bundle_probe      <= stage_1_probe;
-      bundle_end        <= stage_1_end;
-      bundle_short      <= stage_1_short;
-      bundle_config     <= stage_1_config;
-      bundle_late       <= stage_1_late;
-      bundle_bad        <= stage_1_bad;
+    if (main_free) begin
+      bundle_lanes      <= spare_valid ? spare_lanes       : item_lanes;
+      bundle_single_row <= spare_valid ? spare_single_row  : item_single;
+      bundle_key        <= spare_valid ? spare_key         : item_key;
+      bundle_length     <= spare_valid ? spare_length      : item_length;
+      bundle_run_length <= spare_valid ? spare_run_length  : stage_1_run_length;
+      bundle_probe      <= spare_valid ? spare_probe       : stage_1_probe;
+      bundle_end        <= spare_valid ? spare_end         : stage_1_end;
+      bundle_short      <= spare_valid ? spare_short       : stage_1_short;
+      bundle_config     <= spare_valid ? spare_config      : stage_1_config;
+      bundle_late       <= spare_valid ? spare_late        : stage_1_late;
+      bundle_bad        <= spare_valid ? spare_bad         : stage_1_bad;
     end
 
-    if (~main_free & stage_2_push) begin
+    if (stage_2_push) begin
       spare_lanes      <= item_lanes;
       spare_single_row <= item_single;
       spare_key        <= item_key;

@@ -70,8 +70,9 @@ module hje_run_collapser (
   logic [7:0]       open_tag;
   logic             alloc_memory;
   logic [31:0]      row_base;
-  logic [OFFSET_BITS-1:0] row_pending;
   logic [31:0]      row_current;
+  logic             pending_valid;
+  logic [OFFSET_BITS-1:0] rows_held [1:LANES];
 
   logic [LANES-1:0] present;
   logic [LANES-1:0] live;
@@ -92,13 +93,14 @@ module hje_run_collapser (
   assign data_bundle = bundle_valid & ~bundle_config;
   assign probe_step  = data_bundle & bundle_probe;
   assign build_step  = data_bundle & ~bundle_probe;
-  // Lanes of a bundle not yet valid reach no register: every step needs bundle_valid.
-  assign present     = bundle_config ? '0 : bundle_lanes;
+  // Lanes of a bundle not yet valid reach no register: every step needs
+  // bundle_valid. A configuration bundle carries no lanes.
+  assign present     = bundle_lanes;
   assign live        = present & ~processed;
   assign out_room    = ~out_valid | out_ready;
 
   // The rows of a taken bundle are added one cycle late, off the row sums.
-  assign row_current = row_base + 32'(row_pending);
+  assign row_current = row_base + (pending_valid ? 32'(rows_held[LANES]) : 32'd0);
 
   // ================================================================
   // Row offsets within the bundle
@@ -109,12 +111,11 @@ module hje_run_collapser (
   logic [OFFSET_BITS-1:0] rows_quad   [0:LANES-1];
   logic [OFFSET_BITS-1:0] rows_octet  [0:LANES-1];
   logic [OFFSET_BITS-1:0] rows_before [0:LANES];
-  logic [OFFSET_BITS-1:0] rows_total;
 
-  // log-depth prefix sum
+  // log-depth prefix sum, absent lanes having length 0
   always_comb begin
     for (int i = 0; i < LANES; i++)
-      rows_item[i] = present[i] ? {3'b000, length[i]} : '0;
+      rows_item[i] = {3'b000, length[i]};
     for (int i = 0; i < LANES; i++)
       rows_pair[i] = rows_item[i] + ((i >= 1) ? rows_item[(i >= 1) ? i - 1 : 0] : '0);
     for (int i = 0; i < LANES; i++)
@@ -126,11 +127,12 @@ module hje_run_collapser (
       rows_before[i+1] = rows_octet[i];
   end
 
-  assign rows_total = rows_before[LANES];
-
   // ================================================================
   // Probe phase: runs
   // ================================================================
+  // Every decision is formed twice, for a step with room at the output
+  // and for one without, and out_room picks between them last, because
+  // it arrives late from the dispatch credits.
 
   logic [LANES-1:0] equal_open;
   logic [LANES-1:0] same_as_prior;
@@ -203,40 +205,59 @@ module hje_run_collapser (
   logic             second_allowed;
   logic [1:0]       tag_limit;
   logic [LANES-1:0] probe_live;
-  logic [LANES-1:0] one_before;
-  logic [LANES-1:0] two_before;
-  logic [LANES-1:0] blocked;
+  logic [LANES-1:0] tagged_live;
+  logic [LANES-1:0] start_live;
+  logic [1:0]       tagged_item   [0:LANES-1];
+  logic [1:0]       tagged_pair   [0:LANES-1];
+  logic [1:0]       tagged_quad   [0:LANES-1];
+  logic [1:0]       tagged_upto   [0:LANES-1];
+  logic [LANES-1:0] starts_upto;
   logic [LANES-1:0] probe_in_step;
+  logic [LANES-1:0] probe_held;
   logic [LANES-1:0] first_tag;
   logic [LANES-1:0] second_tag;
+  logic             probe_done;
+  logic             probe_done_held;
 
   assign other_memory   = ~alloc_memory;
   assign second_allowed = tag_valid[other_memory] & ~open_write;
   assign tag_limit      = ~tag_valid[alloc_memory] ? 2'd0 : (second_allowed ? 2'd2 : 2'd1);
   assign probe_live     = probe_step ? live : '0;
+  assign tagged_live    = probe_live & run_probe;
+  assign start_live     = probe_live & run_start;
+
+  // run probes up to each lane, counted to three by log-depth sums
+  function automatic logic [1:0] add_saturated(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum           = {1'b0, a} + {1'b0, b};
+    add_saturated = sum[2] ? 2'd3 : sum[1:0];
+  endfunction
 
   always_comb begin
+    for (int i = 0; i < LANES; i++)
+      tagged_item[i] = {1'b0, tagged_live[i]};
+    for (int i = 0; i < LANES; i++)
+      tagged_pair[i] = (i >= 1) ? add_saturated(tagged_item[i], tagged_item[(i >= 1) ? i - 1 : 0]) : tagged_item[i];
+    for (int i = 0; i < LANES; i++)
+      tagged_quad[i] = (i >= 2) ? add_saturated(tagged_pair[i], tagged_pair[(i >= 2) ? i - 2 : 0]) : tagged_pair[i];
+    for (int i = 0; i < LANES; i++)
+      tagged_upto[i] = (i >= 4) ? add_saturated(tagged_quad[i], tagged_quad[(i >= 4) ? i - 4 : 0]) : tagged_quad[i];
+  end
+
+  // A lane goes with room when the run probes up to it fit the free tags,
+  // and without room only ahead of the first start.
+  always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      one_before[i] = 1'b0;
-      two_before[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        two_before[i] = two_before[i] | (one_before[i] & run_probe[j] & probe_live[j]);
-        one_before[i] = one_before[i] | (run_probe[j] & probe_live[j]);
-      end
-      blocked[i] = probe_live[i] &
-                   ((run_start[i] & ~out_room) |
-                    (run_probe[i] & ((tag_limit == 2'd0) |
-                                     ((tag_limit == 2'd1) & one_before[i]) |
-                                     two_before[i])));
-    end
-    for (int i = 0; i < LANES; i++) begin
-      probe_in_step[i] = probe_live[i];
-      for (int j = 0; j <= i; j++)
-        probe_in_step[i] = probe_in_step[i] & ~blocked[j];
-      first_tag[i]  = probe_in_step[i] & run_probe[i] & ~one_before[i];
-      second_tag[i] = probe_in_step[i] & run_probe[i] & one_before[i];
+      starts_upto[i]   = |(start_live & LANES'((2 << i) - 1));
+      probe_in_step[i] = probe_live[i] & (tagged_upto[i] <= tag_limit);
+      probe_held[i]    = probe_live[i] & ~starts_upto[i];
+      first_tag[i]     = tagged_live[i] & (tagged_upto[i] == 2'd1) & (tag_limit != 2'd0);
+      second_tag[i]    = tagged_live[i] & (tagged_upto[i] == 2'd2) & (tag_limit == 2'd2);
     end
   end
+
+  assign probe_done      = tagged_upto[LANES-1] <= tag_limit;
+  assign probe_done_held = ~|start_live;
 
   // ================================================================
   // Build phase: inserts
@@ -274,11 +295,12 @@ module hje_run_collapser (
     for (int i = 0; i < LANES; i++)
       groups_before[i+1] = groups_quad[i] + ((i >= 4) ? groups_quad[(i >= 4) ? i - 4 : 0] : 5'd0);
 
+    // lanes that fit the step if it finds room
     groups_used = '0;
     for (int i = 0; i < LANES; i++) begin
       group_start[i]   = groups_before[i] - group_base;
       group_end[i]     = groups_before[i+1] - group_base;
-      build_in_step[i] = build_step & live[i] & out_room & (~bundle_run_length | (group_end[i] <= 5'(GROUPS)));
+      build_in_step[i] = build_step & live[i] & (~bundle_run_length | (group_end[i] <= 5'(GROUPS)));
       if (build_in_step[i])
         groups_used = group_end[i];
     end
@@ -291,6 +313,16 @@ module hje_run_collapser (
   logic [31:0]            group_key     [0:GROUPS-1];
   logic [1:0]             group_part    [0:GROUPS-1];
   logic [OFFSET_BITS-1:0] group_rows    [0:GROUPS-1];
+  logic [1:0]             key_part      [0:LANES-1];
+
+  // partition of each key, hash bits 1:0
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [9:0] hash;
+      hash        = hje_pkg::key_hash(key[i]);
+      key_part[i] = hash[1:0];
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -318,23 +350,30 @@ module hje_run_collapser (
   // ================================================================
 
   logic [LANES-1:0] in_step;
+  logic [LANES-1:0] held_in_step;
   logic             lanes_done;
+  logic             held_done;
   logic             lane_7_free;
   logic             build_lane_7;
   logic             end_now;
+  logic             end_ready;
   logic             data_done;
   logic             config_markers;
   logic             config_clear;
-  logic             config_done;
+  logic             take_ready;
+  logic             take_held;
   logic             overflow_now;
 
-  assign in_step    = probe_step ? probe_in_step : build_in_step;
-  assign lanes_done = ~|(live & ~in_step);
+  assign in_step      = probe_step ? probe_in_step : build_in_step;
+  assign held_in_step = probe_step ? probe_held : '0;
+  assign lanes_done   = probe_step ? probe_done : ~|(live & ~build_in_step);
+  assign held_done    = probe_step ? probe_done_held : ~|live;
   assign build_lane_7 = bundle_run_length ? (group_valid[GROUPS-1] & group_half[GROUPS-1] & (group_inserts[GROUPS-1] == 3'd4))
                                          : build_in_step[LANES-1];
-  assign lane_7_free = probe_step ? ~(probe_in_step[7] & run_start[7]) : ~build_lane_7;
-  assign end_now    = data_bundle & bundle_end & lanes_done & out_room & lane_7_free;
-  assign data_done  = lanes_done & (~bundle_end | end_now);
+  assign lane_7_free  = probe_step ? ~(probe_in_step[7] & run_start[7]) : ~build_lane_7;
+  assign end_ready    = data_bundle & bundle_end & lanes_done & lane_7_free;
+  assign end_now      = out_room & end_ready;
+  assign data_done    = lanes_done & (~bundle_end | end_ready);
 
   // A configuration bundle carries its flags in lane 0 and base_row in lane 1.
   logic        bundle_clear;
@@ -345,21 +384,24 @@ module hje_run_collapser (
   assign bundle_set_base = bundle_key[8];
   assign bundle_base_row = bundle_key[63:32];
   assign config_clear    = ~bundle_bad & bundle_clear;
-  assign config_markers = bundle_end | config_clear;
-  assign config_done    = ~config_markers | out_room;
+  assign config_markers  = bundle_end | config_clear;
 
-  assign bundle_take  = bundle_valid & (bundle_config ? config_done : data_done);
+  assign take_ready  = bundle_valid & (bundle_config | data_done);
+  assign take_held   = bundle_valid & (bundle_config ? ~config_markers : (held_done & ~bundle_end));
+  assign bundle_take = out_room ? take_ready : take_held;
 
   always_comb begin
     overflow_now = 1'b0;
     for (int i = 0; i < LANES; i++)
-      overflow_now = overflow_now | (build_step & build_in_step[i] & long_pair[i]);
+      overflow_now = overflow_now | (build_in_step[i] & long_pair[i]);
   end
 
-  assign overflow_set = overflow_now;
-  assign format_set   = (end_now & bundle_short) |
-                        (bundle_valid & bundle_config & config_done & (bundle_late | bundle_bad));
-  assign flags_clear  = bundle_valid & bundle_config & config_done & config_clear;
+  logic config_taken;
+
+  assign config_taken = bundle_valid & bundle_config & (out_room | ~config_markers);
+  assign overflow_set = out_room & overflow_now;
+  assign format_set   = (end_now & bundle_short) | (config_taken & (bundle_late | bundle_bad));
+  assign flags_clear  = config_taken & config_clear;
 
   // ---------------------------------------------------------------- marker payloads
   logic [31:0] end_marker;
@@ -377,6 +419,8 @@ module hje_run_collapser (
   // ================================================================
   // Requests
   // ================================================================
+  // Lanes are formed as if the step finds room: the register loads them
+  // only then.
 
   logic [LANES-1:0]       lane_valid;
   logic [1:0]             lane_op      [0:LANES-1];
@@ -384,21 +428,11 @@ module hje_run_collapser (
   logic [1:0]             lane_part    [0:LANES-1];
   logic [OFFSET_BITS-1:0] lane_payload [0:LANES-1];
   logic [1:0]             lane_row_step [0:LANES-1];
-  logic [1:0]             key_part     [0:LANES-1];
   logic [7:0]             first_tag_value;
   logic [7:0]             second_tag_value;
 
   assign first_tag_value  = {tag_word[7*alloc_memory +: 7], alloc_memory};
   assign second_tag_value = {tag_word[7*other_memory +: 7], other_memory};
-
-  // partition of each key, hash bits 1:0
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [9:0] hash;
-      hash        = hje_pkg::key_hash(key[i]);
-      key_part[i] = hash[1:0];
-    end
-  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -446,24 +480,24 @@ module hje_run_collapser (
         lane_payload[7] = OFFSET_BITS'(clear_marker);
       end
     end
-    else if (end_now) begin
+    else if (end_ready) begin
       lane_valid[7]   = 1'b1;
       lane_op[7]      = OP_MARKER;
       lane_payload[7] = OFFSET_BITS'(end_marker);
     end
   end
 
-  // partitions that the loaded requests reach, for the dispatch wake
+  // The dispatch wake takes every partition that a lane still to go or a
+  // marker of this bundle may reach, which covers the lanes loaded.
   always_comb begin
     for (int p = 0; p < hje_pkg::PARTS; p++) begin
-      out_load_parts[p] = 1'b0;
+      out_load_parts[p] = bundle_end | (bundle_config & config_clear);
       for (int lane = 0; lane < LANES; lane++)
-        out_load_parts[p] = out_load_parts[p] |
-                            (lane_valid[lane] & ((lane_op[lane] == OP_MARKER) | (lane_part[lane] == 2'(p))));
+        out_load_parts[p] = out_load_parts[p] | (live[lane] & (key_part[lane] == 2'(p)));
     end
   end
 
-  assign out_load = out_room & (|lane_valid);
+  assign out_load = out_room & bundle_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -495,6 +529,8 @@ module hje_run_collapser (
   logic [LANES-1:0] new_open;
   logic [31:0]      new_open_key;
   logic [7:0]       new_open_tag;
+  logic [1:0]       tag_taken;
+  logic             set_base;
 
   always_comb begin
     new_open     = probe_in_step & run_start & ~run_closes;
@@ -508,19 +544,20 @@ module hje_run_collapser (
     end
   end
 
-  assign tag_allocate[0] = alloc_memory ? |second_tag : |first_tag;
-  assign tag_allocate[1] = alloc_memory ? |first_tag  : |second_tag;
+  assign tag_taken[0]    = alloc_memory ? |second_tag : |first_tag;
+  assign tag_taken[1]    = alloc_memory ? |first_tag  : |second_tag;
+  assign tag_allocate[0] = out_room & tag_taken[0];
+  assign tag_allocate[1] = out_room & tag_taken[1];
+  assign set_base        = bundle_valid & bundle_config & ~bundle_bad & bundle_set_base & (out_room | ~config_markers);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      processed    <= '0;
-      group_base   <= '0;
-      open_valid   <= 1'b0;
-      open_key     <= '0;
-      open_tag     <= '0;
-      alloc_memory <= 1'b0;
-      row_base     <= '0;
-      row_pending  <= '0;
+      processed     <= '0;
+      group_base    <= '0;
+      open_valid    <= 1'b0;
+      alloc_memory  <= 1'b0;
+      row_base      <= '0;
+      pending_valid <= 1'b0;
     end
     else begin
       if (bundle_take) begin
@@ -528,29 +565,26 @@ module hje_run_collapser (
         group_base  <= '0;
       end
       else begin
-        processed   <= processed | in_step;
-        group_base  <= group_base + ((build_step & bundle_run_length) ? groups_used : 5'd0);
+        processed   <= processed | (out_room ? in_step : held_in_step);
+        group_base  <= group_base + ((out_room & build_step & bundle_run_length) ? groups_used : 5'd0);
       end
 
-      if (|new_open) begin
+      if (out_room & (|new_open))
         open_valid <= 1'b1;
-        open_key   <= new_open_key;
-        open_tag   <= new_open_tag;
-      end
-      else if (open_write) begin
+      else if (open_write)
         open_valid <= ~open_closed;
-      end
 
-      alloc_memory <= alloc_memory ^ (|first_tag & ~|second_tag);
+      alloc_memory <= alloc_memory ^ (out_room & |first_tag & ~|second_tag);
 
-      if (bundle_take & bundle_config & ~bundle_bad & bundle_set_base) begin
-        row_base    <= bundle_base_row;
-        row_pending <= '0;
-      end
-      else begin
-        row_base    <= row_current;
-        row_pending <= (bundle_take & data_bundle) ? rows_total : '0;
-      end
+      row_base      <= set_base ? bundle_base_row : row_current;
+      pending_valid <= bundle_take & data_bundle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_room & (|new_open)) begin
+      open_key <= new_open_key;
+      open_tag <= new_open_tag;
     end
   end
 
@@ -562,39 +596,40 @@ module hje_run_collapser (
   // of a run come back far later than that.
 
   logic [1:0]             write_valid;
-  logic [6:0]             write_word   [0:1];
+  logic [6:0]             write_word     [0:1];
   logic [1:0]             write_full;
   logic [1:0]             write_closed;
-  logic [OFFSET_BITS-1:0] write_start  [0:1];
-  logic [OFFSET_BITS-1:0] write_end    [0:1];
+  logic [LANES:0]         write_start_at [0:1];
+  logic [LANES:0]         write_end_at   [0:1];
+  logic [OFFSET_BITS-1:0] write_start    [0:1];
+  logic [OFFSET_BITS-1:0] write_end      [0:1];
   logic [31:0]            write_base;
   logic [30:0]            open_rows;
 
   logic [1:0]             step_write;
-  logic [6:0]             step_word    [0:1];
+  logic [6:0]             step_word      [0:1];
   logic [1:0]             step_full;
   logic [1:0]             step_closed;
-  logic [OFFSET_BITS-1:0] step_start   [0:1];
-  logic [OFFSET_BITS-1:0] step_end     [0:1];
-  logic [OFFSET_BITS-1:0] first_start;
-  logic [OFFSET_BITS-1:0] first_end;
+  logic [LANES:0]         step_start_at  [0:1];
+  logic [LANES:0]         step_end_at    [0:1];
   logic                   first_closed;
-  logic [OFFSET_BITS-1:0] second_start;
-  logic [OFFSET_BITS-1:0] second_end;
   logic                   second_closed;
 
-  // Each run ends at the next start or at the end of the bundle, picked
-  // one-hot so that the row sums feed a single selection level.
+  // Each run ends at the next start or at the end of the bundle. The ends
+  // are picked as lane positions, and the row sums at those positions are
+  // read from their own register in the next cycle.
+  logic [LANES:0] first_start_at;
+  logic [LANES:0] second_start_at;
   logic [LANES:0] first_end_at;
   logic [LANES:0] second_end_at;
 
   always_comb begin
-    first_start   = '0;
-    second_start  = '0;
-    first_closed  = 1'b0;
-    second_closed = 1'b0;
-    first_end_at  = '0;
-    second_end_at = '0;
+    first_closed    = 1'b0;
+    second_closed   = 1'b0;
+    first_start_at  = {1'b0, first_tag};
+    second_start_at = {1'b0, second_tag};
+    first_end_at    = '0;
+    second_end_at   = '0;
     for (int i = 0; i < LANES; i++) begin
       for (int j = i + 1; j <= LANES; j++) begin
         logic ends_here;
@@ -604,41 +639,33 @@ module hje_run_collapser (
         first_end_at[j]  = first_end_at[j]  | (first_tag[i]  & ends_here);
         second_end_at[j] = second_end_at[j] | (second_tag[i] & ends_here);
       end
-      first_start   = first_start   | (first_tag[i]  ? rows_before[i] : '0);
-      second_start  = second_start  | (second_tag[i] ? rows_before[i] : '0);
       first_closed  = first_closed  | (first_tag[i]  & run_closes[i]);
       second_closed = second_closed | (second_tag[i] & run_closes[i]);
     end
-    first_end  = '0;
-    second_end = '0;
-    for (int j = 1; j <= LANES; j++) begin
-      first_end  = first_end  | (first_end_at[j]  ? rows_before[j] : '0);
-      second_end = second_end | (second_end_at[j] ? rows_before[j] : '0);
-    end
     for (int m = 0; m < 2; m++) begin
       if (open_write && open_tag[0] == 1'(m)) begin
-        step_write[m]  = 1'b1;
-        step_word[m]   = open_tag[7:1];
-        step_full[m]   = 1'b0;
-        step_closed[m] = open_closed;
-        step_start[m]  = '0;
-        step_end[m]    = open_added;
+        step_write[m]    = 1'b1;
+        step_word[m]     = open_tag[7:1];
+        step_full[m]     = 1'b0;
+        step_closed[m]   = open_closed;
+        step_start_at[m] = '0;
+        step_end_at[m]   = open_end;
       end
       else if (alloc_memory == 1'(m)) begin
-        step_write[m]  = |first_tag;
-        step_word[m]   = tag_word[7*m +: 7];
-        step_full[m]   = 1'b1;
-        step_closed[m] = first_closed;
-        step_start[m]  = first_start;
-        step_end[m]    = first_end;
+        step_write[m]    = out_room & (|first_tag);
+        step_word[m]     = tag_word[7*m +: 7];
+        step_full[m]     = 1'b1;
+        step_closed[m]   = first_closed;
+        step_start_at[m] = first_start_at;
+        step_end_at[m]   = first_end_at;
       end
       else begin
-        step_write[m]  = |second_tag;
-        step_word[m]   = tag_word[7*m +: 7];
-        step_full[m]   = 1'b1;
-        step_closed[m] = second_closed;
-        step_start[m]  = second_start;
-        step_end[m]    = second_end;
+        step_write[m]    = out_room & (|second_tag);
+        step_word[m]     = tag_word[7*m +: 7];
+        step_full[m]     = 1'b1;
+        step_closed[m]   = second_closed;
+        step_start_at[m] = second_start_at;
+        step_end_at[m]   = second_end_at;
       end
     end
   end
@@ -652,13 +679,25 @@ module hje_run_collapser (
 
   always_ff @(posedge clk) begin
     write_base <= row_current;
+    for (int j = 1; j <= LANES; j++)
+      rows_held[j] <= rows_before[j];
     for (int m = 0; m < 2; m++) begin
-      if (step_write[m]) begin
-        write_word[m]   <= step_word[m];
-        write_full[m]   <= step_full[m];
-        write_closed[m] <= step_closed[m];
-        write_start[m]  <= step_start[m];
-        write_end[m]    <= step_end[m];
+      write_word[m]     <= step_word[m];
+      write_full[m]     <= step_full[m];
+      write_closed[m]   <= step_closed[m];
+      write_start_at[m] <= step_start_at[m];
+      write_end_at[m]   <= step_end_at[m];
+    end
+  end
+
+  // row sums at the picked positions, position 0 being none
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      write_start[m] = '0;
+      write_end[m]   = '0;
+      for (int j = 1; j <= LANES; j++) begin
+        write_start[m] = write_start[m] | (write_start_at[m][j] ? rows_held[j] : '0);
+        write_end[m]   = write_end[m]   | (write_end_at[m][j]   ? rows_held[j] : '0);
       end
     end
   end
@@ -728,7 +767,8 @@ module hje_run_collapser (
 
   // ---------------------------------------------------------------- checks
   one_write_per_memory : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(open_write && |first_tag && open_tag[0] == alloc_memory) && !(open_write && |second_tag));
+    !(open_write && out_room && |first_tag && open_tag[0] == alloc_memory) &&
+    !(open_write && out_room && |second_tag));
 
   tag_when_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (!tag_allocate[0] || tag_valid[0]) && (!tag_allocate[1] || tag_valid[1]));
