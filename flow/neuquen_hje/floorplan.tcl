@@ -29,22 +29,26 @@ link_design $design
 # channel between them up. The partitions sit flush with the die edges,
 # so the height is that of the stack, and the spine is sized from the
 # netlist's cell area, every flop outside the TAP counted as its scan
-# twin, at 55% of the top's own area (spine and channels):
+# twin, at 45% of the top's own area (spine and channels):
 #
-#   die area = 4 partitions + 4 memories + cell area / 0.55
+#   die area = 4 partitions + 4 memories + cell area / 0.45
 #   spine    = die area / stack height - 2 partitions - 2 channels
 #
-# The 59,355-cell netlist has 9,441 um2 of cells once scanned, so
-# 50,032 + 3,674 + 9,441 / 0.55 = 70,871 um2 over 222.2 um of height
-# gives a 62.9 um spine and a die of 319.0 x 222.2 um (1.44:1). A 4:3 die
-# would need 4.4 um bands along the north and south edges instead, half
-# of which the row halo takes, and the placer then saw 72% of its rows
-# filled. The spine stays 40 um or wider, where the output buffer banks
-# fit one above the other. SPINE_WIDTH sets it by hand.
+# The 44,262-cell netlist has 7,699 um2 of cells once scanned, so
+# 50,032 + 3,674 + 7,699 / 0.45 = 70,815 um2 over 222.2 um of height
+# gives a 62.7 um spine and a die of 318.7 x 222.2 um (1.43:1). At 55%
+# the spine came to 48.7 um, and the global route then failed after hold
+# repair: the request and result buses of the east partitions crowd the
+# channel mouths at their pins, and the memories on the spine's axis
+# leave few tracks across it. A die of exactly 4:3 would need bands along
+# the north and south edges instead, over the partitions, and half of
+# their height goes to the row halo. The spine stays 40 um or wider,
+# where the output buffer banks fit one above the other. SPINE_WIDTH sets
+# it by hand.
 set site_width  0.054
 set row_height  0.27
 set channel     10.0
-set utilisation 0.55
+set utilisation 0.45
 set least_spine 40.0
 
 set db               [ord::get_db]
