@@ -1,0 +1,22 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+table_partition_01_scan,table_partition,d37586d,scan,-111.5,,0.7,,,6694,ideal clocks; scan_out budget half the period behind the lockup latch
+table_partition_01_scan,table_partition,2b860bb,scan,44.2,0.0,0.8,,,6694,ideal clocks; scan_out budget 30% of the period
+table_partition_02_cts,table_partition,de947db,cts,-53.0,-53.0,-28.7,,,,tree built; clock gate enable short before repair
+table_partition_02_cts,table_partition,de947db,cts,36.5,0.0,10.0,,,6806,repaired at SS and FF with a hold margin of 10 ps
+table_partition_03_route,table_partition,d37586d,grt,20.1,0.0,-2.5,5,,6860,first layout; 25% of the tracks held back; before repair
+table_partition_03_route,table_partition,de947db,grt,30.8,0.0,0.8,0,,6806,15% held back; before repair
+table_partition_03_route,table_partition,de947db,grt,34.5,0.0,10.1,0,,6858,15% held back; repaired; kept
+table_partition_03_route,table_partition,de947db,route,37.0,0.0,8.3,0,0,6873,hold margin 12 ps at global route; 771 more buffers; dropped
+table_partition_03_route,table_partition,de947db,route,37.0,0.0,7.5,0,0,6858,extracted; kept
+neuquen_hje_01_outline,neuquen_hje,cce009a,place,,,,,,,"4:3 die with bands: placer rows 72.5% full; spine only: 67.9%; spine only kept"
+neuquen_hje_02_place,neuquen_hje,cce009a,place,-432.3,,-8.7,,,,"first run: static buffers dropped, scan_out without time, 516 of 12417 flops on chains"
+neuquen_hje_02_place,neuquen_hje,429444f,place,-237.0,-184564.5,-8.7,,,9465,"59355 cells: buffers kept, scan_out from fall, chains stitched after repair"
+neuquen_hje_03_cts,neuquen_hje,429444f,cts,-202.0,-216150.6,0.9,,,,"51959 cells, chains by location: 8797 hold buffers"
+neuquen_hje_03_cts,neuquen_hje,6eab472,cts,-220.4,-227069.2,3.5,,,,"51959 cells, chains by leaf clock gate: 5235 hold buffers"
+neuquen_hje_04_grt,neuquen_hje,6eab472,grt,-4269.6,-4672329.8,,0,,,"44225 cells, 48.5 um spine: design repair on routes added 22947 buffers; stopped"
+neuquen_hje_04_grt,neuquen_hje,67ffb0a,grt,,,,GRT-0116,,,"44262 cells, 48.7 um spine, 25% held back: 4053 nets for 4048 tracks across the spine"
+neuquen_hje_04_grt,neuquen_hje,67ffb0a,grt,-306.3,,-11.4,GRT-0232,,,"48.7 um spine, 15% held back: congestion after hold repair"
+neuquen_hje_04_grt,neuquen_hje,67ffb0a,grt,-89.0,-78841.7,8.8,0,,9088,"62.0 um spine: routed and repaired, 612 edges over the adjusted count"
+neuquen_hje_02_place,neuquen_hje,67ffb0a,place,-205.7,-109794.8,-8.5,,,8637,"final: 44262 cells, 45% outline, 62.7 um spine"
+neuquen_hje_03_cts,neuquen_hje,67ffb0a,cts,-60.7,-22654.9,10.0,,,9131,"final: 3660 hold buffers"
+neuquen_hje_04_grt,neuquen_hje,67ffb0a,grt,-137.7,-66519.0,10.0,0,,9203,"final: 813 edges over the adjusted count, none over the full"
