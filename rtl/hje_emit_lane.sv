@@ -20,16 +20,20 @@ module hje_emit_lane
   output logic [6:0]   context_word,
   input  logic         context_grant,
   input  logic [127:0] context_data,
+  input  logic [1:0]   context_none,
+  input  logic [1:0]   context_one,
 
   output logic         free_request,
   output logic [7:0]   free_tag,
   input  logic         free_grant,
 
   output logic [3:0]   offer,
-  output logic [2:0]   offer_count,
+  output logic [3:0]   offer_level,
   output logic [31:0]  probe_row,
   output logic [127:0] build_row,
   input  logic [3:0]   take,
+  input  logic         cleared,
+  input  logic [3:0]   level_left,
 
   output logic         marker_held,
   output logic [3:0]   marker_flags,
@@ -136,18 +140,32 @@ module hje_emit_lane
 
   // Two staged runs alternate between two held words. A word is used
   // straight from the memory in the cycle it arrives.
-  logic [63:0] held [2];
+  logic [63:0] held      [2];
+  logic [1:0]  held_none;
+  logic [1:0]  held_one;
   logic        push_slot;
   logic        pop_slot;
   logic        stage_wait;
   logic        wait_slot;
   logic        wait_memory;
   logic [63:0] live_context;
+  logic        live_none;
+  logic        live_one;
+  logic        load_live;
   logic [63:0] load_context;
+  logic        load_none;
+  logic        load_one;
   logic        reread_request;
 
+  // Row counts of zero and one come flagged with the words, so that no
+  // decision waits for a wide compare.
   assign live_context = wait_memory ? context_data[127:64] : context_data[63:0];
-  assign load_context = (stage_wait && wait_slot == pop_slot) ? live_context : held[pop_slot];
+  assign live_none    = wait_memory ? context_none[1] : context_none[0];
+  assign live_one     = wait_memory ? context_one[1]  : context_one[0];
+  assign load_live    = stage_wait & (wait_slot == pop_slot);
+  assign load_context = load_live ? live_context : held[pop_slot];
+  assign load_none    = load_live ? live_none : held_none[pop_slot];
+  assign load_one     = load_live ? live_one  : held_one[pop_slot];
 
   assign head_go = head_valid & stage_room & (~head_run | (context_grant & ~reread_request));
 
@@ -173,8 +191,11 @@ module hje_emit_lane
 
   always_ff @(posedge clk)
     for (int s = 0; s < 2; s++)
-      if (stage_wait && wait_slot == 1'(s))
-        held[s] <= live_context;
+      if (stage_wait && wait_slot == 1'(s)) begin
+        held[s]      <= live_context;
+        held_none[s] <= live_none;
+        held_one[s]  <= live_one;
+      end
 
   // ==================================================================
   // Active result and run expansion
@@ -184,13 +205,16 @@ module hje_emit_lane
   logic [1:0]   active_kind;
   logic [3:0]   active_hit;
   logic [3:0]   active_offer;
-  logic [2:0]   active_count;
+  logic [3:0]   active_level;
   logic [31:0]  active_row;
   logic [127:0] active_build;
   logic [7:0]   active_tag;
-  logic [30:0]  remaining;
+  logic [30:0]  emitted;
   logic [30:0]  counted;
-  logic [30:0]  recounted;
+  logic [2:0]   row_full;
+  logic [2:0]   emitted_full;
+  logic         rows_none;
+  logic         rows_one;
   logic         closed;
   logic         reread_wait;
   logic         settle;
@@ -200,58 +224,123 @@ module hje_emit_lane
   logic         is_run;
   logic         is_marker;
   logic         has_hits;
-  logic         steady;
+  logic         run_steady;
   logic         pending;
   logic         last_row;
-  logic         cleared;
+  logic         advance_ready;
+  logic         finish_ready;
+  logic         finish_now;
+  logic         retire_ready;
   logic         advance;
   logic         finish_run;
   logic         retire;
+  logic [3:0]   left;
+  logic         next_none;
+  logic         next_one;
+  logic         two_left;
 
-  function automatic logic [2:0] ones(input logic [3:0] bits);
-    ones = {2'b0, bits[0]} + {2'b0, bits[1]} + {2'b0, bits[2]} + {2'b0, bits[3]};
+  // thermometer code of the bits set
+  function automatic logic [3:0] level(input logic [3:0] bits);
+    level[0] = |bits;
+    level[1] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) |
+               (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+    level[2] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) |
+               (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
+    level[3] = &bits;
+  endfunction
+
+  // a + b == 0 without a carry chain: every carry must equal the sum
+  // bit it cancels, which fixes it to a | b of the bit below.
+  function automatic logic sum_is_zero(input logic [30:0] a, input logic [30:0] b);
+    logic [30:0] carry;
+    carry       = {a[29:0] | b[29:0], 1'b0};
+    sum_is_zero = ((a ^ b) == carry);
+  endfunction
+
+  // Counters step by bytes. The carry into a byte comes from flags in
+  // flops that mark the bytes below as all ones, so an increment is only
+  // eight bits deep.
+  function automatic logic [31:0] byte_step(input logic [31:0] value, input logic [2:0] full);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      byte_step[8*k +: 8] = value[8*k +: 8] + {7'd0, carry};
+      if (k < 3)
+        carry = carry & full[k];
+    end
+  endfunction
+
+  // flags after a step
+  function automatic logic [2:0] byte_step_full(input logic [31:0] value, input logic [2:0] full);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      byte_step_full[k] = carry ? (value[8*k +: 8] == 8'hFE) : (value[8*k +: 8] == 8'hFF);
+      carry             = carry & full[k];
+    end
+  endfunction
+
+  function automatic logic [2:0] byte_full(input logic [31:0] value);
+    for (int k = 0; k < 3; k++)
+      byte_full[k] = (value[8*k +: 8] == 8'hFF);
   endfunction
 
   assign is_probe  = (active_kind == RSP_PROBE);
   assign is_run    = (active_kind == RSP_RUN);
   assign is_marker = (active_kind == RSP_MARKER);
 
-  // A run that missed every way has no rows to expand. A re-read comes
-  // once the rows counted so far are done: the late word is stored as it
-  // is, with the old count negated beside it, and the rows left are their
-  // sum one cycle later.
-  assign has_hits  = (active_hit != 4'd0);
-  assign steady    = ~reread_wait & ~settle;
-  assign pending   = has_hits & (remaining != 31'd0);
-  assign last_row  = closed & (remaining == 31'd1);
-  assign recounted = remaining + counted;
+  // A run that missed every way has no rows to expand. The rows left
+  // (counted less emitted) are never formed: two flags tell whether none
+  // or one is left. A re-read comes once the rows counted so far are
+  // done, and waits one more cycle before the expansion goes on.
+  assign has_hits   = (active_hit != 4'd0);
+  assign run_steady = active_valid & is_run & ~reread_wait & ~settle;
+  assign pending    = has_hits & ~rows_none;
+  assign last_row   = closed & rows_one;
+
+  // Everything but the slot grant is settled from registers, so the
+  // grant comes last in each lane decision.
+  assign advance_ready = run_steady & pending;
+  assign finish_ready  = run_steady & ~free_pending & pending & last_row;
+  assign finish_now    = run_steady & ~free_pending & ~pending & closed;
+  assign retire_ready  = (active_valid & is_probe) | finish_ready;
 
   // slot decision
-  assign cleared    = ((active_offer & ~take) == 4'd0);
-  assign advance    = active_valid & is_run & steady & pending & cleared;
-  assign finish_run = is_run & steady & ~free_pending & ((advance & last_row) | (~pending & closed));
-  assign retire     = active_valid & ((is_probe & cleared) | finish_run | (is_marker & marker_take));
+  assign left       = active_offer & ~take;
+  assign advance    = advance_ready & cleared;
+  assign finish_run = (finish_ready & cleared) | finish_now;
+  assign retire     = (retire_ready & cleared) | finish_now | (marker_held & marker_take);
 
   assign active_load = (staged != 2'd0) & (~active_valid | retire);
 
-  assign reread_request = active_valid & is_run & steady & ~pending & ~closed;
+  assign reread_request = run_steady & ~pending & ~closed;
 
   // load values
   logic        load_run;
-  logic [30:0] load_count;
+  logic        load_shown;
   logic [3:0]  load_offer;
+  logic [3:0]  load_level;
+  logic [31:0] load_row;
 
   assign load_run   = (loaded.kind == RSP_RUN);
-  assign load_count = load_context[62:32];
-  assign load_offer = (loaded.kind == RSP_PROBE)       ? loaded.hit :
-                      (load_run & (load_count != '0)) ? loaded.hit :
-                                                        4'd0;
+  assign load_row   = load_run ? load_context[31:0] : loaded.payload;
+  assign load_shown = (loaded.kind == RSP_PROBE) | (load_run & ~load_none);
+  assign load_offer = load_shown ? loaded.hit : 4'd0;
+  assign load_level = load_shown ? level(loaded.hit) : 4'd0;
+
+  // flags of the re-read count, all rows before it emitted
+  assign next_none = (live_context[62:32] == counted);
+  assign next_one  = sum_is_zero(live_context[62:32], ~counted);
+
+  // Two rows left before a step: counted + ~emitted - 1 is zero, which
+  // a carry-save row turns into two operands.
+  assign two_left = sum_is_zero(~(counted ^ ~emitted), {counted[29:0] | ~emitted[29:0], 1'b0});
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_offer <= '0;
-      active_count <= '0;
+      active_level <= '0;
       reread_wait  <= 1'b0;
       settle       <= 1'b0;
       free_pending <= 1'b0;
@@ -263,19 +352,19 @@ module hje_emit_lane
 
       if (active_load) begin
         active_offer <= load_offer;
-        active_count <= ones(load_offer);
+        active_level <= load_level;
       end else if (retire) begin
         active_offer <= '0;
-        active_count <= '0;
+        active_level <= '0;
       end else if (settle) begin
-        active_offer <= (recounted != 31'd0) ? active_hit : 4'd0;
-        active_count <= (recounted != 31'd0) ? ones(active_hit) : 3'd0;
+        active_offer <= rows_none ? 4'd0 : active_hit;
+        active_level <= rows_none ? 4'd0 : level(active_hit);
       end else if (advance) begin
-        active_offer <= (remaining == 31'd1) ? 4'd0 : active_hit;
-        active_count <= (remaining == 31'd1) ? 3'd0 : ones(active_hit);
+        active_offer <= rows_one ? 4'd0 : active_hit;
+        active_level <= rows_one ? 4'd0 : level(active_hit);
       end else begin
-        active_offer <= active_offer & ~take;
-        active_count <= ones(active_offer & ~take);
+        active_offer <= left;
+        active_level <= level_left;
       end
 
       reread_wait <= reread_request & context_grant;
@@ -284,7 +373,7 @@ module hje_emit_lane
       if (free_pending)
         free_pending <= ~free_grant;
       else
-        free_pending <= active_valid & finish_run;
+        free_pending <= finish_run;
     end
 
   always_ff @(posedge clk)
@@ -293,23 +382,30 @@ module hje_emit_lane
       active_hit   <= loaded.hit;
       active_build <= loaded.row;
       active_tag   <= loaded.payload[7:0];
-      active_row   <= load_run ? load_context[31:0] : loaded.payload;
-      remaining    <= load_count;
-      counted      <= load_count;
+      active_row   <= load_row;
+      row_full     <= byte_full(load_row);
+      emitted      <= '0;
+      emitted_full <= '0;
+      counted      <= load_context[62:32];
+      rows_none    <= load_none;
+      rows_one     <= load_one;
       closed       <= load_context[63];
     end else if (reread_wait) begin
-      remaining    <= 31'd0 - counted;
       counted      <= live_context[62:32];
+      rows_none    <= next_none;
+      rows_one     <= next_one;
       closed       <= live_context[63];
-    end else if (settle) begin
-      remaining    <= recounted;
     end else if (advance) begin
-      active_row   <= active_row + 32'd1;
-      remaining    <= remaining - 31'd1;
+      active_row   <= byte_step(active_row, row_full);
+      row_full     <= byte_step_full(active_row, row_full);
+      emitted      <= 31'(byte_step({1'b0, emitted}, emitted_full));
+      emitted_full <= byte_step_full({1'b0, emitted}, emitted_full);
+      rows_none    <= rows_one;
+      rows_one     <= two_left;
     end
 
   always_ff @(posedge clk)
-    if (active_valid & finish_run)
+    if (finish_run)
       free_tag <= active_tag;
 
   // ==================================================================
@@ -323,7 +419,7 @@ module hje_emit_lane
   assign free_request = free_pending;
 
   assign offer       = active_offer;
-  assign offer_count = active_count;
+  assign offer_level = active_level;
   assign probe_row   = active_row;
   assign build_row   = active_build;
 

@@ -40,14 +40,24 @@ module hje_match_emitter
   logic [7:0]   free_tag     [4];
   logic [3:0]   free_grant;
   logic [15:0]  offer;
-  logic [11:0]  offer_count;
+  logic [15:0]  offer_level;
   logic [31:0]  probe_row    [4];
   logic [127:0] build_row    [4];
   logic [15:0]  take;
+  logic [3:0]   clear;
+  logic [15:0]  level_left;
   logic [3:0]   marker_held;
   logic [3:0]   marker_flags [4];
   logic         marker_take;
   logic [3:0]   lane_busy;
+  logic [1:0]   context_none;
+  logic [1:0]   context_one;
+
+  // row counts of zero and one in the words read
+  for (genvar m = 0; m < 2; m++) begin : g_count
+    assign context_none[m] = (ctx_rd_data[64*m+32 +: 31] == 31'd0);
+    assign context_one[m]  = (ctx_rd_data[64*m+32 +: 31] == 31'd1);
+  end
 
   // ==================================================================
   // Lanes, one per partition
@@ -68,14 +78,18 @@ module hje_match_emitter
       .context_word    (context_word[p]),
       .context_grant   (context_grant[p]),
       .context_data    (ctx_rd_data),
+      .context_none    (context_none),
+      .context_one     (context_one),
       .free_request    (free_request[p]),
       .free_tag        (free_tag[p]),
       .free_grant      (free_grant[p]),
       .offer           (offer[4*p +: 4]),
-      .offer_count     (offer_count[3*p +: 3]),
+      .offer_level     (offer_level[4*p +: 4]),
       .probe_row       (probe_row[p]),
       .build_row       (build_row[p]),
       .take            (take[4*p +: 4]),
+      .cleared         (clear[p]),
+      .level_left      (level_left[4*p +: 4]),
       .marker_held     (marker_held[p]),
       .marker_flags    (marker_flags[p]),
       .marker_take     (marker_take),
@@ -156,8 +170,9 @@ module hje_match_emitter
   // Slot selection
   // ==================================================================
 
-  logic [1:0]  first;
+  logic [3:0]  first;
   logic [63:0] pick;
+  logic [15:0] pick_lane;
   logic [2:0]  pairs;
   logic        space;
 
@@ -165,29 +180,40 @@ module hje_match_emitter
 
   hje_slot_select u_select (
     .offer       (offer),
-    .offer_count (offer_count),
+    .offer_level (offer_level),
     .first       (first),
     .space       (space),
     .take        (take),
+    .clear       (clear),
+    .level_left  (level_left),
     .pick        (pick),
     .pairs       (pairs)
   );
 
+  // rotating priority, one-hot
   always_ff @(posedge clk)
     if (!rst_n)
-      first <= '0;
+      first <= 4'b0001;
     else if (offer != 16'd0)
-      first <= first + 2'd1;
+      first <= {first[2:0], first[3]};
 
   // slot data
   logic [255:0] slot_data;
 
+  always_comb
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 4; p++)
+        pick_lane[4*s+p] = (pick[16*s+4*p +: 4] != 4'd0);
+
+  // The probe row of a slot depends on the lane only.
   always_comb begin
     slot_data = '0;
     for (int s = 0; s < 4; s++)
-      for (int c = 0; c < 16; c++)
-        if (pick[16*s+c])
-          slot_data[64*s +: 64] = slot_data[64*s +: 64] | {build_row[c/4][32*(c%4) +: 32], probe_row[c/4]};
+      for (int p = 0; p < 4; p++) begin
+        slot_data[64*s +: 32] = slot_data[64*s +: 32] | ({32{pick_lane[4*s+p]}} & probe_row[p]);
+        for (int w = 0; w < 4; w++)
+          slot_data[64*s+32 +: 32] = slot_data[64*s+32 +: 32] | ({32{pick[16*s+4*p+w]}} & build_row[p][32*w +: 32]);
+      end
   end
 
   // ==================================================================
