@@ -40,7 +40,9 @@ module hje_output_buffer (
 
   typedef struct packed {
     logic [255:0] data;
-    side_t        side;
+    logic [3:0]   keep;
+    logic         last;
+    logic [1:0]   user;
   } beat_t;
 
   // ==================================================================
@@ -65,6 +67,9 @@ module hje_output_buffer (
   side_t        side_in;
   side_t        side_even;
   side_t        side_read;
+  logic         side_write;
+  logic [6:0]   side_pointer;
+  side_t        side_word  [2];
   logic         out_valid;
   logic         spare_valid;
 
@@ -74,6 +79,8 @@ module hje_output_buffer (
   // counts for both outcomes of the late drop decision
   logic [7:0] stored_if_drop;
   logic [7:0] stored_if_take;
+  logic       below_126;
+  logic       below_127;
 
   assign stored_if_drop = stored + {7'd0, bank_write};
   assign stored_if_take = stored_if_drop - {7'd0, read_pending};
@@ -86,14 +93,17 @@ module hje_output_buffer (
 
   // A beat produced now is written two edges later. One word is kept
   // free, so that an even write never meets the unread odd word of the
-  // lap before at its side register.
-  assign beat_ready = ({1'b0, stored} + {8'd0, beat_valid}) < 9'(WORDS - 1);
+  // lap before at its side register. Both room compares are kept in
+  // flops, for the count after the edge.
+  assign beat_ready = beat_valid ? below_126 : below_127;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
+      below_126     <= 1'b1;
+      below_127     <= 1'b1;
       read_pending  <= 1'b0;
     end else begin
       if (bank_write)
@@ -103,18 +113,27 @@ module hje_output_buffer (
       else if (dropped)
         read_pointer <= read_pointer - 7'd1;
       stored       <= dropped ? stored_if_drop : stored_if_take;
+      below_126    <= dropped ? (stored_if_drop < 8'(WORDS - 2)) : (stored_if_take < 8'(WORDS - 2));
+      below_127    <= dropped ? (stored_if_drop < 8'(WORDS - 1)) : (stored_if_take < 8'(WORDS - 1));
       read_pending <= bank_read;
     end
 
+  // A word read just after its write takes its side fields from the
+  // write register, which reaches the side registers one edge later.
   always_ff @(posedge clk)
     if (bank_read) begin
       read_bank <= read_pointer[0];
-      side_read <= side_pair[read_pointer[6:1]][read_pointer[0]];
+      if (side_write && side_pointer == read_pointer)
+        side_read <= side_word[read_pointer[0]];
+      else
+        side_read <= side_pair[read_pointer[6:1]][read_pointer[0]];
     end
 
   // Side fields of the two banks' words at one address share a register,
   // written whole at each write: an odd word brings the even word's
   // fields along from a copy, so the register needs one enable only.
+  // The write is registered first, because the end of a packet decides
+  // the last flag late in the cycle and the side registers are many.
   assign side_in = '{pairs: beat_pairs, last: beat_last, user: beat_user};
 
   always_ff @(posedge clk)
@@ -122,10 +141,23 @@ module hje_output_buffer (
       side_even <= side_in;
 
   always_ff @(posedge clk)
+    if (!rst_n)
+      side_write <= 1'b0;
+    else
+      side_write <= bank_write;
+
+  always_ff @(posedge clk)
+    if (bank_write) begin
+      side_pointer <= write_pointer;
+      side_word[0] <= write_pointer[0] ? side_even : side_in;
+      side_word[1] <= side_in;
+    end
+
+  always_ff @(posedge clk)
     for (int a = 0; a < WORDS / 2; a++)
-      if (bank_write && write_pointer[6:1] == 6'(a)) begin
-        side_pair[a][0] <= write_pointer[0] ? side_even : side_in;
-        side_pair[a][1] <= side_in;
+      if (side_write && side_pointer[6:1] == 6'(a)) begin
+        side_pair[a][0] <= side_word[0];
+        side_pair[a][1] <= side_word[1];
       end
 
   // banks
@@ -182,8 +214,10 @@ module hje_output_buffer (
   endfunction
 
   assign arrival_valid = read_pending | bypass;
-  assign arrival       = read_pending ? '{data: bank_rdata[read_bank], side: side_read} :
-                                        '{data: beat_data, side: side_in};
+  assign arrival       = read_pending ? '{data: bank_rdata[read_bank], keep: pair_mask(side_read.pairs),
+                                          last: side_read.last, user: side_read.user} :
+                                        '{data: beat_data, keep: pair_mask(beat_pairs),
+                                          last: beat_last, user: beat_user};
 
   assign pop        = out_valid & m_axis_tready;
   assign out_free   = ~out_valid | pop;
@@ -209,10 +243,9 @@ module hje_output_buffer (
 
   assign m_axis_tvalid = out_valid;
   assign m_axis_tdata  = out_beat.data;
-  assign m_axis_tkeep  = {{8{pair_mask(out_beat.side.pairs)[3]}}, {8{pair_mask(out_beat.side.pairs)[2]}},
-                          {8{pair_mask(out_beat.side.pairs)[1]}}, {8{pair_mask(out_beat.side.pairs)[0]}}};
-  assign m_axis_tlast  = out_beat.side.last;
-  assign m_axis_tuser  = out_beat.side.user;
+  assign m_axis_tkeep  = {{8{out_beat.keep[3]}}, {8{out_beat.keep[2]}}, {8{out_beat.keep[1]}}, {8{out_beat.keep[0]}}};
+  assign m_axis_tlast  = out_beat.last;
+  assign m_axis_tuser  = out_beat.user;
 
   assign busy = out_valid | spare_valid | (stored != 8'd0) | read_pending;
 
