@@ -80,7 +80,13 @@ $(BUILD)/table_partition/timing/%_summary.txt: $(BUILD)/table_partition/timing/%
 # ---------------------------------------------------------------- placed equivalence
 # The placed netlist holds scan flops whose enable is held low, and the
 # scan outputs that layout drives are compared on neither side.
-$(BUILD)/%/equiv-place/check.log: $(BUILD)/%/place.odb
+# The last stage before the clock tree: the partition stitches its chains
+# in a stage of its own, the top in its placement stage.
+PLACED_STAGE_table_partition = scan
+PLACED_STAGE_neuquen_hje     = place
+
+.SECONDEXPANSION:
+$(BUILD)/%/equiv-place/check.log: $(BUILD)/%/$$(PLACED_STAGE_$$*).odb
 	rm -rf $(BUILD)/$*/equiv-place
 	mkdir -p $(BUILD)/$*/equiv-place/in
 	STAGE_DB=$< NETLIST=$(BUILD)/$*/equiv-place/place.v $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/$*/equiv-place/netlist.log 2>&1
