@@ -31,9 +31,9 @@ CI_FUNCTION = lock,design,bench,mutants
 # ---------------------------------------------------------------- partition flow
 # The flow through global placement fails on an untimed end, a constraint
 # that names nothing, an illegal macro or an unconnected supply.
-ci-place-table_partition: place-table_partition
+ci-place-table_partition: place-table_partition scan-table_partition
 	mkdir -p $(BUILD)/table_partition/checks
-	DESIGN=table_partition MACROS="$(MACROS_table_partition)" BUILD_DIR=$(BUILD)/table_partition \
+	DESIGN=table_partition MACROS="$(MACROS_table_partition)" BUILD_DIR=$(BUILD)/table_partition STAGE=scan \
 	  $(LAYOUT) -log $(BUILD)/table_partition/checks/placed.log flow/placed_checks.tcl
 	! grep -E "STA-[0-9]+\].* not found" $(BUILD)/table_partition/checks/placed.log
 
@@ -41,9 +41,10 @@ ci-equiv-table_partition: $(BUILD)/table_partition/equiv-place/check.log
 	grep -q "Verdict: EQUIVALENT" $<
 
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+$(BUILD)/%/scan.def: $(BUILD)/%/scan.odb ;
 
 # ---------------------------------------------------------------- early sign-off
-ci-early-table_partition: $(BUILD)/table_partition/place.def
+ci-early-table_partition: $(BUILD)/table_partition/scan.def
 	signoff run signoff/table_partition.toml --early $< --out $(CI_OUT)/table_partition-early
 
 ci-early-neuquen_hje: $(BUILD)/neuquen_hje/synth.v
@@ -52,12 +53,12 @@ ci-early-neuquen_hje: $(BUILD)/neuquen_hje/synth.v
 # ---------------------------------------------------------------- floorplan targets
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py
 
-ci-floorplan-table_partition: $(BUILD)/table_partition/place.def
+ci-floorplan-table_partition: $(BUILD)/table_partition/scan.def
 	$(FLOORPLAN_CHECK) table_partition $< --lef '$(PLATFORM_LEF)/*.lef' --flow flow/rules.tcl
 
 # The check must fail on a placed design whose west bank column is turned
 # to face away from the compare logic.
-ci-floorplan-fault: $(BUILD)/table_partition/place.def
+ci-floorplan-fault: $(BUILD)/table_partition/scan.def
 	mkdir -p $(CI_OUT)
 	sed -E '/u_bank_[01]\.u_ram fakeram_256x64/s/\) FN ;/) N ;/' $< > $(CI_OUT)/turned_bank.def
 	! $(FLOORPLAN_CHECK) table_partition $(CI_OUT)/turned_bank.def --lef '$(PLATFORM_LEF)/*.lef' \

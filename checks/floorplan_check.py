@@ -49,6 +49,7 @@ FLOP_MASTER = re.compile(r"^(SDF|DFF)")
 SCAN_MASTER = re.compile(r"^SDF")
 TAP_MASTER = re.compile(r"^TAPCELL")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
+BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 
 
 class CheckError(Exception):
@@ -322,6 +323,11 @@ def check_chains(design, target, results):
         results.append(("chains", False, "not stitched: no SI pin is connected"))
         return
 
+    output_net = {}
+    for net, terms in design["nets"].items():
+        for instance, pin in terms:
+            output_net[(instance, pin)] = net
+
     lengths = []
     for index in range(target["chains"]):
         net_name = "scan_in[%d]" % index
@@ -330,20 +336,38 @@ def check_chains(design, target, results):
         net = next((name for name, terms in design["nets"].items()
                     if ("PIN", net_name) in terms), None)
         while net is not None:
-            following = [instance for instance, pin in fanout.get(net, [])
-                         if instance in scan and pin == "SI" and instance not in seen]
-            latches = [instance for instance, pin in fanout.get(net, [])
-                       if instance != "PIN" and pin == "D" and design["components"][instance][0].startswith("DLL")]
-            if following:
-                instance = following[0]
-                length += 1
-            elif latches:
-                instance = latches[0]
-            else:
+            # breadth-first through buffers (repair and hold cells) to the
+            # next scan input or lockup latch
+            found = None
+            frontier = [net]
+            visited = set()
+            while frontier and found is None:
+                current = frontier.pop(0)
+                visited.add(current)
+                terms = fanout.get(current, [])
+                following = [instance for instance, pin in terms
+                             if instance in scan and pin == "SI" and instance not in seen]
+                latches = [instance for instance, pin in terms
+                           if instance != "PIN" and pin == "D" and design["components"][instance][0].startswith("DLL")
+                           and instance not in seen]
+                if following:
+                    found = following[0]
+                elif latches:
+                    found = latches[0]
+                else:
+                    for instance, pin in terms:
+                        if instance != "PIN" and pin == "A" and BUFFER_MASTER.match(design["components"][instance][0]):
+                            out = output_net.get((instance, "Y"))
+                            if out is not None and out not in visited:
+                                frontier.append(out)
+            if found is None:
                 break
+            instance = found
+            if instance in scan:
+                length += 1
             seen.add(instance)
             output = "QN" if instance in scan else "Q"
-            net = next((name for name, terms in design["nets"].items() if (instance, output) in terms), None)
+            net = output_net.get((instance, output))
         lengths.append(length)
     mean = sum(lengths) / len(lengths)
     longest = max(lengths)

@@ -5,9 +5,10 @@
 set design $::env(DESIGN)
 set macros $::env(MACROS)
 set build  $::env(BUILD_DIR)
+set stage  $::env(STAGE)
 
 source flow/platform.tcl
-read_db $build/place.odb
+read_db $build/$stage.odb
 read_sdc constraints/${design}_func.sdc
 
 set faults 0
