@@ -6,6 +6,7 @@ module hje_front (
   input  logic         root_clk,
   input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         rst_n_next,
 
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -13,6 +14,7 @@ module hje_front (
   input  logic         s_axis_tlast,
   input  logic         s_axis_tuser,
   input  logic         input_hold,
+  input  logic         input_hold_next,
 
   output logic [31:0]  req_valid,
   output logic [15:0]  req_op,
@@ -59,20 +61,22 @@ module hje_front (
   logic         flags_clear;
 
   hje_input_port u_input_port (
-    .clk           (root_clk),
-    .rst_n         (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .input_hold    (input_hold),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_last     (beat_last),
-    .beat_user     (beat_user),
-    .beat_take     (beat_take),
-    .window_full   (window_full)
+    .clk             (root_clk),
+    .rst_n           (rst_n),
+    .rst_n_next      (rst_n_next),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tuser    (s_axis_tuser),
+    .input_hold      (input_hold),
+    .input_hold_next (input_hold_next),
+    .beat_valid      (beat_valid),
+    .beat_data       (beat_data),
+    .beat_last       (beat_last),
+    .beat_user       (beat_user),
+    .beat_take       (beat_take),
+    .window_full     (window_full)
   );
 
   hje_config u_config (

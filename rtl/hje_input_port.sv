@@ -5,6 +5,7 @@
 module hje_input_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_next,
 
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -12,6 +13,7 @@ module hje_input_port (
   input  logic         s_axis_tlast,
   input  logic         s_axis_tuser,
   input  logic         input_hold,
+  input  logic         input_hold_next,
 
   output logic         beat_valid,
   output logic [255:0] beat_data,
@@ -23,23 +25,22 @@ module hje_input_port (
 
   logic beat_load;
   logic beat_held;
-  logic ready;
 
   // ---------------------------------------------------------------- handshake
-  // The room decision is a register. It is raised only when the beat that
-  // may arrive next finds room: either this register is free after the
-  // edge, or the decoder's window is, and the window then takes the beat
-  // held here. The reset and the MBIST hold, both registers too, mask it
-  // in the same cycle, so no beat is taken while the core is in reset.
-  assign beat_load     = s_axis_tvalid & s_axis_tready;
-  assign beat_held     = beat_load | (beat_valid & ~beat_take);
-  assign s_axis_tready = ready & rst_n & ~input_hold;
+  // s_axis_tready is a flop with no gate behind it. It is raised only
+  // when the beat that may arrive next finds room: either this register
+  // is free after the edge, or the decoder's window is, and the window
+  // then takes the beat held here. The reset and the MBIST hold enter by
+  // their values of the next cycle, so that no beat is taken while the
+  // core is in reset or the input is held.
+  assign beat_load = s_axis_tvalid & s_axis_tready;
+  assign beat_held = beat_load | (beat_valid & ~beat_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ready <= 1'b0;
+      s_axis_tready <= 1'b0;
     else
-      ready <= ~input_hold & ~(beat_held & window_full);
+      s_axis_tready <= rst_n_next & ~input_hold_next & ~input_hold & ~(beat_held & window_full);
   end
 
   // ---------------------------------------------------------------- register

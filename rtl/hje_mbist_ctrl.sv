@@ -9,6 +9,7 @@ module hje_mbist_ctrl
   input  logic                rst_n,
   input  logic                mbist_request,
   output logic                input_hold,
+  output logic                input_hold_next,
   input  logic                front_idle,
   input  logic                emission_idle,
   input  logic [3:0]          rsp_wake,
@@ -39,7 +40,16 @@ module hje_mbist_ctrl
     .sync_out (requested)
   );
 
-  assign input_hold = requested;
+  // The hold is registered once more, so that the input port can see
+  // its next value and drop s_axis_tready from a flop in the same cycle.
+  logic hold;
+
+  always_ff @(posedge clk) begin
+    hold <= requested;
+  end
+
+  assign input_hold      = hold;
+  assign input_hold_next = requested;
 
   // ---------------------------------------------------------------- drain
   // Request credits return as a request leaves a partition's queue,
@@ -55,7 +65,7 @@ module hje_mbist_ctrl
   assign drained = &quiet_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !requested || !quiet)
+    if (!rst_n || !hold || !quiet)
       quiet_count <= '0;
     else if (!drained)
       quiet_count <= quiet_count + 1'b1;
@@ -72,7 +82,7 @@ module hje_mbist_ctrl
       selected_before <= 1'b0;
       start           <= 1'b0;
     end else begin
-      selected        <= requested && (selected || drained);
+      selected        <= hold && (selected || drained);
       selected_before <= selected;
       start           <= selected && !selected_before;
     end

@@ -35,12 +35,14 @@ module neuquen_hje
   // ---------------------------------------------------------------- reset
   logic core_reset_request;
   logic rst_n_sync;
+  logic rst_n_next;
 
   hje_reset_sync u_reset_sync (
     .clk           (clk),
     .rst_n_async   (rst_n),
     .reset_request (core_reset_request),
-    .rst_n_sync    (rst_n_sync)
+    .rst_n_sync    (rst_n_sync),
+    .rst_n_next    (rst_n_next)
   );
 
   // ---------------------------------------------------------------- test access
@@ -71,6 +73,7 @@ module neuquen_hje
   logic         emission_clk;
 
   logic         input_hold;
+  logic         input_hold_next;
   logic         front_wake;
   logic         front_busy;
   logic         front_idle;
@@ -143,31 +146,33 @@ module neuquen_hje
 
   // ---------------------------------------------------------------- front end
   hje_front u_front (
-    .root_clk       (clk),
-    .gated_clk      (front_clk),
-    .rst_n          (rst_n_sync),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tuser   (s_axis_tuser),
-    .input_hold     (input_hold),
-    .req_valid      (req_valid),
-    .req_op         (req_op),
-    .req_key        (req_key),
-    .req_set        (req_set),
-    .req_payload    (req_payload),
-    .req_wake       (req_wake),
-    .req_credit     (req_credit),
-    .ctx_wr_en      (ctx_wr_en),
-    .ctx_wr_addr    (ctx_wr_addr),
-    .ctx_wr_mask    (ctx_wr_mask),
-    .ctx_wr_data    (ctx_wr_data),
-    .tag_free_valid (tag_free_valid),
-    .tag_free_word  (tag_free_word),
-    .wake           (front_wake),
-    .busy           (front_busy),
-    .idle           (front_idle)
+    .root_clk        (clk),
+    .gated_clk       (front_clk),
+    .rst_n           (rst_n_sync),
+    .rst_n_next      (rst_n_next),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tuser    (s_axis_tuser),
+    .input_hold      (input_hold),
+    .input_hold_next (input_hold_next),
+    .req_valid       (req_valid),
+    .req_op          (req_op),
+    .req_key         (req_key),
+    .req_set         (req_set),
+    .req_payload     (req_payload),
+    .req_wake        (req_wake),
+    .req_credit      (req_credit),
+    .ctx_wr_en       (ctx_wr_en),
+    .ctx_wr_addr     (ctx_wr_addr),
+    .ctx_wr_mask     (ctx_wr_mask),
+    .ctx_wr_data     (ctx_wr_data),
+    .tag_free_valid  (tag_free_valid),
+    .tag_free_word   (tag_free_word),
+    .wake            (front_wake),
+    .busy            (front_busy),
+    .idle            (front_idle)
   );
 
   // ---------------------------------------------------------------- run context memories
@@ -349,6 +354,7 @@ module neuquen_hje
     .rst_n              (rst_n_sync),
     .mbist_request      (mbist_request),
     .input_hold         (input_hold),
+    .input_hold_next    (input_hold_next),
     .front_idle         (front_idle),
     .emission_idle      (emission_idle),
     .rsp_wake           (rsp_wake),
