@@ -72,6 +72,8 @@ module hje_run_collapser (
   logic [31:0]      row_base;
   logic [31:0]      row_current;
   logic             pending_valid;
+  logic             sums_ready;
+  logic             sums_full;
   logic [OFFSET_BITS-1:0] rows_held [1:LANES];
 
   logic [LANES-1:0] present;
@@ -79,6 +81,9 @@ module hje_run_collapser (
   logic [31:0]      key [0:LANES-1];
   logic [15:0]      length [0:LANES-1];
   logic             out_room;
+  logic             run_rows;
+  logic             rows_wait;
+  logic             step_valid;
   logic             data_bundle;
   logic             probe_step;
   logic             build_step;
@@ -90,11 +95,15 @@ module hje_run_collapser (
     end
   end
 
-  assign data_bundle = bundle_valid & ~bundle_config;
+  // A run-length bundle waits one cycle for its row sums.
+  assign run_rows    = bundle_run_length & ~bundle_config;
+  assign rows_wait   = bundle_valid & run_rows & ~sums_ready;
+  assign step_valid  = bundle_valid & ~rows_wait;
+  assign data_bundle = step_valid & ~bundle_config;
   assign probe_step  = data_bundle & bundle_probe;
   assign build_step  = data_bundle & ~bundle_probe;
   // Lanes of a bundle not yet valid reach no register: every step needs
-  // bundle_valid. A configuration bundle carries no lanes.
+  // step_valid. A configuration bundle carries no lanes.
   assign present     = bundle_lanes;
   assign live        = present & ~processed;
   assign out_room    = ~out_valid | out_ready;
@@ -106,25 +115,93 @@ module hje_run_collapser (
   // Row offsets within the bundle
   // ================================================================
 
-  logic [OFFSET_BITS-1:0] rows_item   [0:LANES-1];
-  logic [OFFSET_BITS-1:0] rows_pair   [0:LANES-1];
-  logic [OFFSET_BITS-1:0] rows_quad   [0:LANES-1];
-  logic [OFFSET_BITS-1:0] rows_octet  [0:LANES-1];
-  logic [OFFSET_BITS-1:0] rows_before [0:LANES];
+  // Bit-packed lanes hold one row each, so their offsets count the
+  // present lanes below. A run-length bundle first registers its sums
+  // within each half of the bundle, and the upper half adds the lower
+  // total in the next cycle, because one cycle holds no 19-bit sum of
+  // eight lengths.
+  localparam int HALF = LANES / 2;
 
-  // log-depth prefix sum, absent lanes having length 0
+  logic [3:0]             lanes_item   [0:LANES-1];
+  logic [3:0]             lanes_pair   [0:LANES-1];
+  logic [3:0]             lanes_quad   [0:LANES-1];
+  logic [3:0]             lanes_before [0:LANES];
+  logic [OFFSET_BITS-1:0] rows_item    [0:LANES-1];
+  logic [OFFSET_BITS-1:0] rows_half    [0:LANES-1];
+  logic [OFFSET_BITS-1:0] rows_lower;
+  logic [OFFSET_BITS-1:0] rows_before  [0:LANES];
+  logic [OFFSET_BITS-1:0] rows_next    [1:LANES];
+
+  // present lanes below each lane, log-depth
+  always_comb begin
+    for (int i = 0; i < LANES; i++)
+      lanes_item[i] = {3'b000, present[i]};
+    for (int i = 0; i < LANES; i++)
+      lanes_pair[i] = lanes_item[i] + ((i >= 1) ? lanes_item[(i >= 1) ? i - 1 : 0] : 4'd0);
+    for (int i = 0; i < LANES; i++)
+      lanes_quad[i] = lanes_pair[i] + ((i >= 2) ? lanes_pair[(i >= 2) ? i - 2 : 0] : 4'd0);
+    lanes_before[0] = '0;
+    for (int i = 0; i < LANES; i++)
+      lanes_before[i+1] = lanes_quad[i] + ((i >= 4) ? lanes_quad[(i >= 4) ? i - 4 : 0] : 4'd0);
+  end
+
+  // Row sums are built as carry-save rows and a carry-select adder,
+  // because synthesis gives them ripple carries, too slow for 19 bits.
+  function automatic logic [2*OFFSET_BITS-1:0] carry_save(input logic [OFFSET_BITS-1:0] a,
+                                                          input logic [OFFSET_BITS-1:0] b,
+                                                          input logic [OFFSET_BITS-1:0] c);
+    logic [OFFSET_BITS-1:0] sum;
+    logic [OFFSET_BITS-1:0] carry;
+    sum        = a ^ b ^ c;
+    carry      = ((a & b) | (a & c) | (b & c)) << 1;
+    carry_save = {carry, sum};
+  endfunction
+
+  function automatic logic [OFFSET_BITS-1:0] add_select(input logic [OFFSET_BITS-1:0] a,
+                                                        input logic [OFFSET_BITS-1:0] b);
+    logic [10:0] low;
+    logic [8:0]  high;
+    logic [8:0]  high_carry;
+    low        = {1'b0, a[9:0]} + {1'b0, b[9:0]};
+    high       = a[18:10] + b[18:10];
+    high_carry = a[18:10] + b[18:10] + 9'd1;
+    add_select = {low[10] ? high_carry : high, low[9:0]};
+  endfunction
+
+  // rows up to each lane within its half, absent lanes having length 0
+  logic [2*OFFSET_BITS-1:0] rows_three [0:LANES-1];
+  logic [2*OFFSET_BITS-1:0] rows_four  [0:LANES-1];
+
   always_comb begin
     for (int i = 0; i < LANES; i++)
       rows_item[i] = {3'b000, length[i]};
-    for (int i = 0; i < LANES; i++)
-      rows_pair[i] = rows_item[i] + ((i >= 1) ? rows_item[(i >= 1) ? i - 1 : 0] : '0);
-    for (int i = 0; i < LANES; i++)
-      rows_quad[i] = rows_pair[i] + ((i >= 2) ? rows_pair[(i >= 2) ? i - 2 : 0] : '0);
-    for (int i = 0; i < LANES; i++)
-      rows_octet[i] = rows_quad[i] + ((i >= 4) ? rows_quad[(i >= 4) ? i - 4 : 0] : '0);
+    for (int i = 0; i < LANES; i++) begin
+      int first;
+      first         = i - i % HALF;
+      rows_three[i] = carry_save(rows_item[i], rows_item[first+1], rows_item[first]);
+      rows_four[i]  = carry_save(rows_three[i][0 +: OFFSET_BITS], rows_three[i][OFFSET_BITS +: OFFSET_BITS],
+                                 rows_item[first+2]);
+      case (i % HALF)
+        0:       rows_half[i] = rows_item[i];
+        1:       rows_half[i] = add_select(rows_item[i], rows_item[first]);
+        2:       rows_half[i] = add_select(rows_three[i][0 +: OFFSET_BITS], rows_three[i][OFFSET_BITS +: OFFSET_BITS]);
+        default: rows_half[i] = add_select(rows_four[i][0 +: OFFSET_BITS], rows_four[i][OFFSET_BITS +: OFFSET_BITS]);
+      endcase
+    end
+  end
+
+  // The held sums are full once a step of the same bundle has loaded them.
+  assign rows_lower = sums_full ? '0 : rows_held[HALF];
+
+  always_comb begin
     rows_before[0] = '0;
-    for (int i = 0; i < LANES; i++)
-      rows_before[i+1] = rows_octet[i];
+    for (int j = 1; j <= LANES; j++) begin
+      if (run_rows)
+        rows_before[j] = (j > HALF) ? add_select(rows_held[j], rows_lower) : rows_held[j];
+      else
+        rows_before[j] = OFFSET_BITS'(lanes_before[j]);
+      rows_next[j] = (run_rows & ~sums_ready) ? rows_half[j-1] : rows_before[j];
+    end
   end
 
   // ================================================================
@@ -143,7 +220,6 @@ module hje_run_collapser (
   logic [LANES-1:0] run_closes;
   logic [LANES-1:0] single;
   logic [LANES-1:0] run_probe;
-  logic [OFFSET_BITS-1:0] open_added;
   logic [LANES:0]         open_end;
   logic             any_start;
   logic             open_write;
@@ -188,13 +264,10 @@ module hje_run_collapser (
     for (int j = 0; j <= LANES; j++)
       open_end[j] = ((j == LANES) ? 1'b1 : run_start[(j == LANES) ? 0 : j]) &
                     ((j == 0) ? 1'b1 : ~|(run_start & LANES'((1 << j) - 1)));
-    open_added = '0;
-    for (int j = 0; j <= LANES; j++)
-      open_added = open_added | (open_end[j] ? rows_before[j] : '0);
   end
 
   assign any_start   = |run_start;
-  assign open_write  = open_valid & bundle_valid;
+  assign open_write  = open_valid & step_valid;
   assign open_closed = any_start | bundle_end;
 
   // ---------------------------------------------------------------- step limits
@@ -386,8 +459,8 @@ module hje_run_collapser (
   assign config_clear    = ~bundle_bad & bundle_clear;
   assign config_markers  = bundle_end | config_clear;
 
-  assign take_ready  = bundle_valid & (bundle_config | data_done);
-  assign take_held   = bundle_valid & (bundle_config ? ~config_markers : (held_done & ~bundle_end));
+  assign take_ready  = step_valid & (bundle_config | data_done);
+  assign take_held   = step_valid & (bundle_config ? ~config_markers : (held_done & ~bundle_end));
   assign bundle_take = out_room ? take_ready : take_held;
 
   always_comb begin
@@ -398,7 +471,7 @@ module hje_run_collapser (
 
   logic config_taken;
 
-  assign config_taken = bundle_valid & bundle_config & (out_room | ~config_markers);
+  assign config_taken = step_valid & bundle_config & (out_room | ~config_markers);
   assign overflow_set = out_room & overflow_now;
   assign format_set   = (end_now & bundle_short) | (config_taken & (bundle_late | bundle_bad));
   assign flags_clear  = config_taken & config_clear;
@@ -468,7 +541,7 @@ module hje_run_collapser (
     end
 
     // markers take the top lanes, after every request of the step
-    if (bundle_valid & bundle_config) begin
+    if (step_valid & bundle_config) begin
       if (bundle_end) begin
         lane_valid[6]   = 1'b1;
         lane_op[6]      = OP_MARKER;
@@ -497,7 +570,7 @@ module hje_run_collapser (
     end
   end
 
-  assign out_load = out_room & bundle_valid;
+  assign out_load = out_room & step_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -548,7 +621,7 @@ module hje_run_collapser (
   assign tag_taken[1]    = alloc_memory ? |first_tag  : |second_tag;
   assign tag_allocate[0] = out_room & tag_taken[0];
   assign tag_allocate[1] = out_room & tag_taken[1];
-  assign set_base        = bundle_valid & bundle_config & ~bundle_bad & bundle_set_base & (out_room | ~config_markers);
+  assign set_base        = step_valid & bundle_config & ~bundle_bad & bundle_set_base & (out_room | ~config_markers);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -558,6 +631,7 @@ module hje_run_collapser (
       alloc_memory  <= 1'b0;
       row_base      <= '0;
       pending_valid <= 1'b0;
+      sums_ready    <= 1'b0;
     end
     else begin
       if (bundle_take) begin
@@ -578,6 +652,7 @@ module hje_run_collapser (
 
       row_base      <= set_base ? bundle_base_row : row_current;
       pending_valid <= bundle_take & data_bundle;
+      sums_ready    <= bundle_valid & ~bundle_take;
     end
   end
 
@@ -679,8 +754,9 @@ module hje_run_collapser (
 
   always_ff @(posedge clk) begin
     write_base <= row_current;
+    sums_full  <= ~(run_rows & ~sums_ready);
     for (int j = 1; j <= LANES; j++)
-      rows_held[j] <= rows_before[j];
+      rows_held[j] <= rows_next[j];
     for (int m = 0; m < 2; m++) begin
       write_word[m]     <= step_word[m];
       write_full[m]     <= step_full[m];
