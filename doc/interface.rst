@@ -275,8 +275,9 @@ set or resource.
 ========
 
 ``rst_n`` resets the core. Its assertion and release pass through a
-two-stage synchronizer, so the core enters and leaves reset two or
-three ``clk`` cycles after the pin changes. While the core is in reset
+two-stage synchronizer and one distribution register, so the core
+enters and leaves reset three or four ``clk`` cycles after the pin
+changes. While the core is in reset
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, no beat is accepted,
 the table is empty, the flags are clear and the configuration holds
 its reset values. Beats in flight are lost. ``s_axis_tready`` rises

@@ -432,7 +432,18 @@ module hje_emit_lane
   // Checks
   // ==================================================================
 
-  receive_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start at the first reset, because simulation from a random
+  // start holds arbitrary state until then. The flag is not logic of the
+  // design: only the checks read it, and synthesis drops it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  receive_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(rsp_valid && !active_load && fill == 3'(ENTRIES)));
 
 endmodule

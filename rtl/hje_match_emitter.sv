@@ -104,6 +104,18 @@ module hje_match_emitter
   logic [3:0] read_request [2];
   logic [3:0] read_grant   [2];
 
+  // ---------------------------------------------------------------- check arming
+  // Checks start at the first reset, because simulation from a random
+  // start holds arbitrary state until then. The flag is not logic of the
+  // design: only the checks read it, and synthesis drops it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   for (genvar m = 0; m < 2; m++) begin : g_read
     assign read_request[m] = context_request & (m == 0 ? ~context_memory : context_memory);
 
@@ -123,7 +135,7 @@ module hje_match_emitter
 
     assign ctx_rd_en[m] = (read_request[m] != 4'd0);
 
-    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(read_grant[m]));
+    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(read_grant[m]));
   end
 
   assign context_grant = read_grant[0] | read_grant[1];
@@ -161,7 +173,7 @@ module hje_match_emitter
         if (release_grant[m][p])
           tag_free_word[7*m +: 7] <= free_tag[p][7:1];
 
-    one_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(release_grant[m]));
+    one_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(release_grant[m]));
   end
 
   assign free_grant = release_grant[0] | release_grant[1];
@@ -244,7 +256,7 @@ module hje_match_emitter
   // The beat already waiting closes the packet, unless it closes one itself.
   assign merge = end_take & beat_valid & ~beat_last_q;
 
-  same_marker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  same_marker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     all_markers |-> (marker_flags[0][1:0] == marker_flags[1][1:0] &&
                      marker_flags[0][1:0] == marker_flags[2][1:0] &&
                      marker_flags[0][1:0] == marker_flags[3][1:0]));

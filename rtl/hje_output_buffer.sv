@@ -253,13 +253,24 @@ module hje_output_buffer (
   // Checks
   // ==================================================================
 
-  bank_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start at the first reset, because simulation from a random
+  // start holds arbitrary state until then. The flag is not logic of the
+  // design: only the checks read it, and synthesis drops it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  bank_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(bank_write && stored >= 8'(WORDS - 1)));
 
-  no_drop_at_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_drop_at_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(dropped && bank_read));
 
-  keep_from_slot_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  keep_from_slot_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     m_axis_tvalid |-> (m_axis_tkeep == 32'h0        || m_axis_tkeep == 32'h000000FF ||
                        m_axis_tkeep == 32'h0000FFFF || m_axis_tkeep == 32'h00FFFFFF ||
                        m_axis_tkeep == 32'hFFFFFFFF));

@@ -10,19 +10,23 @@ module hje_reset_sync (
   output logic rst_n_next
 );
 
-  logic stage_1;
-  logic stage_2;
+  logic rst_n_core;
 
   // Both edges are synchronized: every core flop resets synchronously,
-  // because the kit's scan flops have no asynchronous reset. The first
-  // stage is the reset of the next cycle, which registered ready flags
-  // take so that they drop together with the core.
+  // because the kit's scan flops have no asynchronous reset.
+  hje_sync_bit u_sync (
+    .clk      (clk),
+    .async_in (rst_n_async & ~reset_request),
+    .sync_out (rst_n_next)
+  );
+
+  // The core takes the reset one flop after the synchronizer, so that
+  // registered ready flags, which take the synchronizer's output, drop
+  // in the same cycle as the core enters reset.
   always_ff @(posedge clk) begin
-    stage_1 <= rst_n_async & ~reset_request;
-    stage_2 <= stage_1;
+    rst_n_core <= rst_n_next;
   end
 
-  assign rst_n_sync = stage_2;
-  assign rst_n_next = stage_1;
+  assign rst_n_sync = rst_n_core;
 
 endmodule

@@ -841,12 +841,23 @@ module hje_run_collapser (
 
   assign busy = out_valid | (|write_valid) | (|ctx_wr_en);
 
+  // Checks start at the first reset, because simulation from a random
+  // start holds arbitrary state until then. The flag is not logic of the
+  // design: only the checks read it, and synthesis drops it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  one_write_per_memory : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_write_per_memory : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(open_write && out_room && |first_tag && open_tag[0] == alloc_memory) &&
     !(open_write && out_room && |second_tag));
 
-  tag_when_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_when_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (!tag_allocate[0] || tag_valid[0]) && (!tag_allocate[1] || tag_valid[1]));
 
 endmodule

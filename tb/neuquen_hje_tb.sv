@@ -316,8 +316,8 @@ module neuquen_hje_tb;
       reset_low_count  = reset_low_count + 1;
       reset_high_count = 0;
     end
-    core_in_reset = reset_low_count >= 4 ||
-                    (reset_high_count >= 1 && reset_high_count <= 2 && reset_last_low >= 4);
+    core_in_reset = reset_low_count >= 5 ||
+                    (reset_high_count >= 1 && reset_high_count <= 3 && reset_last_low >= 5);
     if (core_in_reset) begin
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready is not low while the core is in reset");
