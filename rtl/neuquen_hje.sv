@@ -124,11 +124,25 @@ module neuquen_hje
   logic [31:0]  partition_scan_out;
 
   // ---------------------------------------------------------------- branch clock gates
+  // A branch's own work enters its gate through a register on the root
+  // clock. The gate is clocked ahead of the branch's registers by the
+  // branch's tree, so their work terms would reach it too late. The
+  // registered term keeps the gate open one cycle longer at the end of a
+  // burst; a burst whose wake ends before its first result costs one
+  // cycle, since nothing reaches a branch but by a wake or owed credits,
+  // which the work term held in the cycle before.
   logic front_enable;
   logic emission_enable;
+  logic front_busy_held;
+  logic emission_busy_held;
 
-  assign front_enable    = front_wake | front_busy | ~rst_n_sync | mbist_select;
-  assign emission_enable = (|rsp_wake) | emission_busy | ~rst_n_sync | mbist_select;
+  always_ff @(posedge clk) begin
+    front_busy_held    <= front_busy;
+    emission_busy_held <= emission_busy;
+  end
+
+  assign front_enable    = front_wake | front_busy_held | ~rst_n_sync | mbist_select;
+  assign emission_enable = (|rsp_wake) | emission_busy_held | ~rst_n_sync | mbist_select;
 
   hje_clock_gate u_gate_front (
     .clk         (clk),
