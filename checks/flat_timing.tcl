@@ -4,7 +4,8 @@
 
 # Environment: MODE, PARTITION_NETLIST, PARTITION_SPEF, and for the top
 # TOP_NETLIST and TOP_SPEF. Without TOP_NETLIST the partition is timed
-# alone against its own constraints.
+# alone against its own constraints. MARGIN_PS (default 0) is the least
+# slack that passes.
 
 set mode   $::env(MODE)
 set name   flat_timing_$mode
@@ -99,6 +100,7 @@ if {abs($setup) > 1e6 || abs($hold) > 1e6} {
 
 puts [format "setup slack at SS, mode %-5s %8.1f ps" $mode $setup]
 puts [format "hold slack at FF, mode %-5s  %8.1f ps" $mode $hold]
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+set margin  [expr {[info exists ::env(MARGIN_PS)] ? $::env(MARGIN_PS) : 0.0}]
+set verdict [expr {$setup >= $margin && $hold >= $margin ? "PASS" : "FAIL"}]
 puts [format "CHECK %s %s setup_ss_%.1f_ps,hold_ff_%.1f_ps" $verdict $name $setup $hold]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

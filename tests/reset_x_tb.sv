@@ -11,7 +11,7 @@ module reset_x_tb;
   localparam int  SETTLE       = 16;
 
   logic          clk           = 1'b0;
-  logic          rst_n         = 1'b0;
+  logic          rst_n         = 1'b1;
   logic [255:0]  s_axis_tdata  = '0;
   logic          s_axis_tvalid = 1'b0;
   logic          s_axis_tready;
@@ -27,7 +27,7 @@ module reset_x_tb;
   logic          tms           = 1'b1;
   logic          tdi           = 1'b0;
   logic          tdo;
-  logic          trst_n        = 1'b0;
+  logic          trst_n        = 1'b1;
   logic          scan_en       = 1'b0;
   logic [31:0]   scan_in       = '0;
   logic [31:0]   scan_out;
@@ -75,6 +75,9 @@ module reset_x_tb;
   // Both resets are low together with both clocks running, as at
   // power-up; the TAP needs a tck edge to leave Test-Logic-Reset.
   initial begin
+    #1;
+    rst_n  = 1'b0;
+    trst_n = 1'b0;
     repeat (RESET_CYCLES * 2)
       @(negedge tck);
     rst_n  = 1'b1;
