@@ -10,23 +10,25 @@ Neuquen-HJE design specification
 ========
 
 Neuquen-HJE is a hash-join probe engine in ASAP7 that runs at 1.1 GHz
-(0.909 ns). It contains about 113,000 placed cells and 20 SRAM macros.
-The top module ``neuquen_hje`` holds the stream ports, the decode and
-dispatch front, the match emitter with its output buffer and the test
-logic. The build table is held in four hardened instances of the module
-``table_partition`` (``u_partition_0`` to ``u_partition_3``), one quarter
-of the table in each. Function, formats and port behaviour are given in
-the Neuquen-HJE interface specification. Every figure below assumes
-``WAYS = 4``, which is set in the shared package ``hje_pkg``.
+(0.909 ns). The plan counts about 113,000 placed cells and 20 SRAM
+macros. The top module ``neuquen_hje`` holds the stream ports, the
+decode and dispatch front, the match emitter with its output buffer and
+the test logic. The build table is held in four hardened instances of
+the module ``table_partition`` (``u_partition_0`` to ``u_partition_3``),
+one quarter of the table in each. Function, formats and port behaviour
+are given in the Neuquen-HJE interface specification. Every figure
+below assumes ``WAYS = 4``, which is set in the shared package
+``hje_pkg``.
 
 Keys flow from the south edge to the north edge. An input beat is
-registered at the south pins and its items are decoded. In the probe
-phase equal consecutive keys are grouped into runs. Every insert, single
-probe or run becomes one request, which is hashed and broadcast to the
-partitions. The partition that owns the key's hash reads the four ways of
-the set, compares the keys in the read cycle and returns one result. The
-match emitter turns results into (probe row, build row) pairs, up to four
-a cycle, and the output buffer presents them at the north pins.
+registered at the south pins and its items are cut out by the key
+decoder. In the probe phase equal consecutive keys are grouped into
+runs. Every insert, single probe or run becomes one request, which is
+hashed and broadcast to the partitions. The partition that owns the
+key's hash reads the four ways of the set, compares the keys in the read
+cycle and returns one result. The match emitter turns results into
+(probe row, build row) pairs, up to four a cycle, and the output buffer
+presents them at the north pins.
 
 2 Units and pipeline
 ====================
@@ -48,41 +50,47 @@ the number of register stages a request passes in the unit.
    * - Input port
      - root
      - 1
-     - ``s_axis`` register
+     - ``s_axis`` register, ``s_axis_tready`` from a flop
    * - Key decoder
      - decode branch
      - 2
-     - 512-bit window, up to 8 items a cycle, stops at item_count
+     - 512-bit window of one held beat and the input register, items cut
+       by shifts of 4, 2 and 1 item, stops at item_count
    * - Run collapser
      - decode branch
      - 1
-     - groups equal probe keys into runs, opens run probes
+     - groups equal probe keys into runs, opens run probes, places
+       inserts, forms row offsets and the partition of each key
    * - Run context writer
      - decode branch
      -
      - tag free lists, context words in two ``fakeregfile_128x64``
    * - Hash and dispatch
      - decode branch
-     - 2
-     - partition and set from the hash, request credits, broadcast bus
+     - 1
+     - set from the hash, row numbers, request credits, broadcast bus
    * - Match emitter
      - emission branch
-     - 1 + 3
-     - input register, then 16 candidates to 4 output slots with
-       rotating priority and run expansion
+     - 4
+     - receive entries, context reads, run expansion, 16 candidates to
+       4 output slots with rotating priority
    * - Output buffer
      - emission branch
      - 1
-     - two ``fakeram7_64x256`` in ping-pong, bypassed when empty and
-       ``m_axis_tready`` is high
+     - two ``fakeram7_64x256``, output register and spare, bypassed when
+       empty
    * - Configuration and status
      - root
      -
      - configuration fields, front status flags
+   * - Gate enables
+     - root
+     -
+     - registered work terms of the two branch gates
    * - Reset synchronizer
      - root
-     - 2
-     - two flops on ``rst_n``
+     - 3
+     - two synchronizer flops and one distribution register on ``rst_n``
    * - MBIST controller
      - root
      -
@@ -92,10 +100,38 @@ the number of register stages a request passes in the unit.
      -
      - instruction and data registers
 
-The run context writer sits beside the collapser and adds no stage to
-the request path. The input port, configuration registers, decoder, collapser, context
+The input port, configuration registers, decoder, collapser, context
 writer and dispatch form the module ``hje_front``, and the emitter and
 output buffer form the module ``hje_emission``.
+
+The decoder holds one beat and uses the input register as the upper
+half of its 512-bit window, so a beat is decoded without a copy when
+nothing is held. It cuts at most 256 bits a cycle. Bit-packed keys
+therefore come out 8 a cycle at any width, and run-length pairs 5 to 8
+a cycle (5 for 48-bit pairs). Stage 1 aligns the window to the first
+item and makes the shifts by 0 and 4 items, and stage 2 the shifts by 2
+and 1 item. A spare register behind stage 2 takes a bundle while the
+collapser holds the previous one, so stage 1 moves on by a flop alone.
+A configuration beat passes the decoder as eight 32-bit keys, with its
+flags in lane 0 and base_row in lane 1.
+
+The collapser computes the row offsets of a bit-packed bundle from the
+count of present lanes below each lane. A run-length bundle waits one
+cycle for its row sums, which are formed within each half of the bundle
+in the first cycle and joined in the second, because a sum of eight
+16-bit lengths does not fit one cycle. In the build phase bit-packed
+keys are inserted from their own lanes. A run-length pair takes one
+lane pair for one or two rows and two lane pairs for three or four
+rows, at most four lane pairs a cycle, so the rows of one pair stay
+together and in input order. The collapser also takes hash bits 1:0 as
+each key's partition. Dispatch takes the set (hash bits 9:2) and adds
+each lane's 19-bit offset to the bundle's base row by a carry-select
+adder.
+
+The run context writer sits beside the collapser and adds no stage to
+the request path. Its writes are decided with the collapser's step and
+pass two registers on their way to the memory, far ahead of any result
+of the run.
 
 2.2 Partition
 -------------
@@ -109,20 +145,23 @@ Each partition contains the units below.
    * - Unit
      - Stages
      - Function
-   * - Input register
-     - 1
-     - every request and credit input registered at the pins
    * - Request queue
      - 2
-     - 32 entries of 74 bits, up to 8 in a cycle in lane order (lane 0
-       first), one issued a cycle
+     - lane register at the pins, then 32 entries of 74 bits in eight
+       banks of four rows, up to 8 requests a cycle in lane order (lane
+       0 first)
+   * - Issue register
+     - 1
+     - one request a cycle, issued when the result queue will have room,
+       drives the bank address and writes inserts
    * - Bank read
      - 1
      - four ``fakeram_256x64`` read in parallel, way compare in the read
        cycle
    * - Result queue
-     - 1
-     - eight entries, results sent under credit from registered outputs
+     - 3
+     - eight entries, written at once and counted one cycle later, then
+       a response register, results sent under credit
    * - MBIST engine
      -
      - March C- on the four banks in parallel
@@ -131,7 +170,11 @@ Each partition contains the units below.
      - one ``hje_clock_gate`` at the clock pin
 
 Valid bits are held in flops (256 sets of 4 ways), so an insert finds
-its way without a bank read.
+its way without a bank read. An insert writes its bank in the cycle it
+issues, so a lookup of the same set issued in the next cycle already
+reads the new entry. A result is written to the queue in the cycle its
+compare ends, and its commit (a hit, or a run or marker) is counted one
+cycle later, which keeps the compare off the pointers.
 
 3 Memories
 ==========
@@ -172,9 +215,10 @@ A table bank entry holds ``{build_row[63:32], key[31:0]}``, and bank w
 of a partition holds way w of every set.
 
 A run tag has 8 bits. Bit 0 selects context memory 0 or 1 and bits 7:1
-the word. Each memory has its own free list of 128 tags, and tags are
-allocated alternating between the memories. The context word of a tag is
-laid out as follows.
+the word. Each memory has its own free list of 128 tags, which keeps
+the next two free words in a two-word queue refilled from a bitmap, and
+tags are allocated alternating between the memories. The context word
+of a tag is laid out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -193,9 +237,12 @@ laid out as follows.
      - closed
      - 1 once the run has closed
 
-The output buffer holds the ``tdata`` of buffered beats in its two
-single-port banks. The ``tkeep``, ``tlast`` and ``tuser`` of each
-buffered beat are held in flops beside them.
+The output buffer holds 128 words, even words in bank 0 and odd words
+in bank 1. One word is kept free, so that an even write never meets the
+unread odd word of the previous lap at their shared side register, and
+127 words are usable. The pair count, ``tlast`` and ``tuser`` of each
+buffered beat are held in flops beside the banks, and the output
+register holds the keep mask.
 
 Every memory wrapper carries the MBIST multiplexers. When
 ``bist_select`` is high the MBIST side drives the macro, and
@@ -238,28 +285,49 @@ The clock branches of ``clk`` are listed below.
      - input port, configuration and status, reset synchronizer, gate
        enable logic, MBIST controller
    * - decode branch
-     - decoder, collapser, context writer, hash and dispatch, context
-       memory writes
+     - decoder, collapser, tag free lists, context writes, hash and
+       dispatch
    * - emission branch
      - match emitter, output buffer, context memory reads
    * - partition p (x4)
      - all of ``u_partition_p`` behind its gate
 
-Requests from the TAP to the core are synchronized to ``clk`` by
-``hje_sync_bit`` synchronizers.
+The MBIST request and the core reset request cross from ``tck`` to
+``clk`` through ``hje_sync_bit`` synchronizers, and the MBIST done and
+fail flags cross back through synchronizers on ``tck``. The test mode
+signal is not synchronized, because it is static while scan is in use,
+and timing holds it by case analysis.
 
 4.2 Resets
 ----------
 
-The ``rst_n`` pin passes through ``hje_reset_sync``, two flops on the
-root clock, which synchronize both edges. Every core flop resets
-synchronously from the synchronized copy or has no reset, because the
-kit's scan flops have no asynchronous reset. Data registers qualified by
-a valid bit have no reset. The partitions receive the synchronized reset
-on their ``rst_n`` pin. The TAP asks for a core reset through the same
-synchronizer when SCAN_MODE or MBIST_RUN is left. The TAP flops are reset
-by ``trst_n`` directly. The resulting port behaviour is given in the
+The ``rst_n`` pin, gated with the TAP's core reset request, passes
+through ``hje_reset_sync``. Two flops on the root clock synchronize both
+edges, and one more register distributes the reset to the core, so the
+core enters and leaves reset three or four cycles after the pin. Every
+core flop resets synchronously from the distributed copy or has no
+reset, because the kit's scan flops have no asynchronous reset. Data
+registers qualified by a valid bit have no reset. The partitions
+receive the distributed reset on their ``rst_n`` pin, so it comes from a
+register of the top like every other boundary input.
+
+``s_axis_tready`` is a flop that drives the port alone. Its next state
+takes the synchronizer's output and the next value of the MBIST hold,
+which change one cycle ahead of the core's reset and the hold itself.
+Ready therefore falls in the same cycle as the core enters reset or the
+input is held, and no beat is accepted in reset or under MBIST_RUN. The
+synchronizer's first stage feeds its second stage only.
+
+The TAP flops are reset by ``trst_n`` directly. The TAP's record of an
+active test mode (``test_active``) is cleared only while ``rst_n`` and
+``trst_n`` are both low. ``trst_n`` alone leaves it set, so that leaving
+a test mode by ``trst_n`` still requests a core reset until the next
+rising edge of ``tck``. The resulting port behaviour is given in the
 interface specification, section 7.
+
+Checks in the RTL are armed by the first reset, because simulation from
+a random or all-ones start holds arbitrary state until then. The flag
+that arms them is read by the checks only and is dropped by synthesis.
 
 4.3 Modes
 ---------
@@ -279,31 +347,32 @@ Timing is checked in the modes below.
      - top, partition
      - 0.909 ns
      - 40 ns
-     - normal operation, test mode and ``scan_en`` off
+     - normal operation, test mode, ``scan_en`` and MBIST select off
    * - shift
      - top, partition
      - 10 ns
      - 40 ns
-     - SCAN_MODE held by case analysis, ``scan_en`` high
+     - SCAN_MODE and ``scan_en`` held high by case analysis
    * - mbist
      - top, partition
      - 0.909 ns
      - 40 ns
-     - MBIST_RUN, memories under BIST control
+     - MBIST select held high, memories under BIST control
    * - tap
      - top
      - 0.909 ns
      - 40 ns
-     - TAP access with the core running, no instruction held
+     - TAP access with the core running, no test instruction held
 
 The partition has no ``tck``, so only ``clk`` applies there. The TAP
 flops are in every top netlist, so ``tck`` is defined in all four top
-modes.
+modes. The test mode and MBIST select nets each pass a kept
+``hje_static_buf``, whose output pin carries the case analysis.
 
 5 Clock gating
 ==============
 
-Six clock gates, each an ``hje_clock_gate`` with an
+Six branch gates, each an ``hje_clock_gate`` with an
 ``ICGx2_ASAP7_75t_L`` inside, stop the branches that have no work. They
 are listed in the table below.
 
@@ -318,18 +387,19 @@ are listed in the table below.
    * - decode
      - decoder to dispatch
      - input register holds a beat (front ``wake``)
-     - a valid stage, request credits or run tags not yet back (front
-       ``busy``)
+     - a valid stage, ``req_wake`` high, request credits or run tags not
+       yet back (front ``busy``), through a root register
    * - emission
      - emitter, output buffer
      - OR of the four ``rsp_wake``
-     - a result held, an expansion in progress, a non-empty buffer, an
-       ``m_axis`` beat not yet taken, result credits not yet returned
+     - a result held, an expansion in progress, a tag release, a
+       non-empty buffer, an ``m_axis`` beat not yet taken, through a
+       root register
    * - partition p (x4)
      - all of ``u_partition_p``
      - ``req_wake`` of partition p
-     - a valid stage, a non-empty request or result queue, result
-       credits not yet back
+     - a non-empty request queue, a valid issue or lookup stage, a
+       non-empty result queue, result credits not yet back
 
 The enable of every gate is the OR of four terms:
 
@@ -340,10 +410,23 @@ The enable of every gate is the OR of four terms:
 - reset (``rst_n`` low) or MBIST activity (``mbist_select``).
 
 A branch therefore never stops with work, credits or a reset pending,
-and no transfer enters a branch whose gate is closed. The enable logic
-runs on the free-running clock at both levels. The ``test_enable`` of
-every gate is the qualified scan enable (``scan_en`` and SCAN_MODE), so
-every branch shifts in scan.
+and no transfer enters a branch whose gate is closed.
+
+At the top the branch's own work reaches the gate through a register on
+the root clock. The gate stands about 280 ps ahead of its branch's
+registers in the clock tree, so a work term launched inside the branch
+reached the enable too late. The registered term holds the gate open one
+cycle longer at the end of a burst. It costs one cycle at the start of a
+burst whose wake ends before the branch's first stage is valid, as
+counted in section 11.2. Inside a partition the gate sits at the clock
+pin, and its work terms come from the partition's own registers.
+
+Synthesis also turns the enables of the top's wide holding registers
+into leaf clock gates (``ICGx2_ASAP7_75t_L``), about 750 of them, behind
+the branch gates and on the root. Layout ties their SE pins to the
+qualified scan enable. The ``test_enable`` of every branch gate is the
+qualified scan enable as well (``scan_en`` and SCAN_MODE), so every
+branch shifts in scan.
 
 With the input stalled, standard-cell power must be at most 15% of its
 value at full load. Measured figures are in the README.
@@ -381,20 +464,24 @@ of the period after the outside delay and 27 ps of uncertainty.
      - ``clk``, ``rst_n``
      -
      - south
-     - ``rst_n`` is asynchronous
+     - ``rst_n`` is asynchronous, bounded at one period to the
+       synchronizer
    * - TAP
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - ``tck``
      - west
-     - 19.97 ns
+     - 19.97 ns, ``tdo`` counted from the falling edge
    * - Scan
      - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk``
      - west
-     - 427 ps at speed, 4.97 ns in shift
+     - 427 ps at speed, 4.97 ns in shift, ``scan_out`` counted from the
+       falling edge
 
-The input register and the output buffer sit at the spine's south and
-north ends, next to their pins.
+Every scan chain ends in a lockup latch, which passes its bit on the
+falling edge of ``clk``, so the budget of ``scan_out`` counts from that
+edge. The input register and the output buffer sit at the spine's south
+and north ends, next to their pins.
 
 7 Partition interface
 =====================
@@ -417,7 +504,8 @@ those of ``hje_pkg``.
      - Meaning
    * - ``clk``, ``rst_n``
      - in
-     - clock, synchronous active-low reset (synchronized at the top)
+     - clock, synchronous active-low reset (synchronized and
+       distributed at the top)
    * - ``req_valid[7:0]``
      - in
      - lane l carries a request for this partition
@@ -487,12 +575,51 @@ those of ``hje_pkg``.
      - out
      - tied to 0 in RTL, stitched in layout
 
-Every partition boundary signal is registered on both sides. The
+Every request, result and credit signal is registered on both sides.
+``req_wake``, ``rst_n`` and ``mbist_select`` also reach the partition's
+gate enable directly, within the input budget of section 7.2. The
 partition starts with RSP_CREDITS (6) result credits, and dispatch
 starts with REQ_CREDITS (32) request credits for each partition, one for
 every request queue entry.
 
-7.2 Partition behaviour
+7.2 Port budgets
+----------------
+
+Of the 882 ps that remain of each registered boundary path after
+uncertainty, 450 ps go to the top (clock to output, spine wire and
+repeaters) and 432 ps to the partition's own input or output stage. The
+budgets count from the mean clock arrival at the partition's registers.
+The table below lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Top's share
+     - Earliest change
+   * - request inputs, ``rsp_credit``, ``rst_n``, ``mbist_select``,
+       ``mbist_start``
+     - 450 ps
+     - 20 ps after the clock
+   * - ``req_credit``, result outputs, ``mbist_done``, ``mbist_fail``
+     - 450 ps
+     -
+   * - ``scan_en``, ``scan_in``
+     - half the period
+     -
+   * - ``scan_out``
+     - 30% of the period
+     -
+
+A register of the top drives every input, and its clock to output is at
+least 25 ps at FF, so inputs change no earlier than 20 ps after the
+clock. Each partition chain ends in a lockup latch that launches on the
+falling edge, and the top captures on the next rising one. Of that half
+period the top takes 30% of the period and the latch and its port buffer
+the rest.
+
+7.3 Partition behaviour
 -----------------------
 
 Up to eight requests a cycle enter the request queue in lane order. One
@@ -506,26 +633,30 @@ result. Requests and results of one partition stay in order.
   ``hit[w] = valid[set][w] && bank_key[w] == key``. A single probe that
   misses gives no result. A run probe always gives one, so that its tag
   is freed.
-- A marker gives one RSP_MARKER result. With MARK_CLEAR set it clears
+- A marker gives one RSP_MARKER result, whose MARK_OVERFLOW bit takes
+  the overflow flag as it stands at issue. With MARK_CLEAR set it clears
   all valid bits and the overflow flag, in order with the requests
   around it.
 
-7.3 Top-level contract
+7.4 Top-level contract
 ----------------------
 
 Dispatch broadcasts one request bus to the four partitions, with a
-separate ``req_valid[7:0]`` and ``req_wake`` for each. It sends k
-requests to partition p in a cycle only while it holds at least k
-credits for p. A marker goes on one lane with that lane's valid bit set
-for all four partitions. MARK_END closes every data packet, and its
-payload also carries MARK_OVERFLOW (the front's build overflow flag) and
-MARK_FORMAT (the format error flag) as they stood when the packet's last
-item was processed. A configuration beat with clear sends MARK_CLEAR.
+separate ``req_valid[7:0]`` and ``req_wake`` for each. A bundle of up to
+eight lanes leaves whole, and only in a cycle in which dispatch holds
+enough credits for every partition it reaches, so that a marker reaches
+all four partitions in the same cycle as the requests beside it. A
+marker goes on one lane with that lane's valid bit set for all four
+partitions. MARK_END closes every data packet, and its payload also
+carries MARK_OVERFLOW (the front's build overflow flag) and MARK_FORMAT
+(the format error flag) as they stood when the packet's last item was
+processed. A configuration beat with clear sends MARK_CLEAR. Markers
+take the top lanes, after every request of their bundle.
 
 The collapser opens a run probe, and allocates a tag, for the last item
-of each group it processes unless that item is the packet's last, and
-for every run of two or more rows inside a group. A run of exactly one
-row that closes within its group is sent as a single probe (OP_PROBE,
+of each bundle it processes unless that item is the packet's last, and
+for every run of two or more rows inside a bundle. A run of exactly one
+row that closes within its bundle is sent as a single probe (OP_PROBE,
 payload probe row, no tag). Only one run is open at a time. While it is
 open, the collapser writes bits 63:32 of its context word whenever the
 row count grows, and it writes the closed bit with the final length when
@@ -533,16 +664,21 @@ the run closes. The close write is made as soon as the next different
 item or the packet end is seen, even while the collapser's output is
 stalled, because the emitter may be waiting on it. Each context memory
 takes one write a cycle, with the mask selecting the half, so at most
-two context writes are made a cycle and a group that needs more is split
-over cycles.
+two context writes are made a cycle. The open run holds the newest tag,
+so the first new tag of a step lies in the other memory, and a second
+new tag waits while the open run is written.
 
-The emitter takes at most one result from each partition a cycle and
-returns one ``rsp_credit`` pulse for each. A run result reads its tag's
-context word, one read per memory a cycle. When two run results need the
-same memory, one is granted and the other held. Rows from start to
-start + length - 1 are expanded for every hit way. While the word is not
-closed only the rows counted so far are expanded, and the word is read
-again once they are done. When the expansion is complete, or the run
+Each partition's results wait in RSP_CREDITS (6) receive entries of the
+emitter. A result is written once, straight from the pins, and stays in
+its entry until the emitter's active register loads it. The credit goes
+back on ``rsp_credit`` at that load. A run result reads its tag's
+context word before it is loaded, one read per memory a cycle, and the
+word is used in the cycle it arrives or held for a second staged run.
+When two run results need the same memory, one is granted and the other
+held. Rows from start to start + length - 1 are expanded for every hit
+way. While the word is not closed only the rows counted so far are
+expanded, and once they are done the emitter reads the word again until
+it has grown or closed. When the expansion is complete, or the run
 missed and its word is closed, the tag is freed on ``tag_free_valid[m]``
 with ``tag_free_word[m]``, at most one per memory a cycle. A single
 probe gives one pair for each hit way. Up to four pairs a cycle fill
@@ -555,6 +691,12 @@ output packet with ``m_axis_tlast`` on the beat with the last pairs, or
 on a beat with tkeep 0. On that beat ``m_axis_tuser[1]`` is the OR of
 the four MARK_FORMAT bits and ``m_axis_tuser[0]`` the OR of the four
 MARK_OVERFLOW bits. MARK_CLEAR gives no output.
+
+The output buffer takes a beat straight into its output register or
+spare when it holds nothing, and writes it to the banks otherwise. Every
+decision at the bank pins uses registered state only, so none waits for
+``m_axis_tready``. A word read while both output registers may still be
+full is dropped on arrival and read again.
 
 8 Test
 ======
@@ -584,20 +726,44 @@ interface specification, section 8.1.
    * - BYPASS
      - selects the one-bit bypass register
 
-Leaving SCAN_MODE or MBIST_RUN, by a new instruction or by ``trst_n``,
-resets the core through the reset synchronizer.
+The instruction is held decoded, one flop per code, and is updated on
+the falling edge of ``tck``. Leaving SCAN_MODE or MBIST_RUN, by a new
+instruction or by ``trst_n``, resets the core through the reset
+synchronizer.
 
 8.2 Scan
 --------
 
-The block has 32 scan chains, which shift on ``clk`` at 10 ns. Each chain
-is a top segment joined to a partition segment, and each partition has
-eight segments, so chain ``8p+j`` runs through segment j of partition p.
-The top's flops are cut into 32 segments of equal length. A DLLx1 lockup
-latch is placed at every change of clock branch along a chain. The TAP
-flops on ``tck``, the ``test_active`` flop and the lockup latches are
-outside the chains. The chains are stitched in layout, and the chain
-definition file is a hand-off item.
+The block has 32 scan chains, which shift on ``clk`` at 10 ns. Chain
+``8p+j`` runs from ``scan_in[8p+j]`` through a top segment, a lockup
+latch and segment j of partition p, and leaves through the test mode
+gate at ``scan_out[8p+j]``. The chains are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Count
+   * - Chain length
+     - 1,054 or 1,055 flops
+   * - Top segment
+     - 342 to 344 flops
+   * - Partition segment
+     - 711 or 712 flops
+   * - Lockup latches in the partitions
+     - 32, one at the end of each partition segment
+   * - Lockup latches at the top
+     - 34, one before each partition's ``scan_in`` and two where top
+       segments change clock branch
+
+The lockup latches are DLLx1 cells. The top segments are cut so that
+the whole chains differ by one flop at most, and the flops behind one
+leaf clock gate follow each other on a chain. The TAP's ``tck`` flops
+(``u_tap``) are outside the chains. Every SDFH passes its bit on from
+QN, so chains of odd length invert. The flow writes a chain definition
+file for each level with the cells in shift order and the polarity of
+each chain.
 
 8.3 Memory BIST
 ---------------
@@ -609,57 +775,105 @@ March C- with all-zero and all-one data:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). Reads
 are compared one cycle later.
 
-On MBIST_RUN the controller holds the input (``s_axis_tready`` low) and
-waits until the core has drained, with empty queues and buffer and every
-run tag free. It then raises ``mbist_select``, which also opens every
-clock gate, and pulses ``mbist_start``. All engines run in parallel, so
-the run length is set by the 256-word banks at 10 operations a word,
-2,560 cycles or about 58 ``tck`` periods. The fail flags map to the
+The MBIST request from the TAP passes a synchronizer on ``clk`` and one
+more register, the hold, which stops the input (``s_axis_tready`` low).
+The controller then waits for a quiet spell of 15 cycles, with the front
+idle, the emission branch idle and every ``rsp_wake`` low. A request
+credit returns as soon as its request leaves a partition's queue, before
+its result exists, so the spell must be longer than the partition
+pipeline. It then raises ``mbist_select``, which also opens every clock
+gate, and pulses ``mbist_start``. The partitions register both. All
+engines run in parallel, so the run length is set by the 256-word banks
+at 10 operations a word, 2,560 cycles or about 58 ``tck`` periods. Done
+is raised two cycles after the last fail flag can change, so a capture
+never shows done with a fail flag missing. The fail flags map to the
 memories as given in the interface specification, section 8.3.
 
 The memory models take the plusarg ``+ram_fault=TOKEN``, where TOKEN is
 an instance path such as ``u_partition_2.u_bank_1`` or ``u_outbuf_1``.
-The model whose own path contains the parts of TOKEN, in order, compared in
-letters and digits only and ignoring case, reads bit 7 of word 3 as 1.
+The model whose own path contains the parts of TOKEN, in order, compared
+in letters and digits only and ignoring case, reads bit 7 of word 3 as 1.
 
 9 Floorplan
 ===========
 
-The floorplan is a central spine with the partitions on either side.
-Partitions 0 and 2 are placed in the west column and partitions 1 and 3
-in the east column, mirrored about the vertical axis (MY) so that the
-pins of every partition face the spine. The top logic fills the spine
-and the channels. The run context memories sit at mid height, the
-emitter and output buffer at the north end and the input port at the
-south end. The input pins are on the south edge, the output pins on the
-north edge and the test pins on the west edge.
+9.1 Partition
+-------------
 
-The main dimensions are listed below.
+The partition is 118 x 106 um, with a core of 115.83 x 103.68 um set in
+by four rows (384 rows of 2,145 sites). Its four banks stand in two
+columns that face each other across the way compare. The west column is
+mirrored (MY) and the east column is not (R0), so both have their pins
+on the inner edge, and every read bus stays within 28 um of the middle.
+All pins are on the east edge, requests in the south half and results
+in the north half. The partition routes its signals and its own grid on
+M1 to M6 and brings its supply out on M6 straps.
+
+9.2 Top
+-------
+
+The partitions stand in two columns, flush with the die corners.
+Partitions 0 and 2 are placed in the west column (R0) and partitions 1
+and 3 in the east column, mirrored about the vertical axis (MY), so the
+pin edge of every partition faces the spine between the columns. The
+top logic fills the spine and the channels. The output buffer banks sit
+one above the other at the spine's north end, below a band of 5.4 um
+for the ``m_axis`` registers, and the context memories stand back to
+back on the spine's axis below them, at the height of the channel
+between the partition rows. Each memory's pin edge faces a column of
+logic. The input pins are on the south edge and the output pins on the
+north edge, both within the width of the spine and its channels. The
+test pins are on the west edge, in the channel between the west
+partitions. The east edge has no pins.
+
+The height of the die is that of the partition stack, and the top's
+whole area goes into the width of the spine. The spine is derived from
+the top netlist's cell area, with every flop outside the TAP counted as
+its scan twin, at 45% utilisation of the top's own area (spine and
+channels):
+
+- die area = four partitions + four memories + cell area / 0.45,
+- spine = die area / die height - 2 partitions - 2 channels.
+
+The spine is never narrower than 40 um, where the output buffer banks
+(33.25 um) fit one above the other. The main dimensions are listed
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 24 46
 
    * - Item
      - Size
      - Note
    * - Partition
      - 118 x 106 um
-     - 52% utilisation, section 11.4
+     - 52% planned utilisation, section 11.4
    * - Channel
      - 10 um
-     - between partitions and spine, and between the rows, never over
-       12 um
+     - between the partition rows, and between each column and the
+       spine
+   * - Die height
+     - 222.2 um
+     - 2 x 106 + 10 um, the north row on a 0.192 um step, whole rows
    * - Spine
-     - 40 x 222 um
-     - holds both output buffer banks (33.25 um wide)
+     - about 64 um
+     - 45% of the top's own area, at least 40 um
    * - Die
-     - 296 x 222 um
-     - 4:3
+     - about 320 x 222 um
+     - 2 x 118 + 2 x 10 um + spine, about 1.44:1
 
-The die width is two partitions, two channels and the spine
-(2 x 118 + 2 x 10 + 40 = 296 um), and its height is two partitions and
-one channel (2 x 106 + 10 = 222 um).
+The die is not 4:3. A 4:3 die would need bands of rows along the north
+and south edges, over the partitions and far from the spine's logic,
+and half of their height goes to the row halo, so the placer saw its
+rows fuller than with the whole area in the spine. A spine sized at 55%
+of the top's own area (48.7 um for the netlist of that time) could not
+be routed. The router counted fewer tracks across the spine's axis,
+where the memories stand, than nets that had to cross it, and with
+fewer tracks held back the hold buffers then crowded the channel mouths
+at the east partitions' pins. At 45% the spine routes with no gcell
+edge over its full track count. Both runs are recorded in the run
+records neuquen_hje 01 (outline) and neuquen_hje 04 (global route).
 
 The routing layers are assigned as follows.
 
@@ -672,7 +886,8 @@ The routing layers are assigned as follows.
    * - Partition
      - M1 to M6, signals and its own grid
    * - Top
-     - M1 to M7 for signals, over the partitions on M7
+     - M2 to M7 for signals (clocks on M4 to M7), over the partitions
+       on M7, with a supply strap of each rail every 5.4 um on M7
    * - Top grid
      - M8 and M9, power only
 
@@ -681,11 +896,13 @@ The routing layers are assigned as follows.
 
 The supply comes from a bump array at 50 um pitch above the block, with
 VDD and VSS bumps in a checkerboard. Each rail thus has one bump per
-5,000 um2, about 13 bumps a rail over the die. M8 and M9 carry only
-power, so their straps are wide, and each bump feeds several grid points
-under its 20 um pad. Narrow straps at this bump density would exceed
-the top's share below. A static IR run on the floorplanned grid with the
-real bump points settles the grid.
+5,000 um2, about 14 bumps a rail over the die. M8 and M9 carry only
+power, so their straps are wide (1.6 um every 3.2 um, alternating VDD
+and VSS), and a 20 um bump pad covers three straps of its own rail in
+each direction. Narrow straps at this bump density would exceed the
+top's share below. M7 takes the supply down to the rails and crosses the
+partitions' M6 supply pins. A static IR run on the floorplanned grid
+with the real bump points settles the grid.
 
 The IR drop budget is 3% at 1.25 times peak power, which is 2.4% at
 peak. It is divided as shown below.
@@ -760,9 +977,11 @@ derived below.
 11.2 Latency
 ------------
 
-The first match of a probe without contention is counted in the table
-below, from the ``s_axis`` transfer of the beat to the ``m_axis`` beat
-that carries its pair.
+The first match is counted in the table below, from the ``s_axis``
+transfer of a beat to the ``m_axis`` transfer of the beat that carries
+its pair. The beat holds eight 32-bit probe keys, the match is in lane
+7, and the engine is idle before it, with every gate closed. Lane 7
+shares its partition with lane 3, whose request issues first.
 
 .. list-table::
    :header-rows: 1
@@ -774,31 +993,35 @@ that carries its pair.
      - 1
    * - Key decoder
      - 2
+   * - Decode gate, registered work term
+     - 1
    * - Run collapser
      - 1
-   * - Hash
+   * - Hash and dispatch
      - 1
-   * - Dispatch
-     - 1
-   * - Partition input
-     - 1
-   * - Request queue
+   * - Request queue, lane register and entry
      - 2
+   * - Queue wait behind lane 3
+     - 1
+   * - Issue register
+     - 1
    * - Bank read
      - 1
-   * - Result queue
-     - 1
-   * - Emitter input
-     - 1
-   * - Emitter
+   * - Result queue, write, count and response register
      - 3
-   * - Output
+   * - Match emitter, receive, stage, active and beat registers
+     - 4
+   * - Output register
      - 1
    * - Total
-     - 16
+     - 19
 
-The limit is 22 cycles. A run's lookup is sent when the run opens, so
-the collapser holds no key back and an input pause adds no latency.
+The limit is 22 cycles. A match in lanes 0 to 3 takes one cycle less.
+The decode gate costs its cycle because the input register's wake lasts
+one cycle only, while the decoder's first stage reaches the gate's
+enable through the root register one cycle later. A run's lookup is sent
+when the run opens, so the collapser holds no key back and an input
+pause adds no latency. The measured figure is in the README.
 
 11.3 Throughput
 ---------------
@@ -838,14 +1061,15 @@ below.
 The hold buffers that placement adds at the bank inputs, about 1,500,
 come on top of this, and the outline is checked with them in place.
 
-The top holds 17,000 cells (2,550 um2), two context memories of
-8.36 x 33.6 um and two output buffer banks of 33.25 x 46.8 um, 6,224 um2
-in all. The die leaves 15,680 um2 outside the partitions, so the top is
-filled to about 40%. The block holds 4 x 24,000 + 17,000 = 113,000
-cells.
+The top was estimated at 17,000 cells, with two context memories of
+8.36 x 33.6 um and two output buffer banks of 33.25 x 46.8 um (3,674
+um2 of macros). Its netlist came out larger, so the top is not sized
+from the estimate. Its outline follows from the netlist's cell area as
+derived in section 9.2, and the leaf clock gates of section 5 keep the
+count within the sign-off bar.
 
 WAYS sets the macro count at 4 x WAYS + 4. It is chosen at trial
 synthesis within 2 to 6, and only WAYS = 4 gives the 20 macros of this
-plan. The sign-off cell ceilings are twice the estimates (48,000 for the
-partition and 34,000 for the top) to cover synthesis settings. Measured
-figures are in the README.
+plan. The sign-off cell ceilings are 48,000 for the partition and
+34,000 for the top, and sign-off passes synthesized counts up to 1.5
+times the ceiling. Measured figures are in the README.
