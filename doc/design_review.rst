@@ -10,9 +10,12 @@ Neuquen-HJE design review findings
 ==========
 
 The architecture plan of Neuquen-HJE was reviewed twice. Rows R1 to R13
-come from the first review and rows S1 to S4 from the second. Row A1 is the architecture change that the second
-review caused, and it replaces the fix of R13. Bench runs are named as
-the testbench names them, and flow runs are quoted.
+come from the first review and rows S1 to S4 from the second. Row A1 is
+the architecture change that the second review caused, and it replaces
+the fix of R13. Rows A2 to A10 are later changes of the architecture,
+each made for the failing case it names. Bench runs are named as the
+testbench selects them (``+test=NAME``), and flow runs by their make
+targets and run records.
 
 The findings are listed in the table below.
 
@@ -38,10 +41,12 @@ The findings are listed in the table below.
        branch's own work (valid stage, non-empty queue or buffer,
        expansion, untaken beat), credits or tags still owed, and reset
        or MBIST activity. Each partition has a new output ``rsp_wake``.
-     - ``stalls``, with the input stopped in mid-burst and
-       ``m_axis_tready`` held low. Assertions check that no transfer
-       enters a branch whose gate is closed, and that the credits return
-       to 32 and every tag is free when idle.
+     - ``stalls``, with the input paused in mid-burst and
+       ``m_axis_tready`` random or bursty down to 10%. Assertions check
+       that no request or result arrives without its wake and that no
+       beat or result waits at a closed gate. Every run but
+       ``mbist_fault`` ends with a full table and a last burst that must keep 97% of the first
+       burst's rate, so leaked credits or tags fail it.
    * - R2
      - Gate enables reset to 0 and opened only on a wake, so no gated
        flop saw a clock edge during reset. Valid bits, pointers and
@@ -49,10 +54,11 @@ The findings are listed in the table below.
        clocked the banks or the top macros.
      - high
      - Reset and MBIST activity are terms of every gate's enable.
-     - ``resets``, the four-state reset simulation and a reset in
-       mid-traffic followed by a probe of a key from the old table.
-       ``tap_mbist``, MBIST on every macro at RTL and on the final
-       netlist.
+     - ``resets``, a reset in mid-traffic followed by probes of keys
+       from the old table. The four-state reset check, every control
+       output known 16 cycles after the resets. ``mbist_fault`` with a
+       fault in a table bank, a context memory and an output buffer
+       bank.
    * - R3
      - MBIST was polled through a separate MBIST_STATUS instruction.
        Loading it dropped the memory select in the middle of the March,
@@ -61,16 +67,17 @@ The findings are listed in the table below.
      - medium
      - MBIST_RUN holds the select while it is the instruction, and its
        data register captures done and the 20 fail flags.
-     - ``tap_mbist``, polling early and at the end, and with an injected
-       fault that must set exactly that macro's flag.
+     - ``tap``, polling while the run goes on and after it, with done
+       cleared between runs. ``mbist_fault``, where the injected fault
+       must set exactly that memory's flag.
    * - R4
      - Output buffer words held only the 256 bits of ``tdata``, so
        beats buffered under back-pressure lost ``tkeep`` and ``tlast``.
        A packet ending with 4, 4 and 2 pairs gave two invented pairs and
        ran into the next packet.
      - medium
-     - ``tkeep`` and ``tlast`` of every buffered word are held in flops
-       beside the banks.
+     - The pair count, ``tlast`` and ``tuser`` of every buffered word
+       are held in flops beside the banks.
      - ``stalls``, with long ``m_axis_tready`` stalls and partial last
        beats, checked pair by pair.
    * - R5
@@ -80,8 +87,8 @@ The findings are listed in the table below.
      - medium
      - A pair inserts its first WAYS rows, counts the rest as overflow
        and advances the row counter by its full length.
-     - ``runs``, a run-length build column with repeats of 1, 3 and
-       WAYS + 2 rows, then probes.
+     - ``formats``, run-length build repeats up to WAYS + 2 rows, then
+       probes. ``runs``, a run-length build with one to four copies.
    * - R6
      - Two run results whose tags share a parity (tags 4 and 6 from
        partitions 0 and 2) reached the emitter in one cycle, and both
@@ -91,28 +98,29 @@ The findings are listed in the table below.
      - medium
      - One free list per context memory. The emitter grants each read
        port to one partition a cycle and holds the other result.
-     - ``runs``, with all four partitions returning runs whose tags
-       share a parity.
+     - ``runs``, with runs in all four partitions at once, and
+       ``random``.
    * - R7
      - ``tck`` was missing from the shift and mbist modes, although the
        TAP flops are in every top netlist, so the constrained check
        failed in those modes.
      - medium
-     - ``tck`` at 40 ns in all four top modes, with the TAP instruction
-       held by case analysis in shift.
-     - "placed timing" of the top in every mode.
+     - ``tck`` at 40 ns in all four top modes, with the test
+       instruction held by case analysis in shift.
+     - ``make place-neuquen_hje``, which times every mode (run record
+       neuquen_hje 02).
    * - R8
      - MBIST_RUN with 64 run tags in flight and 40 beats buffered let
        March C- overwrite the context and buffer macros. After the run
        the emitter expanded runs of length 0xFFFFFFFF or lost them.
        Leaving SCAN_MODE left shifted-in credits and pointers behind.
      - medium
-     - MBIST_RUN stops the input and waits for the core to drain before
-       it switches the memories. Leaving SCAN_MODE or MBIST_RUN, by
-       instruction or by ``trst_n``, resets the core.
-     - ``tap_mbist``, entering MBIST and scan mode with traffic in
-       flight and asserting ``trst_n`` in the middle of MBIST, then
-       checking the next packet.
+     - MBIST_RUN stops the input and selects the memories only after
+       the core has been idle for 15 cycles. Leaving SCAN_MODE or
+       MBIST_RUN, by instruction or by ``trst_n``, resets the core.
+     - ``tap``, MBIST_RUN with traffic in flight, SCAN_MODE left by
+       BYPASS and by ``trst_n``, and ``trst_n`` during MBIST_RUN, each
+       followed by packets that are checked.
    * - R9
      - The cell ceilings of 48,000 and 34,000, with the 1.5 ratio
        applied at sign-off, would let synthesis pass at three times the
@@ -122,8 +130,8 @@ The findings are listed in the table below.
        The size is held by setting WAYS at trial synthesis against the
        estimates of 24,000 and 17,000 cells, and by checking the cell
        count at every merge.
-     - "cell count at first synthesis", reported against the estimates
-       in the README.
+     - ``make synth-table_partition`` and ``make synth-neuquen_hje``,
+       with the counts reported against the estimates in the README.
    * - R10
      - VDD and VSS bumps alternate on the 50 um array, so each rail has
        one bump per 5,000 um2. Scaling the kit's 1.3% (narrow M8 and M9
@@ -134,17 +142,18 @@ The findings are listed in the table below.
        wide, and each bump feeds several points under its 20 um pad. A
        static IR run on the floorplanned grid with the real bump points
        comes before the grid is settled.
-     - "early static IR run" on the floorplanned top grid, "signoff ir"
-       at both levels, and the IR figure at 1.25 times peak power.
+     - ``make ir-early-neuquen_hje`` on the floorplanned top grid, and
+       the sign-off IR check at both levels at 1.25 times peak power.
    * - R11
      - An outline of 115 x 104 um holds 6,465 um2 of cells, taps and
        banks, which is 54% before about 1,500 hold buffers at the bank
        inputs.
      - medium
-     - Partition about 118 x 106 um and die about 296 x 222 um. The
-       outline is derived from trial placement with the repair buffers
-       in.
-     - "placed utilisation script" for each partition.
+     - Partition 118 x 106 um. The outline is derived from trial
+       placement with the repair buffers in. The die of 296 x 222 um
+       planned here is replaced by A8.
+     - The floorplan check (``make ci-floorplan-table_partition``,
+       ``make check-floorplan-neuquen_hje``).
    * - R12
      - The 8-bit set index had no partition pins, so each partition
        would repeat the hash (about 960 cells) or compute it in the bank
@@ -152,8 +161,8 @@ The findings are listed in the table below.
      - medium
      - ``req_set[63:0]`` joins the broadcast request bus, and queue
        entries grow from 66 to 74 bits.
-     - ``workload``, with probes covering every set of every partition.
-       "placed timing" of the bank address path.
+     - ``workload`` and ``random``. ``make place-table_partition``,
+       which times the bank address path.
    * - R13
      - The collapser held the last key of a word open until the next key
        arrived. An input pause of 10 cycles delayed a lane-7 match to
@@ -162,8 +171,7 @@ The findings are listed in the table below.
      - An open run closed after two idle input cycles, and a run split
        by a longer pause cost a second lookup, with a worst first match
        of 18 cycles. Replaced by A1.
-     - ``latency``, without contention, with the match in the last lane
-       and a pause after the word.
+     - ``latency``, without contention, with the match in each lane.
    * - S1
      - The decoder could not tell the last keys of a column from padding
        in the final beat. A five-row build packet of 32-bit keys gave
@@ -172,8 +180,8 @@ The findings are listed in the table below.
      - The configuration beat carries item_count. The decoder stops
        there and discards the rest of the packet up to tlast in both
        encodings, and a short packet sets the format error flag.
-     - ``runs``, with item_count smaller than the data and key widths
-       of 1 to 32.
+     - ``formats``, with padding after item_count, a short packet and
+       key widths of 1 to 32 in both encodings.
    * - S2
      - The sticky overflow flag could not be read at any port, so a host
        would accept an incomplete join.
@@ -181,7 +189,8 @@ The findings are listed in the table below.
      - ``m_axis_tuser[0]`` carries overflow and ``m_axis_tuser[1]``
        format error on every tlast beat. Every data packet, build
        packets included, ends with a tlast beat.
-     - ``runs``, with a set overflow and a run-length build past WAYS.
+     - ``formats``, with five keys in one set and a run-length build
+       past WAYS. ``resets``, with an overflow before the reset.
    * - S3
      - A run was looked up only after it closed. Long runs broke the
        first-match limit of 22 cycles (about 116 cycles for 100 equal
@@ -189,8 +198,8 @@ The findings are listed in the table below.
        per run.
      - high
      - Lookup at run open, as in A1.
-     - ``runs``, with a run of 100 beats and pauses of 1 to 10 cycles.
-       ``latency``.
+     - ``runs``, with runs across beats and across pauses of 1, 2, 3 and
+       10 cycles. ``latency``, with a run of 100 beats.
    * - S4
      - The output was undefined for build packets, and when a packet
        ended with no pair left to carry tlast.
@@ -198,7 +207,8 @@ The findings are listed in the table below.
      - Exactly one tlast beat per data packet, build or probe, with
        tkeep 0 when no pair is left. Configuration packets and clears
        give none.
-     - ``runs``, with an all-miss packet and build packets.
+     - ``formats``, with a packet of misses and a clear in flight. The
+       bench checks one tlast beat for every data packet in every run.
    * - A1
      - The fixes of R13 and S3 could not both hold. The timeout split
        long runs into several lookups, and a lookup at close missed the
@@ -210,3 +220,136 @@ The findings are listed in the table below.
        pauses and closes only at a key change or the packet end. The
        two-cycle timeout is removed.
      - ``runs`` and ``latency``.
+   * - A2
+     - The top's branch gates took their branches' work terms from
+       registers inside the branches. The clock tree reaches a gate
+       about 280 ps before its branch's last register, so those terms
+       reached the enable that much later. The emission gate's enable
+       was the worst path after the clock tree on a 48.7 um spine
+       (-224.5 ps), and the decode gate's enable from the decoder's
+       spare register was the top's worst path in synthesis.
+     - high
+     - Each top branch gate takes its branch's own work through a
+       register on the root clock. The gate stays open one cycle longer
+       at the end of a burst, and the first beat after an idle period
+       takes one cycle more, 19 cycles to the first match against the
+       limit of 22.
+     - ``latency``, from an idle engine. ``stalls``, with the wake and
+       gate assertions of R1. ``make cts-neuquen_hje`` (run record
+       neuquen_hje 03).
+   * - A3
+     - With the room decision alone in the ready register,
+       ``s_axis_tready`` fell one cycle after the core entered reset,
+       so a beat could be taken there and lost. Masking ready after the
+       flop put two gates, one on the high-fanout reset, between the
+       flop and the port (-92 ps). Feeding the ready flop from the
+       reset synchronizer's first stage then broke the rule that a
+       first stage feeds only its second stage.
+     - high
+     - ``s_axis_tready`` is a flop that drives the port alone. Its next
+       state takes the synchronizer's output and the next value of the
+       MBIST hold, and the core takes its reset from one distribution
+       register after the synchronizer, so both change in the same
+       cycle. The core enters and leaves reset three or four cycles
+       after the pin, and the MBIST hold starts one cycle after the
+       synchronized request. The interface specification, section 7,
+       states the reset timing.
+     - ``resets``, with a reset in mid-traffic and a beat waiting
+       through a reset, which must be taken within 12 cycles of the
+       release. ``tap``, MBIST_RUN with traffic in flight. The
+       four-state reset check, and the sign-off crossing check.
+   * - A4
+     - Gate-level runs from random and all-ones starts fired the
+       request queue's overflow check at time 0, before any reset, on
+       state that the reset then clears. In four-state simulation the
+       reset synchronizer is unknown at the first edge and the
+       emitter's tag release word is unknown until its first release,
+       and both fired checks although the design was right.
+     - low
+     - Every check is armed by the first reset, through a flag that
+       only the checks read and that synthesis drops. A tag release
+       decodes its word only when it is valid.
+     - Every bench run in four-state simulation and from random
+       starts.
+   * - A5
+     - The TAP's record of an active test mode (``test_active``) had no
+       reset and was loaded only on rising ``tck`` edges. After
+       power-up it could hold 1, which requests a core reset, so the
+       core could not leave reset before ``tck`` ran.
+     - medium
+     - ``test_active`` is cleared while ``rst_n`` and ``trst_n`` are
+       both low, and ``trst_n`` alone leaves it set, so leaving a test
+       mode by ``trst_n`` still resets the core. The interface
+       specification, section 7, asks for both pins low together once
+       after power-up.
+     - The four-state reset check, with both pins low at power-up.
+       ``resets`` and ``tap``, with ``trst_n`` in mid-traffic and in
+       each test mode.
+   * - A6
+     - The emission branch alone synthesized to 25,718 cells, more than
+       the top's whole estimate of 17,000. Each result was copied from
+       an input register into a six-entry buffer and again into the
+       staging registers.
+     - medium
+     - Each partition's results wait in RSP_CREDITS (6) receive
+       entries, written once from the pins, and the credit returns when
+       the active register loads the result. Staging holds only the
+       context words of staged runs. The output buffer keeps the
+       ``m_axis`` register and one spare, decides at the bank pins on
+       registered state only and keeps one of its 128 words free. The
+       branch came to 19,533 cells with the same peak rate.
+     - ``workload``, four pairs a cycle. ``stalls`` and ``runs``.
+   * - A7
+     - The front end alone synthesized to 34,193 cells and missed the
+       clock by 175 ps before repair. The decoder copied every beat
+       into a window of its own, and hash and dispatch took two stages.
+       The latest path then became the 19-bit prefix sum of a bundle's
+       lengths into the row registers, which synthesis built as ripple
+       carries of about 1,000 ps.
+     - medium
+     - The decoder uses the input register as the upper half of its
+       window and cuts items by shifts of 4, 2 and 1 item. Hash and
+       dispatch are one stage. Run-length builds go in lane pairs.
+       Bit-packed row offsets come from a lane count, and run-length
+       sums take two cycles, one more cycle for a run-length bundle.
+     - ``formats``, key widths of 1 to 32 in both encodings.
+       ``runs``, ``workload`` and ``latency``.
+   * - A8
+     - A 4:3 die needs bands of rows over the partitions, whose height
+       is half lost to the row halo, and the placer saw its rows 72.5%
+       full. A spine sized at 55% of the top's own area (48.7 um) could
+       not be routed. The router counted 4,048 tracks across the
+       spine's axis for 4,053 nets, and with fewer tracks held back the
+       hold buffers crowded the channel mouths at the east partitions'
+       pins.
+     - high
+     - The die takes the height of the partition stack, and the top's
+       whole area goes into the spine, sized at 45% of the top's own
+       area. With the frozen netlist the die is about 320 x 222 um
+       (about 1.44:1, not 4:3).
+     - ``make place-neuquen_hje`` and ``make grt-neuquen_hje`` (run
+       records neuquen_hje 01 and 04).
+       ``make check-floorplan-neuquen_hje``.
+   * - A9
+     - Each scan chain ends in the partition's lockup latch, which
+       passes its bit on the falling edge of ``clk``. With half the
+       period for the outside counted from the rising edge,
+       ``scan_out`` had no time, -111.5 ps at the partition's pins and
+       -432.3 ps at the top's.
+     - medium
+     - The partition gives the top 30% of the period behind its latch,
+       and the top's ``scan_out`` budget counts from the falling edge.
+     - ``make scan-table_partition`` and ``make place-neuquen_hje``
+       (run records table_partition 01 and neuquen_hje 02), in the
+       shift and func modes.
+   * - A10
+     - The top synthesized to 75,553 cells, over the sign-off bar of
+       51,000 (1.5 times 34,000), with a multiplexer on every bit of
+       each wide holding register to keep its value.
+     - medium
+     - Synthesis turns those register enables into leaf clock gates
+       (``ICGx2_ASAP7_75t_L``), about 750 of them, and writes hints for
+       the equivalence check. Layout ties their SE pins to the
+       qualified scan enable. The same RTL came to 59,070 cells.
+     - ``make equiv-neuquen_hje``, which proves the netlist equal to the
+       RTL with the hints. The scan shift check through every chain.
