@@ -391,8 +391,8 @@ module neuquen_hje
   );
 
   // ---------------------------------------------------------------- scan outputs
-  // Layout inserts each top segment between a partition's scan_out pin
-  // and this gate, which holds scan_out at 0 outside SCAN_MODE.
+  // Layout puts each top segment ahead of its partition's scan_in pin;
+  // this gate holds scan_out at 0 outside SCAN_MODE.
   assign scan_out = partition_scan_out & {32{test_mode}};
 
   // ---------------------------------------------------------------- wake and gate checks
