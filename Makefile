@@ -83,3 +83,4 @@ FORCE:
 # Intermediate stamps and databases are kept between runs.
 .SECONDARY:
 include ci.mk
+include checks/checks.mk

@@ -172,9 +172,13 @@ module hje_tap
   // ---------------------------------------------------------------- test data out
   logic tdo_next;
 
+  // tdo is driven only in the shift states and is 0 elsewhere, because
+  // the data registers hold no defined value before their first capture.
   always_comb begin
     if (state == SHIFT_IR)
       tdo_next = ir_shift[0];
+    else if (state != SHIFT_DR)
+      tdo_next = 1'b0;
     else if (idcode_selected)
       tdo_next = idcode_register[0];
     else if (mbist_run_selected)
@@ -183,8 +187,11 @@ module hje_tap
       tdo_next = bypass_register;
   end
 
-  always_ff @(negedge tck) begin
-    tdo <= tdo_next;
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tdo <= 1'b0;
+    else
+      tdo <= tdo_next;
   end
 
   // ---------------------------------------------------------------- outputs
