@@ -49,7 +49,7 @@ FLOP_MASTER = re.compile(r"^(SDF|DFF)")
 SCAN_MASTER = re.compile(r"^SDF")
 TAP_MASTER = re.compile(r"^TAPCELL")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
-BUFFER_MASTER = re.compile(r"^(BUF|HB)")
+BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
 
 
 class CheckError(Exception):
@@ -336,7 +336,8 @@ def check_chains(design, target, results):
         net = next((name for name, terms in design["nets"].items()
                     if ("PIN", net_name) in terms), None)
         while net is not None:
-            # breadth-first through buffers (repair and hold cells) to the
+            # breadth-first through buffers and inverters (repair and hold
+            # cells) to the
             # next scan input or lockup latch
             found = None
             frontier = [net]
