@@ -337,8 +337,7 @@ def check_chains(design, target, results):
                     if ("PIN", net_name) in terms), None)
         while net is not None:
             # breadth-first through buffers and inverters (repair and hold
-            # cells) to the
-            # next scan input or lockup latch
+            # cells) to the next scan input or lockup latch
             found = None
             frontier = [net]
             visited = set()
