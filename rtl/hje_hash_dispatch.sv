@@ -155,22 +155,6 @@ module hje_hash_dispatch (
 
   assign busy = (|req_valid) | (|req_wake) | ~credits_home;
 
-  // ---------------------------------------------------------------- checks
-  // Checks start at the first reset, because simulation from a random
-  // start holds arbitrary state until then. The flag is not logic of the
-  // design: only the checks read it, and synthesis drops it.
-  bit checks_armed;
-
-  initial checks_armed = 1'b0;
-
-  always @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
-
-  for (genvar p = 0; p < PARTS; p++) begin : g_credit_check
-    credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-      ({1'b0, credits[p]} + {6'd0, req_credit[p]} >= {3'd0, sent[p]}) &&
-      ({1'b0, credits[p]} + {6'd0, req_credit[p]} - {3'd0, sent[p]} <= 7'(REQ_CREDITS)));
-  end
+  // The credit range is checked at the top, where test mode is seen.
 
 endmodule

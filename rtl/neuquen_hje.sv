@@ -395,17 +395,29 @@ module neuquen_hje
   // this gate holds scan_out at 0 outside SCAN_MODE.
   assign scan_out = partition_scan_out & {32{test_mode}};
 
-  // ---------------------------------------------------------------- wake and gate checks
+  // ---------------------------------------------------------------- wake, gate and credit checks
   // Checks start at the first reset, because simulation from a random
-  // start holds arbitrary state until then. The flag is not logic of the
-  // design: only the checks read it, and synthesis drops it.
+  // start holds arbitrary state until then, and stop in test mode until
+  // the core reset that follows it, because shifting the chains of a
+  // layout fills queues and credits with chain bits. The flag is not
+  // logic of the design: only the checks read it, and synthesis drops it.
   bit checks_armed;
 
   initial checks_armed = 1'b0;
 
   always @(posedge clk)
-    if (rst_n_sync == 1'b0)
+    if (test_mode)
+      checks_armed <= 1'b0;
+    else if (rst_n_sync == 1'b0)
       checks_armed <= 1'b1;
+
+  // the dispatch's credits of each partition stay within 0 to 32
+  for (genvar p = 0; p < 4; p++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
+      ({1'b0, u_front.u_hash_dispatch.credits[p]} + {6'd0, req_credit[p]} >= {3'd0, u_front.u_hash_dispatch.sent[p]}) &&
+      ({1'b0, u_front.u_hash_dispatch.credits[p]} + {6'd0, req_credit[p]} - {3'd0, u_front.u_hash_dispatch.sent[p]} <= 7'(hje_pkg::REQ_CREDITS)))
+      else $error("request credits of partition %0d out of range", p);
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_wake_check
     assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
