@@ -428,22 +428,6 @@ module hje_emit_lane
 
   assign busy = (fill != 3'd0) | active_valid | free_pending | rsp_credit;
 
-  // ==================================================================
-  // Checks
-  // ==================================================================
-
-  // Checks start at the first reset, because simulation from a random
-  // start holds arbitrary state until then. The flag is not logic of the
-  // design: only the checks read it, and synthesis drops it.
-  bit checks_armed;
-
-  initial checks_armed = 1'b0;
-
-  always @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
-
-  receive_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    !(rsp_valid && !active_load && fill == 3'(ENTRIES)));
+  // The receive check stands in neuquen_hje, where test mode is seen.
 
 endmodule

@@ -118,25 +118,6 @@ module hje_request_queue
 
   assign busy = (lane_valid != '0) || head_valid;
 
-  // ---------------------------------------------------------------- checks
-  // Checks start at the first reset, because simulation from a random
-  // start holds arbitrary state until then. The flag is not logic of the
-  // design: only the checks read it, and synthesis drops it.
-  bit checks_armed;
-
-  initial checks_armed = 1'b0;
-
-  always @(posedge clk)
-    if (rst_n == 1'b0)
-      checks_armed <= 1'b1;
-
-  always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
-      assert ((POINTER+2)'(fill) + (POINTER+2)'(arrivals) <= (POINTER+2)'(DEPTH))
-        else $error("request queue overflow");
-      assert (!issue || head_valid)
-        else $error("issue from an empty request queue");
-    end
-  end
+  // The queue's checks stand in table_partition, where scan mode is seen.
 
 endmodule

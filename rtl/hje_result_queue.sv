@@ -107,29 +107,6 @@ module hje_result_queue
 
   assign busy = (fill != '0) || rsp_valid || rsp_wake || (credits != CREDITS_FULL);
 
-  // ---------------------------------------------------------------- checks
-  // Checks start at the first reset, because simulation from a random
-  // start holds arbitrary state until then. The flag is not logic of the
-  // design: only the checks read it, and synthesis drops it.
-  bit checks_armed;
-
-  initial checks_armed = 1'b0;
-
-  always @(posedge clk)
-    if (rst_n == 1'b0)
-      checks_armed <= 1'b1;
-
-  always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
-      assert (!send || credits != '0)
-        else $error("result sent without a credit");
-      assert (credits <= CREDITS_FULL)
-        else $error("result credits above the limit");
-      assert (!credit_return || credits != CREDITS_FULL)
-        else $error("result credit returned that was never taken");
-      assert (!write || fill < FILL_BITS'(ENTRIES))
-        else $error("result queue overflow");
-    end
-  end
+  // The queue's checks stand in table_partition, where scan mode is seen.
 
 endmodule

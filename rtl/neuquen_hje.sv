@@ -411,6 +411,15 @@ module neuquen_hje
     else if (rst_n_sync == 1'b0)
       checks_armed <= 1'b1;
 
+  // the emitter's receive entries of each partition never overflow
+  for (genvar p = 0; p < 4; p++) begin : g_receive_check
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
+      !(u_emission.u_emitter.g_lane[p].u_lane.rsp_valid &&
+        !u_emission.u_emitter.g_lane[p].u_lane.active_load &&
+        u_emission.u_emitter.g_lane[p].u_lane.fill == 3'(hje_pkg::RSP_CREDITS)))
+      else $error("receive entries of partition %0d overflow", p);
+  end
+
   // the dispatch's credits of each partition stay within 0 to 32
   for (genvar p = 0; p < 4; p++) begin : g_credit_check
     assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)

@@ -345,4 +345,38 @@ module table_partition
   // Chains are stitched in layout.
   assign scan_out = '0;
 
+  // ---------------------------------------------------------------- checks
+  // Checks start at the first reset, because simulation from a random
+  // start holds arbitrary state until then, and stop while scan shifts
+  // until the next reset, because shifting fills the queues with chain
+  // bits. The flag is not logic of the design: only the checks read it,
+  // and synthesis drops it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!rst_n)
+      checks_armed <= 1'b1;
+
+  check_request_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    7'(u_request_queue.fill) + 7'(u_request_queue.arrivals) <= 7'(REQ_CREDITS))
+    else $error("request queue overflow");
+
+  check_request_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    !u_request_queue.issue || u_request_queue.head_valid)
+    else $error("issue from an empty request queue");
+
+  check_result_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    (!u_result_queue.send || u_result_queue.credits != 3'd0) &&
+    (u_result_queue.credits <= 3'(RSP_CREDITS)) &&
+    (!u_result_queue.credit_return || u_result_queue.credits != 3'(RSP_CREDITS)))
+    else $error("result credits out of range");
+
+  check_result_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    !u_result_queue.write || u_result_queue.fill < FILL_BITS'(RESULT_ENTRIES))
+    else $error("result queue overflow");
+
 endmodule
