@@ -24,9 +24,10 @@ ci:
 
 # ---------------------------------------------------------------- function
 ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j 12 --out $(CI_OUT)/$*-function
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/$*-function
 
 CI_FUNCTION = lock,design,bench,mutants
+CI_CORES    ?= 12
 
 # ---------------------------------------------------------------- partition flow
 # The flow through global placement fails on an untimed end, a constraint
