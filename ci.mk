@@ -26,7 +26,7 @@ ci:
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/$*-function
 
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_CORES    ?= 12
 
 # ---------------------------------------------------------------- partition flow
