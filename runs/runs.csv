@@ -21,3 +21,5 @@ neuquen_hje_02_place,neuquen_hje,67ffb0a,place,-205.7,-109794.8,-8.5,,,8637,"fin
 neuquen_hje_03_cts,neuquen_hje,67ffb0a,cts,-60.7,-22654.9,10.0,,,9131,"final: 3660 hold buffers"
 neuquen_hje_04_grt,neuquen_hje,67ffb0a,grt,-137.7,-66519.0,10.0,0,,9203,"final: 813 edges over the adjusted count, none over the full"
 table_partition_04_signoff,table_partition,976f559,signoff,64.1,0.0,7.0,0,0,6858,whole run: 26 passed; gatesim failed (top checks at time 0; then final tap test: credit check armed during scan)
+neuquen_hje_05_frozen_vt,neuquen_hje,792229e,grt,-49.0,-8806.8,10.0,0,,,"frozen netlist, 44061 cells, LVT"
+neuquen_hje_05_frozen_vt,neuquen_hje,792229e,grt,-38.0,-3516.9,9.6,0,,,"frozen netlist, LVT and SLVT (17.0% SLVT); not kept"
