@@ -1,5 +1,5 @@
 # ======================================================================
-# corners.tcl : neuquen_hje timing views at SS and FF
+# corners.tcl : neuquen_hje timing views per corner
 # ======================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,8 +13,11 @@ if {[info exists ::env(FLAVOURS)]} {
   set flavours $::env(FLAVOURS)
 }
 
-# Repair sees the slow and the fast corner together.
-set corners {ss ff}
+# Repair sees the slow and the fast corner together; the routed timing
+# adds the typical one.
+if {![info exists corners]} {
+  set corners {ss ff}
+}
 define_corners {*}$corners
 
 foreach corner $corners {

@@ -10,7 +10,7 @@ set build   $::env(BUILD_DIR)
 set reports $build/timing/$stage
 
 # Placement is timed at SS on ideal clocks, the stages behind the tree
-# at SS and FF on propagated clocks.
+# at SS and FF on propagated clocks, and the final layout at TT too.
 if {$stage eq "place"} {
   source flow/platform.tcl
   if {[info exists ::env(PARTITION_VIEW)] && [file exists $::env(PARTITION_VIEW)]} {
@@ -18,6 +18,9 @@ if {$stage eq "place"} {
   }
   set corners {}
 } else {
+  if {$stage eq "final"} {
+    set corners {ss tt ff}
+  }
   source flow/neuquen_hje/corners.tcl
   set ::clock_tree_built 1
 }
@@ -34,10 +37,18 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 }
 
-if {$stage eq "grt"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+switch $stage {
+  grt {
+    estimate_parasitics -global_routing
+  }
+  final {
+    foreach corner $corners {
+      read_spef -corner $corner $build/final.spef
+    }
+  }
+  default {
+    estimate_parasitics -placement
+  }
 }
 file mkdir $reports
 

@@ -1,5 +1,5 @@
 # ======================================================================
-# top.mk : neuquen_hje layout stages up to global route
+# top.mk : neuquen_hje layout stages, GDS and hand-off views
 # ======================================================================
 
 BUILD ?= build
@@ -50,7 +50,7 @@ top_cts_inputs       = $(TOP_BUILD)/place.odb $(top_flow_common) flow/neuquen_hj
                        constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 top_grt_inputs       = $(TOP_BUILD)/cts.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/grt.tcl \
                        constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
-top_timing_inputs    = $(TOP_BUILD)/$(1).odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/timing.tcl \
+top_timing_inputs    = $(TOP_BUILD)/$(1).odb $(wildcard $(TOP_BUILD)/$(1).spef) $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/timing.tcl \
                        constraints/neuquen_hje_$(2).sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 top_stage_timing     = $(foreach mode,$(MODES_neuquen_hje),$(TOP_BUILD)/timing/$(1)/$(mode)_summary.txt)
 
@@ -136,4 +136,81 @@ $(TOP_BUILD)/timing/$(1)/%.stamp: $(TOP_BUILD)/$(1).odb FORCE
 $(TOP_BUILD)/timing/$(1)/%_summary.txt: $(TOP_BUILD)/timing/$(1)/%.stamp
 	STAGE=$(1) MODE=$$* $$(TOP_ENV) $$(LAYOUT) flow/neuquen_hje/timing.tcl 2>&1 | tee $(TOP_BUILD)/timing/$(1)/$$*.log
 endef
-$(foreach stage,place cts grt,$(eval $(call top_timing_rules,$(stage))))
+$(foreach stage,place cts grt final,$(eval $(call top_timing_rules,$(stage))))
+
+# ---------------------------------------------------------------- detailed route
+# The router reads the global route's guides; the routed database goes
+# to the ECO stage, which writes the final one.
+top_route_inputs = $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.guide $(top_flow_common) flow/neuquen_hje/corners.tcl \
+                   flow/neuquen_hje/route.tcl flow/table_partition/taps.tcl \
+                   constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
+top_eco_inputs   = $(TOP_BUILD)/route.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/eco.tcl \
+                   flow/table_partition/taps.tcl constraints/neuquen_hje_func.sdc $(top_common_sdc) \
+                   $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
+
+$(TOP_BUILD)/grt.guide: $(TOP_BUILD)/grt.odb ;
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
+	$(call write_stamp,$(top_route_inputs))
+
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.stamp
+	$(TOP_ENV) $(LAYOUT) flow/neuquen_hje/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
+
+route-neuquen_hje: $(TOP_BUILD)/route.odb
+
+# ---------------------------------------------------------------- ECO
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb FORCE
+	$(call write_stamp,$(top_eco_inputs))
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.stamp
+	$(TOP_ENV) $(LAYOUT) flow/neuquen_hje/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log
+
+eco-neuquen_hje: $(TOP_BUILD)/final.odb $(call top_stage_timing,final)
+	@cat $(filter %_summary.txt,$^)
+
+# ---------------------------------------------------------------- GDS
+# The partitions come in from their own GDS, the cells from the kit's.
+# The memories have no layout in the platform and stay empty boxes.
+PARTITION_GDS ?= $(BUILD)/table_partition/final.gds
+KLAYOUT       ?= klayout
+
+top_gds_lefs  = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,$(FLAVOURS),$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram7_64x256.lef $(TOP_PARTITION_LEF)
+top_gds_cells = $(foreach flavour,$(FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def FORCE
+	$(call write_stamp,$(TOP_BUILD)/final.def $(PARTITION_GDS) flow/neuquen_hje/gds.py)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	$(KLAYOUT) -zz -rd design_def=$(TOP_BUILD)/final.def -rd out=$@ -rd lefs="$(top_gds_lefs)" \
+	  -rd cells="$(top_gds_cells)" -rd blocks="table_partition=$(PARTITION_GDS)" -rd empty="fake.*" \
+	  -r flow/neuquen_hje/gds.py 2>&1 | tee $(TOP_BUILD)/gds.log
+
+gds-neuquen_hje: $(TOP_BUILD)/final.gds
+
+# ---------------------------------------------------------------- hand-off views
+# Netlist, SDC and SPEF of each corner; the scan chain file is written
+# by the placement.
+TOP_VIEWS   = $(TOP_BUILD)/views
+TOP_CORNERS = ss tt ff
+
+$(TOP_VIEWS)/handoff.stamp: $(TOP_BUILD)/final.odb FORCE
+	$(call write_stamp,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(top_flow_common) flow/neuquen_hje/corners.tcl \
+	  flow/neuquen_hje/handoff.tcl constraints/neuquen_hje_func.sdc $(top_common_sdc))
+
+$(TOP_VIEWS)/neuquen_hje.v $(TOP_VIEWS)/neuquen_hje.sdc $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/neuquen_hje_$(corner).spef) &: \
+    $(TOP_VIEWS)/handoff.stamp
+	CORNERS="$(TOP_CORNERS)" $(TOP_ENV) $(LAYOUT) flow/neuquen_hje/handoff.tcl 2>&1 | tee $(TOP_VIEWS)/handoff.log
+
+views-neuquen_hje: $(TOP_VIEWS)/neuquen_hje.v $(TOP_CHAINS)
+
+# ---------------------------------------------------------------- routed picture
+picture-routed-neuquen_hje: $(TOP_BUILD)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(TOP_PARTITION_LEF) FINAL_DEF=$< PICTURE=doc/images/neuquen_hje.png \
+	  openroad -exit flow/neuquen_hje/picture_routed.tcl
+
+layout-neuquen_hje: eco-neuquen_hje gds-neuquen_hje views-neuquen_hje
+
+.PHONY: route-neuquen_hje eco-neuquen_hje gds-neuquen_hje views-neuquen_hje picture-routed-neuquen_hje layout-neuquen_hje

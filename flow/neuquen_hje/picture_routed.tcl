@@ -1,0 +1,21 @@
+# ======================================================================
+# picture_routed.tcl : routed neuquen_hje picture from the final DEF
+# ======================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_dir  $platform/lef
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/fakeregfile_128x64.lef
+read_lef $lef_dir/fakeram7_64x256.lef
+read_lef $::env(PARTITION_LEF)
+read_def $::env(FINAL_DEF)
+
+# The supply straps from M5 up would hide the cells and signal wires.
+set options {}
+foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+
+save_image -resolution 0.25 {*}$options $::env(PICTURE)
