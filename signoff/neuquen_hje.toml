@@ -50,6 +50,40 @@ sdc  = ["constraints/neuquen_hje_tap.sdc"]
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and chained in layout; the RTL ties scan_out low"
+reason = "scan flops are swapped and chained in layout, from scan_in through the partitions to scan_out; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch, open while its clock is low, ends each of the 32 top scan segments ahead of its partition chain, and two more sit where a segment passes between clock branches, so that the next flop takes the data half a period later"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.mbist_done", "u_mbist_ctrl.mbist_fail", "u_tap.mbist_run_selected"]
+reason = "MBIST status levels go to tck through the TAP's two-flop synchronizers, and the MBIST_RUN level to clk through the controller's"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_sync.stage_1"]
+reason = "the core reset pin enters clk only through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_tap.test_active", "u_tap.test_selected"]
+to     = ["u_reset_sync.u_sync.stage_1"]
+reason = "the core reset request from tck: leaving a test mode, test_selected falls on one tck edge and test_active on the next, so the request rises and falls once, a whole tck period long, and reaches clk through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_tap.test_active"]
+reason = "rst_n clears the TAP's record of an active test mode only while trst_n is low as well, which the interface asks for once after power-up, with tck still"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "asynchronous TAP reset of IEEE 1149.1, which the interface lists as asynchronous; it resets the tck registers and reaches clk only through the core reset request"
