@@ -23,3 +23,4 @@ neuquen_hje_04_grt,neuquen_hje,67ffb0a,grt,-137.7,-66519.0,10.0,0,,9203,"final: 
 table_partition_04_signoff,table_partition,976f559,signoff,64.1,0.0,7.0,0,0,6858,whole run: 26 passed; gatesim failed (top checks at time 0; then final tap test: credit check armed during scan)
 neuquen_hje_05_frozen_vt,neuquen_hje,792229e,grt,-49.0,-8806.8,10.0,0,,,"frozen netlist, 44061 cells, LVT"
 neuquen_hje_05_frozen_vt,neuquen_hje,792229e,grt,-38.0,-3516.9,9.6,0,,,"frozen netlist, LVT and SLVT (17.0% SLVT); not kept"
+table_partition_05_signoff,table_partition,0b493db,signoff,64.1,0.0,7.0,0,0,6858,"whole run: SIGNOFF PASS, 27 passed"
