@@ -23,7 +23,7 @@ ci:
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------- function
-ci-function-%:
+ci-function-table_partition ci-function-neuquen_hje: ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/$*-function
 
 CI_FUNCTION = lock,design,bench,coverage,mutants
