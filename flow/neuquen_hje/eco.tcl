@@ -132,10 +132,16 @@ global_route -end_incremental -guide_file $build/eco.guide
 
 # ---------------------------------------------------------------- detailed route
 # The route is held to ten minutes, after which its violations stand.
+source flow/neuquen_hje/pin_guard.tcl
+
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -droute_time_limit 600 \
   -verbose 1
+
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
@@ -148,7 +154,9 @@ source flow/table_partition/taps.tcl
 write_db  $build/final.odb
 write_def $build/final.def
 
-read_extraction $build final $corners
+# Shorts left by the route only warn here, so that the hand-off views
+# and the GDS still follow; the routing check of sign-off counts them.
+read_extraction $build final $corners -allow_connection_faults
 report_design_area
 slack_line "final" $corners
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_final_electrical.txt

@@ -18,4 +18,4 @@ foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 
-save_image -resolution 0.25 {*}$options $::env(PICTURE)
+save_image -resolution 0.5 {*}$options $::env(PICTURE)

@@ -21,6 +21,7 @@ file mkdir $reports
 
 # ---------------------------------------------------------------- detailed route
 read_guides $build/grt.guide
+source flow/neuquen_hje/pin_guard.tcl
 file delete -force $reports/route_drc.rpt
 
 detailed_route \
@@ -39,6 +40,10 @@ if {$left > 0} {
   detailed_route \
     -output_drc $reports/route_drc.rpt \
     -verbose 1
+}
+
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
 }
 
 # ---------------------------------------------------------------- fill and checks
