@@ -49,10 +49,10 @@ sdc  = ["constraints/neuquen_hje_tap.sdc"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "table_partition/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and chained in layout, from scan_in through the partitions to scan_out; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops are swapped and chained in layout, from scan_in through top segments and lockup latches into the partitions' scan_in and on to scan_out; the RTL wires scan_in straight to the partitions and ties scan_out low"
 
 [[allow]]
 what   = "latch"
@@ -87,3 +87,8 @@ reason = "rst_n clears the TAP's record of an active test mode only while trst_n
 scheme = "other"
 from   = ["trst_n"]
 reason = "asynchronous TAP reset of IEEE 1149.1, which the interface lists as asynchronous; it resets the tck registers and reaches clk only through the core reset request"
+
+# ---------------------------------------------------------------- synthesis
+[[retimed]]
+registers = ["u_front.u_key_decoder.*", "u_front.u_run_collapser.*", "u_front.u_hash_dispatch.*", "u_front.u_config.*", "u_emission.u_buffer.*"]
+reason    = "synthesis gates these registers' clocks with 53 clock gates of its own, which the RTL check cannot pair; the equivalence checker proves the synthesized netlist equal to the RTL (make equiv-neuquen_hje)"
