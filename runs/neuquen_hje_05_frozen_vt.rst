@@ -28,7 +28,10 @@ skew-bound (-75 to -86 ps), so the Vt mix alone does not close the top;
 the layout stays LVT, and the skew of the gated branches is the open
 cause.
 
-The table below gives the func mode at SS after global route.
+Placed with ideal clocks, before the tree, the LVT run read -116.2 ps
+in func, mbist and tap (total -53.4 ns) and +655.4 ps in shift, with
+hold at -8.5 ps before repair. The table below gives the func mode at
+SS after global route.
 
 .. list-table::
    :header-rows: 1

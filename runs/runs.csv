@@ -24,3 +24,15 @@ table_partition_04_signoff,table_partition,976f559,signoff,64.1,0.0,7.0,0,0,6858
 neuquen_hje_05_frozen_vt,neuquen_hje,792229e,grt,-49.0,-8806.8,10.0,0,,,"frozen netlist, 44061 cells, LVT"
 neuquen_hje_05_frozen_vt,neuquen_hje,792229e,grt,-38.0,-3516.9,9.6,0,,,"frozen netlist, LVT and SLVT (17.0% SLVT); not kept"
 table_partition_05_signoff,table_partition,0b493db,signoff,64.1,0.0,7.0,0,0,6858,"whole run: SIGNOFF PASS, 27 passed"
+neuquen_hje_06_route,neuquen_hje,67ffb0a,route,,,,0,1037,,"44262 cells: first detailed route; 492 at the mirrored context memory's pins, 264 in the south spine"
+neuquen_hje_06_route,neuquen_hje,4224f53,route,,,,0,716,,"44262 cells: mirrored memory with an M5 track over its pins; 484 still at its pins"
+neuquen_hje_06_route,neuquen_hje,4224f53,route,-96.2,-84573.1,9.6,0,192,,"44262 cells: mirrored memory on the track step; 192 left at the partition pins, 48 after a second call"
+neuquen_hje_06_route,neuquen_hje,4224f53,route,,,,0,708,,"44262 cells: 2 um strip kept free at the partition pins and M5 over their pin columns closed; dropped"
+neuquen_hje_06_route,neuquen_hje,4224f53,route,-97.3,-83409.9,9.6,0,795,,"44262 cells: M2, M3 and M5 closed over the partition pin columns; dropped"
+neuquen_hje_06_route,neuquen_hje,fb81f0c,grt,-22.6,-805.4,10.1,0,,9350,"frozen netlist, 44061 cells"
+neuquen_hje_06_route,neuquen_hje,fb81f0c,route,-28.5,-1058.3,9.5,0,290,,"frozen netlist: two router calls"
+neuquen_hje_06_route,neuquen_hje,fb81f0c,eco,,,,,56979,,"ECO with design repair: 3007 buffers against crosstalk; stopped"
+neuquen_hje_06_route,neuquen_hje,fb81f0c,eco,-18.0,-313.0,13.9,,273,,"ECO of setup and hold: 442 cells; 35 shorts left"
+neuquen_hje_06_route,neuquen_hje,3a96165,route,-29.1,-1091.4,9.5,0,185,,"M5 guard over the context memories' pin columns: memory edges clean"
+neuquen_hje_06_route,neuquen_hje,3a96165,eco,-19.7,-282.8,13.9,,186,9384,"final: 447 hold buffers, 47 resized; all violations on the partition pin edges"
+neuquen_hje_05_frozen_vt,neuquen_hje,792229e,place,-116.2,-53361.7,-8.5,,,,"frozen netlist, LVT, ideal clocks; shift +655.4"
