@@ -168,15 +168,14 @@ set back_gap   0.54
 set context_y  [snap_down [expr {$bank0_y - $macro_gap - $context_height}] $m4_pitch]
 set context0_x [snap_down [expr {$spine_axis - $back_gap / 2.0 - $context_width}] $site_width]
 
-# The memories' M4 supply straps end 24 nm inside the pin edge, and a
-# V4 landing on a pin reaches 11 nm past it on each side. The mirrored
-# memory's pin edge is therefore put where the tracks meet its pins as
-# they meet memory 0's from the other side: an M5 track 18 nm in from
-# the edge, and an M3 track 3 nm outside it. Tracks lie at
+# The mirrored memory's pin edge is put where the tracks meet its pins
+# as they meet memory 0's from the other side: an M5 track 18 nm in
+# from the edge, and an M3 track 3 nm outside it. Tracks lie at
 # 0.012 + 0.048 k on M5 and 0.009 + 0.036 k on M3, so the edge goes to
 # 0.078 + 0.144 k. With an M5 track over the middle of each pin the
-# router dropped vias on the pins next to the straps, and left 480
-# violations along that edge.
+# router dropped V4 vias on the pins, 13 nm from the memory's own M4
+# supply straps, and left 480 violations along that edge. The route
+# also keeps M5 off both memories' pin columns (pin_guard.tcl).
 set pin_step   0.144
 set pin_phase  0.078
 set pin_edge   [expr {$context0_x + 2 * $context_width + $back_gap}]

@@ -29,10 +29,7 @@ set_dont_touch [get_cells {*u_test_mode_buf* *u_mbist_select_buf*}]
 # the timing repair it does on the way.
 set density 0.70
 
-# The key decoder and input port crowd the south end of the spine, where
-# the detailed router met more nets than tracks (700 violations left), so
-# the placer also spreads cells by their routes.
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -density $density
 
 # ---------------------------------------------------------------- repair
 # The qualified scan enable reaches every scan flop and clock gate, over
