@@ -204,7 +204,7 @@ OWN_CHECKS_neuquen_hje     = check-vt-neuquen_hje check-reset-x-rtl check-reset-
                              check-chains-neuquen_hje check-reset-x-fault check-idle-power-fault check-ir-fault
 
 # Every check runs; the closing line counts them.
-own-checks-%:
+own-checks-table_partition own-checks-neuquen_hje: own-checks-%:
 	@mkdir -p $(CHECKS_OUT)
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS_$*); do \
@@ -218,7 +218,7 @@ own-checks-%:
 # Each level in turn: layout to GDS, the whole sign-off run, own checks.
 # A failed step is counted and the next one still runs.
 SIGNOFF_LAYOUT_table_partition = layout-table_partition
-SIGNOFF_LAYOUT_neuquen_hje     = $(BUILD)/neuquen_hje/final.gds
+SIGNOFF_LAYOUT_neuquen_hje     = layout-neuquen_hje
 
 signoff-run-%:
 	signoff run signoff/$*.toml -j 4
