@@ -227,11 +227,25 @@ port::
 
 The whole run so far, on the final layout::
 
-    PASS  lock, size, placement, structure, design, crossings, grid, coverage, power, equiv, macros, bench
+    PASS  lock, size, placement, structure, design, crossings, grid, coverage, power, equiv, macros, bench,
+          parasitics, corners
+    FAIL  slack        81 of 84 items passed
+          fail setup/func/SS: -0.005891 ns (at least 0), u_front.u_key_decoder.bundle_key[174]$_DFFE_PP_/QN
+               to u_front.g_tags[0].u_tag_free_list.head_word[0]$_DFFE_PP_/D; 5 of 26393 endpoints miss
+    FAIL  electrical   12 of 25 items passed
+          fail slew/func/SS: 46 pins over; worst u_partition_3/req_set[56] 0.4307 ns (at most 0.3198)
     FAIL  lvs          6 of 7 items passed
           fail shorts: 7 shorts: _016883_ to _016885_ to net11633 to net2007, _011532_ to net3615, ...
     FAIL  ir           1 of 2 items passed
           fail drop/VSS: 2.0126 % (at most 1.9), 14.1 mV at u_partition_2 (58.995, 169.053)
 
 The LVS shorts are the router's own at the partition pins. The ground
-drop is 0.11 points over the limit, at the north-west partition.
+drop is 0.11 points over the limit, at the north-west partition. The
+slew misses are long top nets, most of them the request bus to the
+north-east partition; the ECO leaves them, because the design repair
+would buffer thousands of nets against crosstalk with them. Sizing up
+the drivers of the listed nets alone, or holding every other net with
+``set_dont_touch`` around the design repair, is the next step. The
+whole run's drc, routing, clocks, gatesim, mutants, rtl and levels
+checks had not ended when this record was written; the first run's
+clock slew miss at TT is expected there too.
