@@ -29,7 +29,33 @@ signoff/table_partition.toml` gave SIGNOFF PASS at commit `0b493db`
 The table below gives each target against the measured figure, with the
 commit and run that measured it.
 
-TARGET_TABLE
+| Target (statement of work) | Table partition | Top (neuquen_hje) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 27 checks (`0b493db`, run 05) | TOP_VERDICT |
+| Core clock 1.1 GHz, setup at SS, every mode | +64.1 ps func, +64.4 mbist, +1,883 shift (`0b493db`, sign-off) | -19.7 ps func and tap, -19.7 mbist, +383.7 shift, TNS -283 ps (flow's extraction after the ECO, `3a96165`, run 06) |
+| Hold at FF, every mode | +7.0 ps (`0b493db`, sign-off) | +13.9 ps (flow's extraction, `3a96165`, run 06) |
+| Placed slack at SS, ideal clocks, no worse than -45 ps | +44.2 ps func and mbist after stitching (`2b860bb`, run 01) | -116.2 ps func, mbist, tap; +655.4 shift (`792229e`, run 05): **missed** |
+| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes | as the partition; early sign-off sdc passes |
+| Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | partition budgets derived from the top: 450 ps of each boundary path for the top | sdc check passes (early run) |
+| Throughput, lookups and pairs per cycle (at least 3.96) | tested in the top bench | 4.000 and 4.000 (`5125de3`, bench workload) |
+| First match without contention (at most 22 cycles) | | 19 cycles (`792229e`, bench latency) |
+| SLVT at most 25% of cells | 0.0% (`0b493db`, own check) | 0.0% (`3a96165`, own check on the routed DEF) |
+| Outline about 4:3; partition utilisation 52% | 118 x 106 um; 57.1% of the core (`0b493db`, sign-off): **missed** by 5 points | die 318.7 x 222.2 um, 1.43:1 (`3a96165`): **missed** |
+| Top channels no wider than 12 um | | 10.16 um (floorplan check, `3a96165`) |
+| Pin edges, macro orientation, layers | floorplan check passes (`f844e25`, CI) | floorplan check passes on placement (run 02) |
+| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | 0.47% at peak (`0b493db`, sign-off) | TOP_IR |
+| Idle power at most 15% of full load | | 1.2% (global-route netlist, no parasitics, own check, `5de2d25`) |
+| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains of 1,054 or 1,055 (0.1% over), 34 lockup latches at the top (run 02) |
+| Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,164 at first synthesis (`636b6bd`); 19,160 frozen | 75,553 at first synthesis (`d91b5ac`); 44,061 frozen (`792229e`) |
+| Coverage, lines and branches (90%) | 100% and 100% (`0b493db`, sign-off) | 100% and 100% (`f844e25`, CI run) |
+| Mutants (26 of 30, 14 of 20 in control) | 86.7% and 95% (`0b493db`) | 83.3% (25 of 30), pending (`f844e25`, CI run) |
+| Flat timing across the hierarchy | partition alone: +39.8 ps setup, +7.5 ps hold (own check) | -19.7 ps setup at SS in func, mbist and tap, +396.5 ps in shift; hold +7.5 ps at FF (own check on the routed levels, `3a96165`): **missed** |
+
+WAYS is 4: the partition's first synthesis gave 19,164 cells against
+the 24,000 estimate, and only 4 ways give the 20 macros of the plan.
+The top's first synthesis was 4.4 times its estimate; synthesis clock
+gating of register enables and two rounds of area work on the front end
+and the emitter brought it to 44,061 cells, which sizes the spine.
 
 ## Building
 
