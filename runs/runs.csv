@@ -36,3 +36,4 @@ neuquen_hje_06_route,neuquen_hje,fb81f0c,eco,-18.0,-313.0,13.9,,273,,"ECO of set
 neuquen_hje_06_route,neuquen_hje,3a96165,route,-29.1,-1091.4,9.5,0,185,,"M5 guard over the context memories' pin columns: memory edges clean"
 neuquen_hje_06_route,neuquen_hje,3a96165,eco,-19.7,-282.8,13.9,,186,9384,"final: 447 hold buffers, 47 resized; all violations on the partition pin edges"
 neuquen_hje_05_frozen_vt,neuquen_hje,792229e,place,-116.2,-53361.7,-8.5,,,,"frozen netlist, LVT, ideal clocks; shift +655.4"
+neuquen_hje_07_signoff,neuquen_hje,3a96165,signoff,-5.9,-15.9,13.9,0,186,9384,"whole run stopped at 40 min: slack, electrical, lvs, ir failed; drc, gatesim not reached"
