@@ -32,8 +32,8 @@ commit and run that measured it.
 | Target (statement of work) | Table partition | Top (neuquen_hje) |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS, 27 checks (`0b493db`, run 05) | not signed off: the first whole run (`3a96165`, run 07) stopped after 40 minutes with slack (-5.9 ps), electrical (46 slew pins), lvs (7 shorts) and ir failing and 15 checks passing; drc and gatesim not reached |
-| Core clock 1.1 GHz, setup at SS, every mode | +64.1 ps func, +64.4 mbist, +1,883 shift (`0b493db`, sign-off) | -19.7 ps func and tap, -19.7 mbist, +383.7 shift, TNS -283 ps (flow's extraction after the ECO, `3a96165`, run 06) |
-| Hold at FF, every mode | +7.0 ps (`0b493db`, sign-off) | +13.9 ps (flow's extraction, `3a96165`, run 06) |
+| Core clock 1.1 GHz, setup at SS, every mode | +64.1 ps func, +64.4 mbist, +1,883 shift (`0b493db`, sign-off) | -5.9 ps at sign-off in func, mbist and tap, 5 ends (`3a96165`, run 07): **missed**; the flow's own extraction read -19.7 ps and +383.7 ps in shift (run 06) |
+| Hold at FF, every mode | +7.0 ps (`0b493db`, sign-off) | met at every corner at sign-off (`3a96165`, run 07); +13.9 ps at FF in the flow's extraction (run 06) |
 | Placed slack at SS, ideal clocks, no worse than -45 ps | +44.2 ps func and mbist after stitching (`2b860bb`, run 01) | -116.2 ps func, mbist, tap; +655.4 shift (`792229e`, run 05): **missed** |
 | Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes | as the partition; early sign-off sdc passes |
 | Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | partition budgets derived from the top: 450 ps of each boundary path for the top | sdc check passes (early run) |
@@ -45,7 +45,7 @@ commit and run that measured it.
 | Pin edges, macro orientation, layers | floorplan check passes (`f844e25`, CI) | floorplan check passes on placement (run 02) |
 | Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | 0.47% at peak (`0b493db`, sign-off) | VDD 1.72%, VSS 2.01% at peak against the 1.9% share (`3a96165`, run 07): **VSS missed**; with the partition at 1.25 times, VDD 2.59%, VSS 3.10% against 3% |
 | Idle power at most 15% of full load | | 1.2% (global-route netlist, no parasitics, own check, `5de2d25`) |
-| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains of 1,054 or 1,055 (0.1% over), 34 lockup latches at the top (run 02) |
+| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains of 1,054 or 1,055 (0.1% over), 34 lockup latches at the top (run 02); all 32 shift on the routed netlist (own check, `3a96165`) |
 | Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,164 at first synthesis (`636b6bd`); 19,160 frozen | 75,553 at first synthesis (`d91b5ac`); 44,061 frozen (`792229e`) |
 | Coverage, lines and branches (90%) | 100% and 100% (`0b493db`, sign-off) | 100% and 100% (`f844e25`, CI run) |
 | Mutants (26 of 30, 14 of 20 in control) | 86.7% and 95% (`0b493db`) | 83.3% (25 of 30), pending (`f844e25`, CI run) |
