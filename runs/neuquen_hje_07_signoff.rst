@@ -53,8 +53,11 @@ session that started it ended, with these checks done::
 Not reached in that run: routing, drc, clocks, gatesim, mutants, rtl,
 sdc, constrained, exceptions, levels and goals. A second run with
 ``--only routing,clocks,sdc,constrained,exceptions,rtl,levels,goals``
-followed (below, where it finished); drc and gatesim were not run on
-the top, and the top's mutants come from the CI run (25 of 30).
+followed. It failed routing, with 248 markers in 8 rules (14 of them
+shorts), nearly all at the partitions' pin edges, and passed rtl (6 of
+6 items); its timing checks had not ended when the session closed. drc
+and gatesim were not run on the top, and the top's mutants come from
+the CI run (25 of 30).
 
 The misses and their causes:
 
