@@ -31,7 +31,7 @@ commit and run that measured it.
 
 | Target (statement of work) | Table partition | Top (neuquen_hje) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 27 checks (`0b493db`, run 05) | not signed off: the first whole run (`3a96165`, run 07) stopped after 40 minutes with slack (-5.9 ps), electrical (46 slew pins), lvs (7 shorts) and ir failing and 15 checks passing; a second run of the rest failed routing (248 markers at the partition pin edges) and passed rtl; drc and gatesim not run on the top |
+| Sign-off verdict | SIGNOFF PASS, 27 checks (`0b493db`, run 05) | not signed off: the first whole run (`3a96165`, run 07) stopped after 40 minutes with slack (-5.9 ps), electrical (46 slew pins), lvs (7 shorts) and ir failing and 15 checks passing; a second run of the rest failed routing (248 markers at the partition pin edges) and passed rtl, and its clocks, sdc, constrained, exceptions and levels checks did not end in this session; drc and gatesim not run on the top |
 | Core clock 1.1 GHz, setup at SS, every mode | +64.1 ps func, +64.4 mbist, +1,883 shift (`0b493db`, sign-off) | -5.9 ps at sign-off in func, mbist and tap, 5 ends (`3a96165`, run 07): **missed**; the flow's own extraction read -19.7 ps and +383.7 ps in shift (run 06) |
 | Hold at FF, every mode | +7.0 ps (`0b493db`, sign-off) | met at every corner at sign-off (`3a96165`, run 07); +13.9 ps at FF in the flow's extraction (run 06) |
 | Placed slack at SS, ideal clocks, no worse than -45 ps | +44.2 ps func and mbist after stitching (`2b860bb`, run 01) | -116.2 ps func, mbist, tap; +655.4 shift (`792229e`, run 05): **missed** |
