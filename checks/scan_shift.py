@@ -74,6 +74,10 @@ def main():
         os.makedirs(arguments.work, exist_ok=True)
         file_list = os.path.join(arguments.work, "files.f")
         with open(file_list, "w") as handle:
+            # the benches include their shared chain check from their own folder
+            folders = sorted({os.path.dirname(os.path.abspath(path)) for path in arguments.files})
+            for folder in folders:
+                handle.write("+incdir+" + folder + "\n")
             for path in arguments.files:
                 handle.write(os.path.abspath(path) + "\n")
         plusargs = []
