@@ -145,8 +145,9 @@ The TAP instructions and their codes are given in the interface
 specification, section 8.1. Scan needs SCAN_MODE loaded before
 ``scan_en`` is raised. The 32 chains then shift from ``scan_in[i]`` to
 ``scan_out[i]`` on ``clk`` at 10 ns, in the order of the scan chain
-definition file. Each chain holds 1,054 or 1,055 flops, and chains of
-odd length invert.
+definition file. Each chain holds about 1,060 flops (1,060 or 1,061 in
+the routed layout of commit 3a96165), and a chain inverts when its
+length is odd; the file gives each chain's length and inversion.
 
 MBIST needs ``clk`` at speed. On MBIST_RUN the block holds
 ``s_axis_tready`` low and waits until its queues and output buffer are

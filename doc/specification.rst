@@ -746,9 +746,9 @@ gate at ``scan_out[8p+j]``. The chains are listed in the table below.
    * - Item
      - Count
    * - Chain length
-     - 1,054 or 1,055 flops
+     - 1,060 or 1,061 flops
    * - Top segment
-     - 342 to 344 flops
+     - 348 to 350 flops
    * - Partition segment
      - 711 or 712 flops
    * - Lockup latches in the partitions
@@ -757,9 +757,10 @@ gate at ``scan_out[8p+j]``. The chains are listed in the table below.
      - 34, one before each partition's ``scan_in`` and two where top
        segments change clock branch
 
-The lockup latches are DLLx1 cells. The top segments are cut so that
-the whole chains differ by one flop at most, and the flops behind one
-leaf clock gate follow each other on a chain. The TAP's ``tck`` flops
+The figures are those of the routed layout of commit 3a96165. The
+lockup latches are DLLx1 cells (the ECO may upsize a few). The top
+segments are cut so that the whole chains differ by one flop at most,
+and the flops behind one leaf clock gate follow each other on a chain. The TAP's ``tck`` flops
 (``u_tap``) are outside the chains. Every SDFH passes its bit on from
 QN, so chains of odd length invert. The flow writes a chain definition
 file for each level with the cells in shift order and the polarity of

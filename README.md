@@ -45,7 +45,7 @@ commit and run that measured it.
 | Pin edges, macro orientation, layers | floorplan check passes (`f844e25`, CI) | floorplan check passes on placement (run 02) |
 | Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | 0.47% at peak (`0b493db`, sign-off) | VDD 1.72%, VSS 2.01% at peak against the 1.9% share (`3a96165`, run 07): **VSS missed**; with the partition at 1.25 times, VDD 2.59%, VSS 3.10% against 3% |
 | Idle power at most 15% of full load | | 1.2% (global-route netlist, no parasitics, own check, `5de2d25`) |
-| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains of 1,054 or 1,055 (0.1% over), 34 lockup latches at the top (run 02); all 32 shift on the routed netlist (own check, `3a96165`) |
+| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains of 1,060 or 1,061 (0.1% over), 34 lockup latches at the top; all 32 shift on the routed netlist (own check, `3a96165`) |
 | Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,164 at first synthesis (`636b6bd`); 19,160 frozen | 75,553 at first synthesis (`d91b5ac`); 44,061 frozen (`792229e`) |
 | Coverage, lines and branches (90%) | 100% and 100% (`0b493db`, sign-off) | 100% and 100% (`f844e25`, CI run) |
 | Mutants (26 of 30, 14 of 20 in control) | 86.7% and 95% (`0b493db`) | 83.3% (25 of 30), pending (`f844e25`, CI run) |
