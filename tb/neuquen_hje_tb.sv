@@ -1575,23 +1575,34 @@ module neuquen_hje_tb;
     return bits;
   endfunction
 
+  // A stuck cell (+ram_fault) and a coupling fault (+ram_couple) may be
+  // given together, in different memories.
   task automatic test_mbist_fault();
     string       token;
+    logic [19:0] stuck;
+    logic [19:0] coupled;
     logic [19:0] expected;
 
     watchdog_limit = 40000;
     tck_run = 1;
-    expected = '0;
-    if (!$value$plusargs("ram_fault=%s", token)) begin
-      fail("+ram_fault=TOKEN is missing");
-      return;
+    stuck   = '0;
+    coupled = '0;
+    if ($value$plusargs("ram_fault=%s", token)) begin
+      stuck = fault_bits(token);
+      if (stuck == '0)
+        fail($sformatf("no memory for +ram_fault=%s", token));
     end
-    expected = fault_bits(token);
+    if ($value$plusargs("ram_couple=%s", token)) begin
+      coupled = fault_bits(token);
+      if (coupled == '0)
+        fail($sformatf("no memory for +ram_couple=%s", token));
+    end
+    expected = stuck | coupled;
     if (expected == '0) begin
-      fail($sformatf("no memory for +ram_fault=%s", token));
+      fail("+ram_fault=TOKEN or +ram_couple=TOKEN is missing");
       return;
     end
-    $display("fault in %s: expecting fail flags %h", token, expected);
+    $display("stuck cells %h, coupled words %h: expecting fail flags %h", stuck, coupled, expected);
     mbist_run(expected, 0);
   endtask
 
