@@ -57,8 +57,10 @@ The findings are listed in the table below.
      - ``resets``, a reset in mid-traffic followed by probes of keys
        from the old table. The four-state reset check, every control
        output known 16 cycles after the resets. ``mbist_fault`` with a
-       fault in a table bank, a context memory and an output buffer
-       bank.
+       stuck cell in a table bank, a context memory and an output
+       buffer bank, and with a coupling fault that only the descending
+       elements find in bank 2 of every partition and in the other
+       context memory and buffer bank.
    * - R3
      - MBIST was polled through a separate MBIST_STATUS instruction.
        Loading it dropped the memory select in the middle of the March,
@@ -68,8 +70,8 @@ The findings are listed in the table below.
      - MBIST_RUN holds the select while it is the instruction, and its
        data register captures done and the 20 fail flags.
      - ``tap``, polling while the run goes on and after it, with done
-       cleared between runs. ``mbist_fault``, where the injected fault
-       must set exactly that memory's flag.
+       cleared between runs. ``mbist_fault``, where the injected faults
+       must set exactly the flags of their memories.
    * - R4
      - Output buffer words held only the 256 bits of ``tdata``, so
        beats buffered under back-pressure lost ``tkeep`` and ``tlast``.

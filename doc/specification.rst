@@ -790,10 +790,26 @@ is raised two cycles after the last fail flag can change, so a capture
 never shows done with a fail flag missing. The fail flags map to the
 memories as given in the interface specification, section 8.3.
 
-The memory models take the plusarg ``+ram_fault=TOKEN``, where TOKEN is
-an instance path such as ``u_partition_2.u_bank_1`` or ``u_outbuf_1``.
-The model whose own path contains the parts of TOKEN, in order, compared
-in letters and digits only and ignoring case, reads bit 7 of word 3 as 1.
+The memory models hold two faults for the testbench, each chosen by a
+plusarg whose TOKEN is an instance path such as ``u_partition_2.u_bank_1``
+or ``u_outbuf_1``. A model takes the fault when its own path contains the
+parts of TOKEN in order, compared in letters and digits only and ignoring
+case, so ``u_bank_2`` selects bank 2 of every partition. The faults are
+given in the table below.
+
++-----------------------+---------------------------------------------+
+| Plusarg               | Fault                                       |
++=======================+=============================================+
+| ``+ram_fault=TOKEN``  | bit 7 of word 3 reads as 1                  |
++-----------------------+---------------------------------------------+
+| ``+ram_couple=TOKEN`` | every write to word 40 also writes word 20  |
++-----------------------+---------------------------------------------+
+
+Only the descending elements find the coupling fault. They write word 40
+before they read word 20, so that read finds the inverse of the value it
+expects. The ascending elements read and rewrite word 20 before they
+reach word 40, and the later write gives word 20 the value it already
+holds.
 
 9 Floorplan
 ===========
