@@ -106,19 +106,28 @@ source flow/scan_swap.tcl
 
 # ---------------------------------------------------------------- pins
 # All pins are on the east edge, which faces the spine at the top:
-# requests in the south half, results in the north half.
-set middle [expr {$die_height / 2}]
-
+# requests in the south part, results in the north part. Each pin takes
+# every second M4 track, so that the top's V4 landings on two
+# neighbouring pins stand 72 nm apart (V4 cut spacing 34 nm); on every
+# track they stood 24 nm apart and the top's router left shorts and
+# cut-spacing markers along the edge. The 628 request pins then need
+# 60.3 um, more than half the edge: they get that with a tenth to spare,
+# and the results keep the rest. Splitting the edge by pin count pushed
+# the north partitions' results against the die's north edge, where the
+# top's global route overflowed beside the output pins.
+set track_pitch  0.048
 set request_pins [get_ports {req_* clk rst_n mbist_* scan_*}]
 set result_pins  [get_ports {rsp_*}]
+set split        [expr {ceil([llength $request_pins] * 2 * $track_pitch * 1.1)}]
+puts "pins: [llength $request_pins] request pins on 0-$split um, [llength $result_pins] result pins on $split-$die_height um"
 
-set_io_pin_constraint -pin_names $request_pins -region right:0-$middle
-set_io_pin_constraint -pin_names $result_pins  -region right:$middle-$die_height
+set_io_pin_constraint -pin_names $request_pins -region right:0-$split
+set_io_pin_constraint -pin_names $result_pins  -region right:$split-$die_height
 
 place_pins \
   -hor_layers M4 \
   -ver_layers M5 \
-  -min_distance 1 \
+  -min_distance 2 \
   -min_distance_in_tracks \
   -exclude top:* \
   -exclude bottom:* \
