@@ -15,17 +15,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # context memories dropped 0.3% more, and M7 still keeps 80% of its
 # tracks for signals. M8 and M9 carry power only, so their straps are
 # wide and dense: 1.6 um (under the 1.8 um at which M8 asks for two
-# cuts) every 3.2 um, alternating VDD and VSS, half of each layer. A
-# 20 um bump pad then covers three straps of its own rail in each
-# direction; at 5 um from rail to rail the worst drop was 0.65% higher.
+# cuts) every 2.6 um, alternating VDD and VSS, with the 1.0 um that
+# straps of the die's length need between them. A 20 um bump pad then
+# covers about four straps of its own rail in each direction. At 3.2 um
+# from rail to rail sign-off read 2.01% on VSS at the partitions, over
+# the top's 1.9% share; the floorplan's IR run read a fifth less drop on
+# both rails at 2.6 um. Twice the M7 straps over the partitions took
+# their drop down by under 1% of itself, so M7 stays as it is.
 # The bumps land on M9, whose straps are the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 6.4  -offset 1.7
-add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 6.4  -offset 1.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 5.2  -offset 1.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 5.2  -offset 1.7
 
 # The deck wants V6 cuts 45 nm apart, and pdngen's arrays put them at
 # 34 nm, so V6 gets a 78 nm cut pitch wherever it is made. M8 to M9
