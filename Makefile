@@ -7,8 +7,10 @@ SHELL       := /bin/bash
 
 BUILD ?= build
 
-# Vt flavours of synthesis and layout, LVT first
-FLAVOURS ?= L
+# Vt flavours of synthesis and layout, LVT first. The top's layout also
+# takes SLVT cells where its repairs need them.
+FLAVOURS     ?= L
+TOP_FLAVOURS ?= L SL
 export FLAVOURS
 
 MODES_table_partition  := func shift mbist

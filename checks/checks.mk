@@ -30,6 +30,7 @@ SCAN_FILES_neuquen_hje     = $(PARTITION_NETLIST) $(TOP_NETLIST)
 # has no readable function, so its model is the project's own.
 CELL_MODELS = $(CHECKS_OUT)/models/cells.v
 
+$(CELL_MODELS): private FLAVOURS = $(TOP_FLAVOURS)
 $(CELL_MODELS):
 	@mkdir -p $(@D)
 	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(CELL_LIBS); write_verilog -noattr $@.new"

@@ -110,6 +110,9 @@ puts [format "tree: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack
 # ---------------------------------------------------------------- repair
 # Hold keeps 10 ps in hand at both corners, where flat timing across
 # the partition edge reads a few ps worse than its view.
+source flow/run_hook.tcl
+run_hook repair_settings
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10

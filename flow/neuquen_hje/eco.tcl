@@ -61,11 +61,13 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------- repair
-# Setup ends left and hold with the same 10 ps in hand as at global
-# route. The design repair stays out: on the routed wires it also
-# buffers nets over the blocks against crosstalk, which no limit asks
-# for, and its 3,007 buffers left 57,000 violations to route again.
+# Slew and capacitance on the extracted wires, then setup ends left and
+# hold with the same 10 ps in hand as at global route.
+source flow/run_hook.tcl
+run_hook repair_settings
+
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 
@@ -143,7 +145,7 @@ foreach guard $guards {
   odb::dbObstruction_destroy $guard
 }
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement
 source flow/table_partition/taps.tcl

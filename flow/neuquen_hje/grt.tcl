@@ -39,10 +39,15 @@ foreach corner $corners {
 # ---------------------------------------------------------------- repair
 # The routed wires read later than the placement's estimate and undo
 # part of the hold repair at FF, so both are repaired again and the
-# touched nets routed anew. The design repair stays out: on global
-# routes it also buffers the nets over the blocks against crosstalk,
-# which no limit asks for, and it filled the rows with 22,947 buffers.
+# touched nets routed anew. Design repair keeps a fifth of each slew
+# limit in hand: the broadcast request bus, which crosses the spine to
+# the east partitions, reached 380 ps against 320 once its repaired
+# nets were routed again with a tenth.
+source flow/run_hook.tcl
+run_hook repair_settings
+
 global_route -start_incremental
+repair_design -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

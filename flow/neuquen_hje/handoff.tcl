@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- views
 file mkdir $views
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $views/${design}.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $views/${design}.v
 write_sdc     $views/${design}.sdc
 
 # The kit has one set of extraction rules, so every corner takes the

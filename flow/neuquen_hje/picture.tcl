@@ -7,6 +7,7 @@ set lef_dir  $platform/lef
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/fakeregfile_128x64.lef
 read_lef $lef_dir/fakeram7_64x256.lef
 read_lef $::env(PARTITION_LEF)

@@ -23,6 +23,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # timing-driven placement would otherwise drop as plain buffers.
 set_dont_touch [get_cells {*u_test_mode_buf* *u_mbist_select_buf*}]
 
+source flow/run_hook.tcl
+run_hook repair_settings
+
 # ---------------------------------------------------------------- placement
 # The floorplan sizes the top's rows for its cells at 55%, and the row
 # halos round the blocks leave the placer some 68%, which it raises by

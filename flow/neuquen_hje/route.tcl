@@ -47,9 +47,10 @@ foreach guard $guards {
 }
 
 # ---------------------------------------------------------------- fill and checks
-# Plain fillers only: decaps placed after routing can come too close to
+# Plain fillers only, of both flavours, since a gap takes the implant of
+# the cells beside it; decaps placed after routing can come too close to
 # the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement
 source flow/table_partition/taps.tcl

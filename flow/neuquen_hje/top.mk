@@ -28,7 +28,11 @@ TOP_CHAINS        = $(TOP_BUILD)/views/neuquen_hje_scan_chains.txt
 # netlist's cell area (floorplan.tcl).
 TOP_SPINE ?=
 
-TOP_ENV = BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_VIEW=$(PARTITION_VIEW) \
+# Settings that only the router in use knows are sourced from this
+# folder by name, where a layout script calls run_hook.
+export LAYOUT_HOOKS = tools/hooks
+
+TOP_ENV = FLAVOURS="$(TOP_FLAVOURS)" BUILD_DIR=$(TOP_BUILD) PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_VIEW=$(PARTITION_VIEW) \
           SPINE_WIDTH=$(TOP_SPINE) SCAN_CHAINS=$(TOP_CHAINS) PARTITION_CHAINS=$(PARTITION_CHAINS) \
           PARTITION_DEF=$(PARTITION_DEF)
 
@@ -45,10 +49,13 @@ top_floorplan_inputs = $(TOP_BUILD)/synth.v $(TOP_BUILD)/spine_width.txt $(TOP_P
 top_ir_inputs        = $(TOP_BUILD)/floorplan.odb flow/platform.tcl flow/neuquen_hje/ir_early.tcl \
                        flow/neuquen_hje/bumps.toml
 top_place_inputs     = $(TOP_BUILD)/floorplan.odb $(top_flow_common) flow/neuquen_hje/place.tcl flow/neuquen_hje/scan_chains.tcl \
+                       flow/run_hook.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \
                        constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW) $(PARTITION_CHAINS))
 top_cts_inputs       = $(TOP_BUILD)/place.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/cts.tcl \
+                       flow/run_hook.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \
                        constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 top_grt_inputs       = $(TOP_BUILD)/cts.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/grt.tcl \
+                       flow/run_hook.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \
                        constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 top_timing_inputs    = $(TOP_BUILD)/$(1).odb $(wildcard $(TOP_BUILD)/$(1).spef) $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/timing.tcl \
                        constraints/neuquen_hje_$(2).sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
@@ -58,6 +65,16 @@ top_stage_timing     = $(foreach mode,$(MODES_neuquen_hje),$(TOP_BUILD)/timing/$
 $(TOP_BUILD)/table_partition_outline.lef: $(BUILD)/table_partition/floorplan.odb flow/neuquen_hje/outline.tcl
 	@mkdir -p $(@D)
 	PARTITION_DB=$< OUTLINE_LEF=$@ $(LAYOUT) flow/neuquen_hje/outline.tcl 2>&1 | tee $(TOP_BUILD)/outline.log
+
+# ---------------------------------------------------------------- flavours
+# The top's stamps record the top's own flavours. The override stays off
+# their prerequisites, which lead to the partition's stages.
+top_stamps = $(addprefix $(TOP_BUILD)/,floorplan.stamp ir/early.stamp place.stamp cts.stamp grt.stamp \
+               route.stamp final.stamp gds.stamp views/handoff.stamp)
+
+$(top_stamps): private FLAVOURS = $(TOP_FLAVOURS)
+$(TOP_BUILD)/timing/%.stamp: private FLAVOURS = $(TOP_FLAVOURS)
+$(TOP_BUILD)/equiv-place/check.log: private FLAVOURS = $(TOP_FLAVOURS)
 
 # ---------------------------------------------------------------- floorplan
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_PARTITION_LEF) FORCE
@@ -145,6 +162,7 @@ top_route_inputs = $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.guide $(top_flow_common
                    flow/neuquen_hje/route.tcl flow/neuquen_hje/pin_guard.tcl flow/table_partition/taps.tcl \
                    constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 top_eco_inputs   = $(TOP_BUILD)/route.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/eco.tcl flow/neuquen_hje/pin_guard.tcl \
+                   flow/run_hook.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \
                    flow/table_partition/taps.tcl constraints/neuquen_hje_func.sdc $(top_common_sdc) \
                    $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 
@@ -175,9 +193,9 @@ PARTITION_GDS ?= $(BUILD)/table_partition/final.gds
 KLAYOUT       ?= klayout
 
 top_gds_lefs  = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-                $(foreach flavour,$(FLAVOURS),$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(foreach flavour,$(TOP_FLAVOURS),$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                 $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram7_64x256.lef $(TOP_PARTITION_LEF)
-top_gds_cells = $(foreach flavour,$(FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+top_gds_cells = $(foreach flavour,$(TOP_FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def FORCE
 	$(call write_stamp,$(TOP_BUILD)/final.def $(PARTITION_GDS) flow/neuquen_hje/gds.py)
