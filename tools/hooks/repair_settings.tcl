@@ -13,3 +13,8 @@ set_signoff_parts -noise_cures 0
 # The top's spine has room (62% of its cells free after the tree), so
 # 1% of the period is worth 20% of area.
 set_opt_config -area_per_period 20
+
+# The repairs keep the buffer of every port, which the placement puts
+# in. Without both, sign-off found 30 ports (rst_n, s_axis_tvalid and
+# the scan outputs) meeting logic with no buffer between.
+set_opt_config -keep_port_buffers 1
