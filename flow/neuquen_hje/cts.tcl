@@ -67,8 +67,13 @@ clock_tree_synthesis \
 
 # ---------------------------------------------------------------- memories on the tree
 # Each memory clock pin takes the leaf net, among those that now clock
-# the flops of its former net, whose driver stands nearest.
-set units [$block getDbUnitsPerMicron]
+# the flops of its former net, whose driver stands nearest, through a
+# buffer of its own beside the pin. A memory clock pin loads 25 fF, as
+# much as fifty flops: hung on a leaf directly, it slowed that leaf's
+# edges to 91 ps at TT against sign-off's 60.
+set units      [$block getDbUnitsPerMicron]
+set pin_buffer BUFx12_ASAP7_75t_L
+set pin_offset [expr {3 * $units}]
 foreach record $memory_pins {
   lassign $record pin old_net neighbours
   lassign [$pin getAvgXY] found x y
@@ -90,8 +95,22 @@ foreach record $memory_pins {
     }
   }
   $pin connect $best
-  puts [format "memory %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [expr {double(max($best_distance, 0)) / $units}]]
+
+  set memory [$pin getInst]
+  set box    [$memory getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set buffer_x [expr {[$box xMin] - $pin_offset}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $pin_offset}]
+  }
+  set pin_name [format "%s/%s" [$memory getName] [[$pin getMTerm] getName]]
+  set buffer [insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($buffer_x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name memory_clock -net_name memory_clock]
+  [$pin getNet] setSigType CLOCK
+
+  puts [format "memory %s on %s, %.1f um from its driver" $pin_name [$best getName] \
+    [expr {double(max($best_distance, 0)) / $units}]]
 }
 
 # ---------------------------------------------------------------- constraints again

@@ -48,6 +48,11 @@ repair_design
 # stands between two cells of a chain in the placed design.
 source flow/neuquen_hje/scan_chains.tcl
 
+# ---------------------------------------------------------------- port buffers
+# Every switching port gets a buffer of its own. They go in after the
+# stitching, so that the scan outputs, tied low until then, get theirs.
+buffer_ports
+
 detailed_placement
 improve_placement
 check_placement
