@@ -12,7 +12,7 @@ Neuquen-HJE design review findings
 The architecture plan of Neuquen-HJE was reviewed twice. Rows R1 to R13
 come from the first review and rows S1 to S4 from the second. Row A1 is
 the architecture change that the second review caused, and it replaces
-the fix of R13. Rows A2 to A10 are later changes of the architecture,
+the fix of R13. Rows A2 to A13 are later changes of the architecture,
 each made for the failing case it names. Bench runs are named as the
 testbench selects them (``+test=NAME``), and flow runs by their make
 targets and run records.
@@ -355,3 +355,33 @@ The findings are listed in the table below.
        qualified scan enable. The same RTL came to 59,070 cells.
      - ``make equiv-neuquen_hje``, which proves the netlist equal to the
        RTL with the hints. The scan shift check through every chain.
+   * - A11
+     - The partition's pins stood on every M4 track of its edge. The
+       top's router landed V4 cuts on neighbouring pins 24 nm apart
+       (cut spacing 34 nm), and left 248 markers and 7 shorts along the
+       partition edges.
+     - high
+     - Each partition pin takes every second track. The requests take
+       the south 67 um of the edge and the results the rest.
+     - ``make layout-table_partition`` and ``make layout-neuquen_hje``
+       (run records table_partition 06 and neuquen_hje 08): no router
+       violation at the top. Sign-off's routing and lvs checks.
+   * - A12
+     - In LVT alone, the front's decode paths (20 to 31 gates from the
+       key decoder's bundle registers into the run collapser and the
+       tag free lists) missed the period by up to 65 ps after the clock
+       tree, and the repair stopped there.
+     - high
+     - The top's layout also takes SLVT cells where its repairs need
+       them, within the 25% cap. The partition and synthesis stay LVT.
+     - ``make cts-neuquen_hje`` (run record neuquen_hje 08). Sign-off's
+       slack check, and the project's Vt mix and flat timing checks.
+   * - A13
+     - Memory clock pins (25 fF each) hung directly on leaf nets of the
+       register tree slowed those leaves to 93 ps at TT, over the 60 ps
+       limit at 16 register clock pins.
+     - medium
+     - Each memory clock pin is driven by a buffer of its own beside
+       the pin, from the leaf that the tree gives its branch.
+     - ``make cts-neuquen_hje`` (run record neuquen_hje 08). Sign-off's
+       clocks check.

@@ -292,6 +292,10 @@ The clock branches of ``clk`` are listed below.
    * - partition p (x4)
      - all of ``u_partition_p`` behind its gate
 
+The memories' clock pins hang on the register tree of their branch,
+each behind a buffer of its own beside the pin, because a memory clock
+pin loads as much as fifty flops.
+
 The MBIST request and the core reset request cross from ``tck`` to
 ``clk`` through ``hje_sync_bit`` synchronizers, and the MBIST done and
 fail flags cross back through synchronizers on ``tck``. The test mode
@@ -822,9 +826,12 @@ by four rows (384 rows of 2,145 sites). Its four banks stand in two
 columns that face each other across the way compare. The west column is
 mirrored (MY) and the east column is not (R0), so both have their pins
 on the inner edge, and every read bus stays within 28 um of the middle.
-All pins are on the east edge, requests in the south half and results
-in the north half. The partition routes its signals and its own grid on
-M1 to M6 and brings its supply out on M6 straps.
+All pins are on the east edge, one on every second M4 track (96 nm
+apart), so that the top's V4 cuts on neighbouring pins keep their 34 nm
+spacing. The 628 request pins then need 60.3 um. They take the south
+67 um of the edge, and the 169 result pins the north 39 um. The
+partition routes its signals and its own grid on M1 to M6 and brings its
+supply out on M6 straps.
 
 9.2 Top
 -------
@@ -914,9 +921,9 @@ The routing layers are assigned as follows.
 The supply comes from a bump array at 50 um pitch above the block, with
 VDD and VSS bumps in a checkerboard. Each rail thus has one bump per
 5,000 um2, about 14 bumps a rail over the die. M8 and M9 carry only
-power, so their straps are wide (1.6 um every 3.2 um, alternating VDD
-and VSS), and a 20 um bump pad covers three straps of its own rail in
-each direction. Narrow straps at this bump density would exceed the
+power, so their straps are wide (1.6 um every 2.6 um, alternating VDD
+and VSS, 1.0 um apart), and a 20 um bump pad covers about four straps of
+its own rail in each direction. Narrow straps at this bump density would exceed the
 top's share below. M7 takes the supply down to the rails and crosses the
 partitions' M6 supply pins. A static IR run on the floorplanned grid
 with the real bump points settles the grid.
@@ -1084,6 +1091,12 @@ um2 of macros). Its netlist came out larger, so the top is not sized
 from the estimate. Its outline follows from the netlist's cell area as
 derived in section 9.2, and the leaf clock gates of section 5 keep the
 count within the sign-off bar.
+
+The partition is built from LVT cells alone. The top's layout also takes
+SLVT cells where its timing repairs need them, within the cap of 25% of
+its cells. The front's decode paths into the run collapser and the tag
+free lists have 20 to 31 gates, and in LVT alone they missed the period
+by about 65 ps after the clock tree.
 
 WAYS sets the macro count at 4 x WAYS + 4. It is chosen at trial
 synthesis within 2 to 6, and only WAYS = 4 gives the 20 macros of this

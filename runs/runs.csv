@@ -37,3 +37,7 @@ neuquen_hje_06_route,neuquen_hje,3a96165,route,-29.1,-1091.4,9.5,0,185,,"M5 guar
 neuquen_hje_06_route,neuquen_hje,3a96165,eco,-19.7,-282.8,13.9,,186,9384,"final: 447 hold buffers, 47 resized; all violations on the partition pin edges"
 neuquen_hje_05_frozen_vt,neuquen_hje,792229e,place,-116.2,-53361.7,-8.5,,,,"frozen netlist, LVT, ideal clocks; shift +655.4"
 neuquen_hje_07_signoff,neuquen_hje,3a96165,signoff,-5.9,-15.9,13.9,0,186,9384,"whole run stopped at 40 min: slack, electrical, lvs, ir failed; drc, gatesim not reached"
+table_partition_06_signoff,table_partition,f9b8d9b,signoff,52.9,0.0,8.2,0,0,6787,"whole run: SIGNOFF PASS, 28 passed; pins on every second M4 track"
+neuquen_hje_08_closure,neuquen_hje,25c0fc6,eco,5.9,0.0,13.4,,0,,"SLVT allowed at the top, slew repair on the routes; sign-off setup +37.1 and hold +13.3, but 30 ports unbuffered and 16 clock pins over 60 ps at TT"
+neuquen_hje_08_closure,neuquen_hje,c5423ba,place,-39.4,-335.6,5.5,,,,"ideal clocks, func, mbist and tap; shift +665.1"
+neuquen_hje_08_closure,neuquen_hje,c5423ba,eco,1.0,0.0,12.8,,0,,"port buffers, a buffer beside each memory clock pin"
