@@ -123,6 +123,13 @@ check-timing-neuquen_hje: $(TOP_NETLIST)
 	  grep -E "^(error|setup|hold|CHECK)" $(CHECKS_OUT)/timing_neuquen_hje_$$mode.log; \
 	done; test $$failed -eq 0
 
+# The top's netlist, linked without its SLVT views, must fail rather than
+# time the unlinked cells as empty boxes.
+check-link-fault: $(TOP_NETLIST)
+	@mkdir -p $(CHECKS_OUT)/faults
+	! FLAVOURS=L MODE=func $(TOP_TIMING) $(LAYOUT) checks/flat_timing.tcl > $(CHECKS_OUT)/faults/link.txt 2>&1
+	grep "^CHECK FAIL flat_timing_func" $(CHECKS_OUT)/faults/link.txt
+
 # Asking every path for a nanosecond of slack must fail.
 check-timing-fault:
 	@mkdir -p $(CHECKS_OUT)/faults
@@ -196,13 +203,17 @@ CHAIN_FLOW_neuquen_hje     = flow/neuquen_hje/floorplan.tcl flow/neuquen_hje/pla
 check-chains-%:
 	$(PYTHON) checks/floorplan_check.py $* $(BUILD)/$*/final.def --lef $(CHAIN_LEFS_$*) --flow $(CHAIN_FLOW_$*)
 
+# The top's checks read the cells of the top's own flavours.
+check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-idle-power-fault $(POWER_OUT)/sim.log: export FLAVOURS = $(TOP_FLAVOURS)
+
 # ---------------------------------------------------------------- per level
 OWN_CHECKS_table_partition = check-vt-table_partition check-scan-table_partition check-timing-table_partition \
                              check-port-clock-table_partition check-chains-table_partition \
                              check-vt-fault check-scan-fault check-timing-fault check-port-clock-fault
 OWN_CHECKS_neuquen_hje     = check-vt-neuquen_hje check-reset-x-rtl check-reset-x-netlist check-scan-neuquen_hje \
                              check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-ir \
-                             check-chains-neuquen_hje check-reset-x-fault check-idle-power-fault check-ir-fault
+                             check-chains-neuquen_hje check-reset-x-fault check-idle-power-fault check-ir-fault \
+                             check-link-fault
 
 # Every check runs; the closing line counts them.
 own-checks-table_partition own-checks-neuquen_hje: own-checks-%:

@@ -51,6 +51,12 @@ if {[catch {
   read_verilog $::env(TOP_NETLIST)
   link_design neuquen_hje
 
+  source checks/link_check.tcl
+  set missing [unlinked_cells]
+  if {[llength $missing] > 0} {
+    error "[llength $missing] cell types have no Liberty view, such as [lindex $missing 0]"
+  }
+
   set parasitics "none, wire load of pins only"
   if {[info exists ::env(TOP_SPEF)] && [file exists $::env(TOP_SPEF)]} {
     read_spef $::env(TOP_SPEF)
