@@ -124,6 +124,12 @@ puts "pins: [llength $request_pins] request pins on 0-$split um, [llength $resul
 set_io_pin_constraint -pin_names $request_pins -region right:0-$split
 set_io_pin_constraint -pin_names $result_pins  -region right:$split-$die_height
 
+# Pins reach 0.2 um into the edge. At 84 nm, the router could
+# land a V3-V4 stack just inside a pin, and the via's M4 enclosure stood
+# outside the pin shape, where the top's wire end keeps metal out
+# (Lef58EolKeepOut on M4 at four partition pins).
+set_pin_length -hor_length 0.2
+
 place_pins \
   -hor_layers M4 \
   -ver_layers M5 \
