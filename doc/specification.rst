@@ -828,7 +828,8 @@ mirrored (MY) and the east column is not (R0), so both have their pins
 on the inner edge, and every read bus stays within 28 um of the middle.
 All pins are on the east edge, one on every second M4 track (96 nm
 apart), so that the top's V4 cuts on neighbouring pins keep their 34 nm
-spacing. The 628 request pins then need 60.3 um. They take the south
+spacing. Each pin is 0.2 um long, so that the partition's own vias to a
+pin land inside its shape. The 628 request pins then need 60.3 um. They take the south
 67 um of the edge, and the 169 result pins the north 39 um. The
 partition routes its signals and its own grid on M1 to M6 and brings its
 supply out on M6 straps.
