@@ -77,8 +77,13 @@ The three failures had one cause each.
   arrays of as many cuts as fit, and an array of five cuts at 78 nm
   gives an M5 pad 336 nm wide, an even multiple of M5's least width,
   which the deck bars. Which crossings hold five cuts depends on where
-  the straps fall, so the next outline had none. The memory grid's cut
-  pitch is now 80 nm, at which no array spans an even multiple.
+  the straps fall, and the next outline (319.194 um wide, with the
+  0.2 um partition pins) has none: its grid holds arrays of one, three,
+  four, six and seven cuts at the memories. A memory grid at an 80 nm
+  cut pitch, at which no array spans an even multiple, was tried on that
+  outline, but its ECO route left 33 router violations and -3.7 ps at
+  SS, and there was no time to find why; the 78 nm pitch stays, and the
+  dependence on the outline stands as a weakness of the grid script.
 
 The deck ran on 148 of the die's 736 windows; 375,906 markers lay in 18
 rules that stock blocks also break and are not judged.
