@@ -21,6 +21,8 @@ TARGETS = {
         "macros": "fakeram_256x64",
         "macro_orient": {"west": "FN", "east": "N"},
         "pin_edge": "east",
+        "pin_split_um": 67.0,
+        "pin_pitch_um": 0.096,
         "south_pins": ["req_*", "clk", "rst_n", "mbist_*", "scan_*"],
         "north_pins": ["rsp_*"],
         "keepout_per_macro": 1,
@@ -232,19 +234,27 @@ def check_partition_macros(design, sizes, target, results):
 
 def check_partition_pins(design, target, results):
     die = design["die"]
-    half = (die[1] + die[3]) / 2
+    split = die[1] + target["pin_split_um"]
     wrong = []
+    heights = []
     for name, (layer, x, y, use) in sorted(design["pins"].items()):
         if use in ("POWER", "GROUND"):
             continue
+        heights.append(y)
         if edge_of(x, y, die) != target["pin_edge"]:
             wrong.append("%s off the %s edge" % (name, target["pin_edge"]))
-        elif matches(name, target["south_pins"]) and y > half:
-            wrong.append("%s in the north half" % name)
-        elif matches(name, target["north_pins"]) and y < half:
-            wrong.append("%s in the south half" % name)
+        elif matches(name, target["south_pins"]) and y > split:
+            wrong.append("%s north of %.1f um" % (name, target["pin_split_um"]))
+        elif matches(name, target["north_pins"]) and y < split:
+            wrong.append("%s south of %.1f um" % (name, target["pin_split_um"]))
     results.append(("pin sides", not wrong,
                     "%d misplaced, first %s" % (len(wrong), wrong[0]) if wrong else "all signal pins placed"))
+
+    heights.sort()
+    gaps = [upper - lower for lower, upper in zip(heights, heights[1:])]
+    closest = min(gaps) if gaps else 0.0
+    results.append(("pin pitch", closest >= target["pin_pitch_um"] - 1e-6,
+                    "closest signal pins %.3f um apart (at least %.3f)" % (closest, target["pin_pitch_um"])))
 
 
 def check_top_macros(design, sizes, target, results):

@@ -41,3 +41,4 @@ table_partition_06_signoff,table_partition,f9b8d9b,signoff,52.9,0.0,8.2,0,0,6787
 neuquen_hje_08_closure,neuquen_hje,25c0fc6,eco,5.9,0.0,13.4,,0,,"SLVT allowed at the top, slew repair on the routes; sign-off setup +37.1 and hold +13.3, but 30 ports unbuffered and 16 clock pins over 60 ps at TT"
 neuquen_hje_08_closure,neuquen_hje,c5423ba,place,-39.4,-335.6,5.5,,,,"ideal clocks, func, mbist and tap; shift +665.1"
 neuquen_hje_08_closure,neuquen_hje,c5423ba,eco,1.0,0.0,12.8,,0,,"port buffers, a buffer beside each memory clock pin"
+table_partition_07_signoff,table_partition,d0ac516,signoff,65.8,0.0,8.1,0,0,6770,"whole run: SIGNOFF PASS, 27 passed; pins 0.2 um long"
