@@ -25,7 +25,8 @@ tp_route_inputs  = $(TP_BUILD)/grt.odb $(TP_BUILD)/grt.guide $(tp_common) flow/t
                    flow/table_partition/report.tcl
 tp_gds_inputs    = $(TP_BUILD)/final.def flow/table_partition/gds.py
 tp_view_inputs   = $(TP_BUILD)/final.odb $(tp_common) flow/table_partition/views.tcl
-tp_hand_inputs   = $(TP_BUILD)/final.odb $(tp_common) flow/table_partition/handoff.tcl flow/table_partition/scan_chains.tcl
+tp_hand_inputs   = $(TP_BUILD)/final.odb $(tp_common) flow/table_partition/handoff.tcl flow/table_partition/scan_chains.tcl \
+                   flow/table_partition/lef_pins.py
 tp_timing_inputs = $(TP_BUILD)/$(1).odb $(wildcard $(TP_BUILD)/$(1).guide $(TP_BUILD)/$(1).spef) flow/table_partition/corners.tcl flow/rules.tcl flow/table_partition/timing.tcl \
                    flow/table_partition/report.tcl constraints/table_partition_$(2).sdc constraints/table_partition_common.sdc
 
@@ -99,8 +100,11 @@ gds-table_partition: $(TP_BUILD)/final.gds
 $(TP_VIEWS)/table_partition_%.lib: $(TP_VIEWS)/%.stamp
 	CORNER=$* $(TP_ENV) $(LAYOUT) flow/table_partition/views.tcl 2>&1 | tee $(TP_VIEWS)/$*.log
 
+# The abstract's M4 pieces that continue a pin inward on its own track
+# are written as part of that pin.
 $(TP_VIEWS)/table_partition.lef: $(TP_VIEWS)/handoff.stamp
 	$(TP_ENV) $(LAYOUT) flow/table_partition/handoff.tcl 2>&1 | tee $(TP_VIEWS)/handoff.log
+	python3 flow/table_partition/lef_pins.py $@ | tee -a $(TP_VIEWS)/handoff.log
 
 views-table_partition: $(TP_VIEWS)/table_partition.lef $(foreach corner,$(TP_CORNERS),$(TP_VIEWS)/table_partition_$(corner).lib)
 
