@@ -361,11 +361,14 @@ The findings are listed in the table below.
        (cut spacing 34 nm), and left 248 markers and 7 shorts along the
        partition edges.
      - high
-     - Each partition pin takes every second track. The requests take
-       the south 67 um of the edge and the results the rest.
+     - Each partition pin takes every second track and is 0.2 um long.
+       The requests take the south 67 um of the edge and the results
+       the rest. The abstract writes each pin's own M4 stub as part of
+       the pin, not as an obstruction in the pin's end-of-line keep-out.
      - ``make layout-table_partition`` and ``make layout-neuquen_hje``
-       (run records table_partition 06 and neuquen_hje 08): no router
-       violation at the top. Sign-off's routing and lvs checks.
+       (run records table_partition 06 and 07, neuquen_hje 08 to 10):
+       no router violation at the top. Sign-off's routing and lvs
+       checks.
    * - A12
      - In LVT alone, the front's decode paths (20 to 31 gates from the
        key decoder's bundle registers into the run collapser and the

@@ -42,3 +42,8 @@ neuquen_hje_08_closure,neuquen_hje,25c0fc6,eco,5.9,0.0,13.4,,0,,"SLVT allowed at
 neuquen_hje_08_closure,neuquen_hje,c5423ba,place,-39.4,-335.6,5.5,,,,"ideal clocks, func, mbist and tap; shift +665.1"
 neuquen_hje_08_closure,neuquen_hje,c5423ba,eco,1.0,0.0,12.8,,0,,"port buffers, a buffer beside each memory clock pin"
 table_partition_07_signoff,table_partition,d0ac516,signoff,65.8,0.0,8.1,0,0,6770,"whole run: SIGNOFF PASS, 27 passed; pins 0.2 um long"
+neuquen_hje_09_signoff,neuquen_hje,cbc3ede,signoff,16.7,0.0,12.4,,8,,"whole run of the c5423ba layout: 26 passed; slew (6 pins), routing (8 EOL keep-out markers) and drc (M5.W.3, 204) failed"
+neuquen_hje_10_signoff,neuquen_hje,1d3aff5,place,-46.5,-2895.4,5.7,,,,"ideal clocks, func, mbist and tap; shift +721.1"
+neuquen_hje_10_signoff,neuquen_hje,1d3aff5,eco,1.8,0.0,13.2,,0,,"partition pins 0.2 um long, ECO in rounds; 0 router violations, 0 slew misses"
+neuquen_hje_10_signoff,neuquen_hje,1d3aff5,signoff,13.3,0.0,11.8,,16,,"whole run: 28 passed; routing failed (16 EOL keep-out markers at partition pin stubs)"
+neuquen_hje_10_signoff,neuquen_hje,63b3b99,signoff,13.3,0.0,11.8,,0,,"whole run: SIGNOFF PASS, 29 passed; abstract pin stubs joined to their pins"

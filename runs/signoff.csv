@@ -1,17 +1,34 @@
 name,figure,value
+neuquen_hje,bench_cycles,10282
+neuquen_hje,bench_first_match_cycles,19
+neuquen_hje,bench_lookups_per_cycle,4
+neuquen_hje,bench_pairs_per_cycle,4
+neuquen_hje,cell_area_um2,8913.48
+neuquen_hje,core_area_um2,70928.1
+neuquen_hje,die_area_um2,70928.1
+neuquen_hje,excepted_endpoints,312
+neuquen_hje,exceptions,20
+neuquen_hje,hold_slack_ns,0.011849
+neuquen_hje,max_delays_ns,40.909
+neuquen_hje,period_ns,0.909
+neuquen_hje,power_mw,187.575
+neuquen_hje,setup_slack_ns,0.013337
+neuquen_hje,synth_cells,44460
+neuquen_hje,timed_endpoints,106770
+neuquen_hje,wire_length_um,745719
 table_partition,bench_cycles,10282
 table_partition,bench_first_match_cycles,19
 table_partition,bench_lookups_per_cycle,4
 table_partition,bench_pairs_per_cycle,4
-table_partition,cell_area_um2,3993.62
+table_partition,cell_area_um2,3960.96
 table_partition,core_area_um2,12009.3
 table_partition,die_area_um2,12508
 table_partition,excepted_endpoints,0
 table_partition,exceptions,6
-table_partition,hold_slack_ns,0.007004
+table_partition,hold_slack_ns,0.008053
 table_partition,period_ns,0.909
-table_partition,power_mw,35.9347
-table_partition,setup_slack_ns,0.064128
+table_partition,power_mw,35.8966
+table_partition,setup_slack_ns,0.065849
 table_partition,synth_cells,19160
 table_partition,timed_endpoints,35594
-table_partition,wire_length_um,201091
+table_partition,wire_length_um,198695

@@ -22,34 +22,46 @@ say why.
 ## Status
 
 The table partition is **signed off**: `signoff run
-signoff/table_partition.toml` gave SIGNOFF PASS at commit `0b493db`
-(run record `runs/table_partition_05_signoff.rst`). The top level is
-**not signed off**; its open items stand in `signoff/pending`.
+signoff/table_partition.toml` gave SIGNOFF PASS at commit `d0ac516`
+(run record `runs/table_partition_07_signoff.rst`). The top level is
+**signed off**: `signoff run signoff/neuquen_hje.toml` gave SIGNOFF PASS
+at commit `63b3b99` (run record `runs/neuquen_hje_10_signoff.rst`), on
+the layout made at `1d3aff5` with the partition of `d0ac516` (its abstract
+as written at `63b3b99`). Only
+the project's own targets stay open, in `signoff/pending`: the
+partition's utilization (56.8% against 52%), the die's aspect (1.44:1
+against about 4:3) and the top's placed slack (-46.5 ps against -45 ps).
+The layout passes with little margin: flat setup slack across both
+levels is +1.8 ps at SS, and SLVT cells are 23.9% of the top's cells
+against a cap of 25%.
 
 The table below gives each target against the measured figure, with the
-commit and run that measured it.
+commit and run that measured it; a run number names the record of that
+level in `runs/`. Top-level figures are those of the
+layout made at `1d3aff5` (the partition of `d0ac516`) unless a row says
+otherwise.
 
 | Target (statement of work) | Table partition | Top (neuquen_hje) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 27 checks (`0b493db`, run 05) | not signed off: the first whole run (`3a96165`, run 07) stopped after 40 minutes with slack (-5.9 ps), electrical (46 slew pins), lvs (7 shorts) and ir failing and 15 checks passing; a second run of the rest failed routing (248 markers at the partition pin edges) and passed rtl, and its clocks, sdc, constrained, exceptions and levels checks did not end in this session; drc and gatesim not run on the top |
-| Core clock 1.1 GHz, setup at SS, every mode | +64.1 ps func, +64.4 mbist, +1,883 shift (`0b493db`, sign-off) | -5.9 ps at sign-off in func, mbist and tap, 5 ends (`3a96165`, run 07): **missed**; the flow's own extraction read -19.7 ps and +383.7 ps in shift (run 06) |
-| Hold at FF, every mode | +7.0 ps (`0b493db`, sign-off) | met at every corner at sign-off (`3a96165`, run 07); +13.9 ps at FF in the flow's extraction (run 06) |
-| Placed slack at SS, ideal clocks, no worse than -45 ps | +44.2 ps func and mbist after stitching (`2b860bb`, run 01) | -116.2 ps func, mbist, tap; +655.4 shift (`792229e`, run 05): **missed** |
-| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes | as the partition; early sign-off sdc passes |
-| Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | partition budgets derived from the top: 450 ps of each boundary path for the top | sdc check passes (early run) |
-| Throughput, lookups and pairs per cycle (at least 3.96) | tested in the top bench | 4.000 and 4.000 (`5125de3`, bench workload) |
-| First match without contention (at most 22 cycles) | | 19 cycles (`792229e`, bench latency) |
-| SLVT at most 25% of cells | 0.0% (`0b493db`, own check) | 0.0% (`3a96165`, own check on the routed DEF) |
-| Outline about 4:3; partition utilisation 52% | 118 x 106 um; 57.1% of the core (`0b493db`, sign-off): **missed** by 5 points | die 318.7 x 222.2 um, 1.43:1 (`3a96165`): **missed** |
-| Top channels no wider than 12 um | | 10.16 um (floorplan check, `3a96165`) |
-| Pin edges, macro orientation, layers | floorplan check passes (`f844e25`, CI) | floorplan check passes on placement (run 02) |
-| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | 0.47% at peak (`0b493db`, sign-off) | VDD 1.72%, VSS 2.01% at peak against the 1.9% share (`3a96165`, run 07): **VSS missed**; with the partition at 1.25 times, VDD 2.59%, VSS 3.10% against 3% |
-| Idle power at most 15% of full load | | 1.2% (global-route netlist, no parasitics, own check, `5de2d25`) |
-| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains of 1,060 or 1,061 (0.1% over), 34 lockup latches at the top; all 32 shift on the routed netlist (own check, `3a96165`) |
-| Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,164 at first synthesis (`636b6bd`); 19,160 frozen | 75,553 at first synthesis (`d91b5ac`); 44,061 frozen (`792229e`) |
-| Coverage, lines and branches (90%) | 100% and 100% (`0b493db`, sign-off) | 100% and 100% (`f844e25`, CI run) |
-| Mutants (26 of 30, 14 of 20 in control) | 86.7% and 95% (`0b493db`) | 83.3% (25 of 30), pending (`f844e25`, CI run) |
-| Flat timing across the hierarchy | partition alone: +39.8 ps setup, +7.5 ps hold (own check) | -19.7 ps setup at SS in func, mbist and tap, +396.5 ps in shift; hold +7.5 ps at FF (own check on the routed levels, `3a96165`): **missed** |
+| Sign-off verdict | SIGNOFF PASS, 27 checks (`d0ac516`, run 07) | SIGNOFF PASS, 29 checks (`63b3b99`, run 10) |
+| Core clock 1.1 GHz, setup at SS, every mode | +65.8 ps (`d0ac516`, sign-off) | +13.3 ps at sign-off in func, mbist and tap (run 10); +1.8 ps in the flow's extraction |
+| Hold at FF, every mode | +8.1 ps (`d0ac516`, sign-off) | +11.8 ps at sign-off (run 10) |
+| Placed slack at SS, ideal clocks, no worse than -45 ps | +79.1 ps func and mbist, +4,775 shift (`d0ac516` placement, flow timing) | -46.5 ps func, mbist and tap, +721.1 shift: **missed** by 1.5 ps; the layout of `c5423ba` reached -39.4 ps (run 08) |
+| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes | as the partition; sign-off sdc check passes (run 10) |
+| Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | partition budgets derived from the top: 450 ps of each boundary path for the top | sign-off sdc and clocks checks pass (run 10) |
+| Throughput, lookups and pairs per cycle (at least 3.96) | tested in the top bench | 4.000 and 4.000 (bench workload, sign-off run 10) |
+| First match without contention (at most 22 cycles) | | 19 cycles (bench latency) |
+| SLVT at most 25% of cells | 0.0% (own check) | 23.9% (own check on the routed netlist); the top's layout takes SLVT cells where its repairs need them |
+| Outline about 4:3; partition utilisation 52% | 118 x 106 um; 56.8% of the core (`d0ac516`, sign-off): **missed** by 5 points | die 319.2 x 222.2 um, 1.44:1: **missed** |
+| Top channels no wider than 12 um | | 10.16 um (floorplan check) |
+| Pin edges, macro orientation, layers | floorplan check passes, pins on every second M4 track (`15a9e57`) | floorplan check passes on placement (run 02) |
+| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.35%, VSS 0.45% at peak (`d0ac516`, sign-off) | VDD 1.39%, VSS 1.70% at peak against the 1.9% share (run 10); at 1.25 times with the partition added, VDD 2.17% and VSS 2.69% against 3% (own check) |
+| Idle power at most 15% of full load | | 1.4% (own check on the routed netlist with its parasitics) |
+| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains, all 32 shift on the routed netlist (own check) |
+| Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,164 at first synthesis (`636b6bd`); 19,160 frozen | 75,553 at first synthesis (`d91b5ac`); 44,460 with the partition view of `d0ac516` (run 10) |
+| Coverage, lines and branches (90%) | 100% and 100% (`d0ac516`, sign-off) | 100% and 100% (run 10) |
+| Mutants (26 of 30, 14 of 20 in control) | 90% (`d0ac516`, sign-off) | 26 of 30 and 19 of 20 (run 10) |
+| Flat timing across the hierarchy | partition alone: +47.0 ps setup at SS, +8.6 ps hold at FF (own check) | +1.8 ps setup at SS in func, mbist and tap, +414.0 ps in shift; hold +9.7 ps at FF (own check on the routed levels) |
 
 WAYS is 4: the partition's first synthesis gave 19,164 cells against
 the 24,000 estimate, and only 4 ways give the 20 macros of the plan.
