@@ -46,7 +46,7 @@ otherwise.
 | Sign-off verdict | SIGNOFF PASS, 27 checks (`d0ac516`, run 07) | SIGNOFF PASS, 29 checks (`63b3b99`, run 10) |
 | Core clock 1.1 GHz, setup at SS, every mode | +65.8 ps (`d0ac516`, sign-off) | +13.3 ps at sign-off in func, mbist and tap (run 10); +1.8 ps in the flow's extraction |
 | Hold at FF, every mode | +8.1 ps (`d0ac516`, sign-off) | +11.8 ps at sign-off (run 10) |
-| Placed slack at SS, ideal clocks, no worse than -45 ps | +79.1 ps func and mbist, +4,775 shift (`d0ac516` placement, flow timing) | -46.5 ps func, mbist and tap, +721.1 shift: **missed** by 1.5 ps; the layout of `c5423ba` reached -39.4 ps (run 08) |
+| Placed slack at SS, ideal clocks, no worse than -45 ps | +79.1 ps func and mbist, +4,775 shift, total 0 (`d0ac516` placement, flow timing) | -46.5 ps worst and -2,895.4 ps total in func, mbist and tap, +721.1 ps in shift (`1d3aff5` placement, run 10): **missed** by 1.5 ps; the placement of `c5423ba` reached -39.4 ps (run 08) |
 | Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes | as the partition; sign-off sdc check passes (run 10) |
 | Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | partition budgets derived from the top: 450 ps of each boundary path for the top | sign-off sdc and clocks checks pass (run 10) |
 | Throughput, lookups and pairs per cycle (at least 3.96) | tested in the top bench | 4.000 and 4.000 (bench workload, sign-off run 10) |
