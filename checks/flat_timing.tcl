@@ -55,10 +55,7 @@ if {[catch {
   link_design $design
 
   source checks/link_check.tcl
-  set missing [unlinked_cells]
-  if {[llength $missing] > 0} {
-    error "[llength $missing] cell types have no Liberty view, such as [lindex $missing 0]"
-  }
+  require_linked_cells
 
   # One extraction serves both corners, as in the layout's own timing.
   foreach corner {ss ff} {

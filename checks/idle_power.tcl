@@ -52,10 +52,7 @@ if {[catch {
   link_design neuquen_hje
 
   source checks/link_check.tcl
-  set missing [unlinked_cells]
-  if {[llength $missing] > 0} {
-    error "[llength $missing] cell types have no Liberty view, such as [lindex $missing 0]"
-  }
+  require_linked_cells
 
   set parasitics "none, wire load of pins only"
   if {[info exists ::env(TOP_SPEF)] && [file exists $::env(TOP_SPEF)]} {

@@ -19,3 +19,12 @@ proc unlinked_cells {} {
   }
   return [lsort -unique $missing]
 }
+
+# Stops the check, through its own error handler, when any cell is left
+# unlinked.
+proc require_linked_cells {} {
+  set missing [unlinked_cells]
+  if {[llength $missing] > 0} {
+    error "[llength $missing] cell types have no Liberty view, such as [lindex $missing 0]"
+  }
+}

@@ -32,8 +32,10 @@ def main():
         if match:
             stubs[index] = tuple(float(value) for value in match.groups())
 
-    pin_pattern = re.compile(r"(  PIN (\S+)\n.*?      LAYER M4 ;\n        RECT  ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;\n)",
-                             re.S)
+    # A pin's match ends within its own block, so that a pin without M4
+    # (the supply pins on M6) never reaches into the next pin.
+    pin_pattern = re.compile(r"(  PIN (\S+)\n(?:(?!  END ).)*?      LAYER M4 ;\n"
+                             r"        RECT  ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;\n)", re.S)
     taken = set()
     joined = 0
 
