@@ -110,8 +110,12 @@ nothing is held. It cuts at most 256 bits a cycle. Bit-packed keys
 therefore come out 8 a cycle at any width, and run-length pairs 5 to 8
 a cycle (5 for 48-bit pairs). Stage 1 aligns the window to the first
 item and makes the shifts by 0 and 4 items, and stage 2 the shifts by 2
-and 1 item. A spare register behind stage 2 takes a bundle while the
-collapser holds the previous one, so stage 1 moves on by a flop alone.
+and 1 item. Stage 2 also registers two tests of each run-length pair,
+more than two rows (it takes two lane pairs) and more than four (it
+overflows its set), so that the collapser's lane-pair counts start from
+a flop and not from a 16-bit compare. A spare register behind stage 2
+takes a bundle while the collapser holds the previous one, so stage 1
+moves on by a flop alone.
 A configuration beat passes the decoder as eight 32-bit keys, with its
 flags in lane 0 and base_row in lane 1.
 

@@ -109,6 +109,8 @@ module hje_front (
   logic [7:0]   bundle_single_row;
   logic [255:0] bundle_key;
   logic [127:0] bundle_length;
+  logic [7:0]   bundle_long;
+  logic [7:0]   bundle_wide;
   logic         bundle_run_length;
   logic         bundle_probe;
   logic         bundle_end;
@@ -139,6 +141,8 @@ module hje_front (
     .bundle_single_row (bundle_single_row),
     .bundle_key        (bundle_key),
     .bundle_length     (bundle_length),
+    .bundle_long       (bundle_long),
+    .bundle_wide       (bundle_wide),
     .bundle_run_length (bundle_run_length),
     .bundle_probe      (bundle_probe),
     .bundle_end        (bundle_end),
@@ -199,6 +203,8 @@ module hje_front (
     .bundle_single_row (bundle_single_row),
     .bundle_key        (bundle_key),
     .bundle_length     (bundle_length),
+    .bundle_long       (bundle_long),
+    .bundle_wide       (bundle_wide),
     .bundle_run_length (bundle_run_length),
     .bundle_probe      (bundle_probe),
     .bundle_end        (bundle_end),

@@ -26,6 +26,8 @@ module hje_key_decoder (
   output logic [7:0]   bundle_single_row,
   output logic [255:0] bundle_key,
   output logic [127:0] bundle_length,
+  output logic [7:0]   bundle_long,
+  output logic [7:0]   bundle_wide,
   output logic         bundle_run_length,
   output logic         bundle_probe,
   output logic         bundle_end,
@@ -306,16 +308,28 @@ module hje_key_decoder (
   logic [LANES-1:0] item_single;
   logic [255:0]     item_key;
   logic [127:0]     item_length;
+  logic [LANES-1:0] item_counted;
+  logic [LANES-1:0] item_long;
+  logic [LANES-1:0] item_wide;
 
+  // A pair of more than four rows overflows its set, and one of more
+  // than two takes two lane pairs in the collapser. Both are decided
+  // here, a cycle ahead, so that the collapser's lane-pair sums start
+  // from a flop and not from a 16-bit compare. Either test implies a
+  // length above zero, so it needs only the item count, not the lane,
+  // and a bit-packed key, of one row, is neither.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [15:0] length;
       length = stage_1_run_length ? shift[k+1][15:0] : 16'd1;
 
+      item_counted[k]         = 4'(k) < stage_1_count;
       item_key[32*k +: 32]    = shift[k][47:16] & key_mask;
-      item_lanes[k]           = (4'(k) < stage_1_count) & (length != 16'd0);
+      item_lanes[k]           = item_counted[k] & (length != 16'd0);
       item_length[16*k +: 16] = item_lanes[k] ? length : 16'd0;
       item_single[k]          = length == 16'd1;
+      item_long[k]            = item_counted[k] & stage_1_run_length & (shift[k+1][15:0] > 16'd4);
+      item_wide[k]            = item_counted[k] & stage_1_run_length & (shift[k+1][15:0] > 16'd2);
     end
   end
 
@@ -327,6 +341,8 @@ module hje_key_decoder (
   logic [LANES-1:0] spare_single_row;
   logic [255:0]     spare_key;
   logic [127:0]     spare_length;
+  logic [LANES-1:0] spare_long;
+  logic [LANES-1:0] spare_wide;
   logic             spare_run_length;
   logic             spare_probe;
   logic             spare_end;
@@ -361,6 +377,8 @@ module hje_key_decoder (
       bundle_single_row <= spare_valid ? spare_single_row  : item_single;
       bundle_key        <= spare_valid ? spare_key         : item_key;
       bundle_length     <= spare_valid ? spare_length      : item_length;
+      bundle_long       <= spare_valid ? spare_long        : item_long;
+      bundle_wide       <= spare_valid ? spare_wide        : item_wide;
       bundle_run_length <= spare_valid ? spare_run_length  : stage_1_run_length;
       bundle_probe      <= spare_valid ? spare_probe       : stage_1_probe;
       bundle_end        <= spare_valid ? spare_end         : stage_1_end;
@@ -375,6 +393,8 @@ module hje_key_decoder (
       spare_single_row <= item_single;
       spare_key        <= item_key;
       spare_length     <= item_length;
+      spare_long       <= item_long;
+      spare_wide       <= item_wide;
       spare_run_length <= stage_1_run_length;
       spare_probe      <= stage_1_probe;
       spare_end        <= stage_1_end;

@@ -12,6 +12,8 @@ module hje_run_collapser (
   input  logic [7:0]   bundle_single_row,
   input  logic [255:0] bundle_key,
   input  logic [127:0] bundle_length,
+  input  logic [7:0]   bundle_long,
+  input  logic [7:0]   bundle_wide,
   input  logic         bundle_run_length,
   input  logic         bundle_probe,
   input  logic         bundle_end,
@@ -353,11 +355,13 @@ module hje_run_collapser (
   logic [LANES-1:0] long_pair;
   logic [4:0]       groups_used;
 
+  // The decoder registers both length tests with the bundle: long is a
+  // run-length pair of more than four rows, wide one of more than two.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      long_pair[i] = bundle_run_length & (length[i] > 16'd4);
+      long_pair[i] = bundle_long[i];
       inserts[i]   = long_pair[i] ? 3'd4 : length[i][2:0];
-      groups[i]    = ~present[i] ? 2'd0 : ((inserts[i] > 3'd2) ? 2'd2 : 2'd1);
+      groups[i]    = ~present[i] ? 2'd0 : (bundle_wide[i] ? 2'd2 : 2'd1);
     end
 
     for (int i = 0; i < LANES; i++)
@@ -859,5 +863,20 @@ module hje_run_collapser (
 
   tag_when_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (!tag_allocate[0] || tag_valid[0]) && (!tag_allocate[1] || tag_valid[1]));
+
+  // The decoder's two length tests must match the bundle's lengths. Only
+  // the check reads the expected values, and synthesis drops them.
+  logic [LANES-1:0] long_expected;
+  logic [LANES-1:0] wide_expected;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      long_expected[i] = bundle_run_length & (length[i] > 16'd4);
+      wide_expected[i] = long_expected[i] | (length[i][2:0] > 3'd2);
+    end
+  end
+
+  length_tests : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    bundle_valid |-> bundle_long == long_expected && bundle_wide == wide_expected);
 
 endmodule
