@@ -38,19 +38,29 @@ proc slack_line {label corners} {
 }
 
 # ---------------------------------------------------------------- round procedures
-# Each cell's master and place, and each net's pins, are kept, so that
-# only the nets that a repair touched lose their wires.
+# A cell's state is its master and place; a net's pins are its cells'
+# names and pin names, sorted.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc net_pins {net} {
+  return [lsort [lmap term [$net getITerms] {
+    list [[$term getInst] getName] [[$term getMTerm] getName]
+  }]]
+}
+
+# Each cell's state and each net's pins are kept, so that only the nets
+# that a repair touched lose their wires.
 proc take_snapshot {block} {
   global before pins_before
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
   }
   set pins_before [dict create]
   foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap term [$net getITerms] {
-      list [[$term getInst] getName] [[$term getMTerm] getName]
-    }]]
+    dict set pins_before [$net getName] [net_pins $net]
   }
 }
 
@@ -64,7 +74,7 @@ proc legalize_and_unroute {block drc_report} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
+        [dict get $before $name] eq [cell_state $inst] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -78,16 +88,12 @@ proc legalize_and_unroute {block drc_report} {
   set touched 0
   foreach net [$block getNets] {
     set name [$net getName]
-    set pins [lsort [lmap term [$net getITerms] {
-      list [[$term getInst] getName] [[$term getMTerm] getName]
-    }]]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
     if {!$changed} {
       foreach term [$net getITerms] {
         set inst [$term getInst]
         set name [$inst getName]
-        if {![dict exists $before $name] ||
-            [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
           set changed 1
           break
         }
