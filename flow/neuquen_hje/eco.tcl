@@ -230,12 +230,15 @@ route_again $build $reports
 
 # ---------------------------------------------------------------- later rounds
 # The rerouted wires can leave a few slew misses, on the new buffers'
-# nets among others. Up to three more rounds repair them on the new
+# nets among others. Up to five more rounds repair them on the new
 # wires: their drivers are upsized, or where none can be, the design
 # repair runs with a fifth of each limit in hand; hold is repaired again
 # where that broke it. A design repair in every round added some 130
-# buffers a round and left new misses on their own nets.
-for {set round 2} {$round <= 4} {incr round} {
+# buffers a round and left new misses on their own nets. Those are
+# misses at the new buffers' inputs, which the next round's upsizing
+# mends: with four rounds, a design repair in the last one once left
+# six, on buffers 50 um from their loads across the spine.
+for {set round 2} {$round <= 6} {incr round} {
   read_extraction $build eco_round $corners -allow_connection_faults
   set misses [slew_misses $reports/eco_round_${round}_electrical.txt]
   puts "eco round $round: $misses slew or capacitance misses on the routed wires"
