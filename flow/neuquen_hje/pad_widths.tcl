@@ -1,0 +1,73 @@
+# ======================================================================
+# pad_widths.tcl : M5 pads of the supply stacks kept off barred widths
+# ======================================================================
+
+# The deck bars an M5 pad whose width is an even multiple of M5's 24 nm
+# minimum width (M5.W.3). A stack from M4 to M7 leaves an M5 pad as wide
+# as its V4 cut array, and at the grid's 78 nm cut pitch a five-cut
+# array is 336 nm, 14 widths. pdngen makes one where an M7 strap only
+# partly covers a memory's M4 supply pins, at the memory's edge. Each
+# such via loses its west cut, which leaves a 258 nm pad, and the M4
+# pad and the other cuts stay as they were. The cut pitch itself stays,
+# because a new grid is a new placement and routing.
+
+proc barred_m5 {width} {
+  set widths [expr {double($width) / 24.0}]
+  return [expr {abs($widths - round($widths)) < 1e-6 && int(round($widths)) % 2 == 0}]
+}
+
+set pad_block [ord::get_db_block]
+set pad_units [expr {[$pad_block getDbUnitsPerMicron] / 1000.0}]
+set narrowed  [dict create]
+
+foreach via [$pad_block getVias] {
+  set m5    ""
+  set cuts  {}
+  set other {}
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    set rect  [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    switch $layer {
+      M5      { set m5 $rect }
+      V4      { lappend cuts $rect }
+      default { lappend other $rect }
+    }
+  }
+  if {$m5 eq "" || [llength $cuts] < 2 ||
+      ![barred_m5 [expr {([lindex $m5 3] - [lindex $m5 1]) / $pad_units}]]} {
+    continue
+  }
+  set cuts  [lsort -integer -index 1 $cuts]
+  set kept  [lrange $cuts 1 end]
+  set west  [lindex $kept 0 1]
+  set new   [odb::dbVia_create $pad_block "[$via getName]_narrow"]
+  foreach rect [concat $other $kept] {
+    lassign $rect layer x0 y0 x1 y1
+    odb::dbBox_create $new [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  }
+  lassign $m5 layer x0 y0 x1 y1
+  odb::dbBox_create $new [[ord::get_db_tech] findLayer M5] $west $y0 $x1 $y1
+  dict set narrowed [$via getName] $new
+  puts "pad widths: [$via getName] M5 [expr {($x1 - $x0) / $pad_units}] nm to [expr {($x1 - $west) / $pad_units}] nm"
+}
+
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$pad_block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+        continue
+      }
+      set name [[$sbox getBlockVia] getName]
+      if {![dict exists $narrowed $name]} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire [dict get $narrowed $name] $x $y $shape
+      incr replaced
+    }
+  }
+}
+puts "pad widths: $replaced supply vias narrowed"
