@@ -8,8 +8,10 @@
 # array is 336 nm, 14 widths. pdngen makes one where an M7 strap only
 # partly covers a memory's M4 supply pins, at the memory's edge. Each
 # such via loses its west cut, which leaves a 258 nm pad, and the M4
-# pad and the other cuts stay as they were. The cut pitch itself stays,
-# because a new grid is a new placement and routing.
+# pad and the other cuts stay as they were. pdngen also lays an M5 fill
+# rectangle of the array's width over each stack (shape DRCFILL), which
+# is narrowed to the new pad in the same way. The cut pitch itself
+# stays, because a new grid is a new placement and routing.
 
 proc barred_m5 {width} {
   set widths [expr {double($width) / 24.0}]
@@ -47,11 +49,15 @@ foreach via [$pad_block getVias] {
   }
   lassign $m5 layer x0 y0 x1 y1
   odb::dbBox_create $new [[ord::get_db_tech] findLayer M5] $west $y0 $x1 $y1
-  dict set narrowed [$via getName] $new
+  dict set narrowed [$via getName] [list $new [lindex $m5 1] [lindex $m5 3] $west]
   puts "pad widths: [$via getName] M5 [expr {($x1 - $x0) / $pad_units}] nm to [expr {($x1 - $west) / $pad_units}] nm"
 }
 
+# The narrowed vias first; each one's place is kept, with the M5 span
+# that its fill rectangle had and is to have.
+set m5_layer [[ord::get_db_tech] findLayer M5]
 set replaced 0
+set spans    [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$pad_block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
@@ -62,12 +68,38 @@ foreach net_name {VDD VSS} {
       if {![dict exists $narrowed $name]} {
         continue
       }
+      lassign [dict get $narrowed $name] new old_x0 old_x1 new_x0
       lassign [$sbox getViaXY] x y
       set shape [$sbox getWireShapeType]
       odb::dbSBox_destroy $sbox
-      odb::dbSBox_create $swire [dict get $narrowed $name] $x $y $shape
+      odb::dbSBox_create $swire $new $x $y $shape
+      dict set spans [list [expr {$x + $old_x0}] [expr {$x + $old_x1}] $y] [expr {$x + $new_x0}]
       incr replaced
     }
   }
 }
-puts "pad widths: $replaced supply vias narrowed"
+
+# Then the M5 fill rectangles that span a narrowed via's old pad.
+set filled 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$pad_block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m5_layer} {
+        continue
+      }
+      set key [list [$sbox xMin] [$sbox xMax] [$sbox yCenter]]
+      if {![dict exists $spans $key]} {
+        continue
+      }
+      set box   [list [dict get $spans $key] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $m5_layer {*}$box $shape
+      incr filled
+    }
+  }
+}
+puts "pad widths: $replaced supply vias and $filled M5 fill rectangles narrowed"
+if {$filled != $replaced} {
+  error "pad widths: $replaced vias narrowed but $filled M5 fill rectangles"
+}
