@@ -47,3 +47,10 @@ neuquen_hje_10_signoff,neuquen_hje,1d3aff5,place,-46.5,-2895.4,5.7,,,,"ideal clo
 neuquen_hje_10_signoff,neuquen_hje,1d3aff5,eco,1.8,0.0,13.2,,0,,"partition pins 0.2 um long, ECO in rounds; 0 router violations, 0 slew misses"
 neuquen_hje_10_signoff,neuquen_hje,1d3aff5,signoff,13.3,0.0,11.8,,16,,"whole run: 28 passed; routing failed (16 EOL keep-out markers at partition pin stubs)"
 neuquen_hje_10_signoff,neuquen_hje,63b3b99,signoff,13.3,0.0,11.8,,0,,"whole run: SIGNOFF PASS, 29 passed; abstract pin stubs joined to their pins"
+neuquen_hje_11_signoff,neuquen_hje,4ae6cd5,place,-27.9,-1611.2,5.6,,,,"length tests registered in the decoder; ideal clocks, func, mbist and tap; shift +735.3"
+neuquen_hje_11_signoff,neuquen_hje,8231f5e,eco,0.7,0.0,11.8,,0,,"four ECO rounds: six slew misses left by the last round's design repair"
+neuquen_hje_11_signoff,neuquen_hje,61a7457,eco,0.7,0.0,11.8,,0,,"six ECO rounds: no slew miss"
+neuquen_hje_11_signoff,neuquen_hje,61a7457,signoff,17.7,0.0,11.4,,40,,"whole run: 27 passed; drc (M5.W.3, 40 five-cut supply vias) and levels (partition report older than the RTL) failed"
+table_partition_08_signoff,table_partition,61a7457,signoff,65.8,0.0,8.1,0,0,6770,"whole run on the layout of d0ac516: SIGNOFF PASS, 27 passed"
+neuquen_hje_11_signoff,neuquen_hje,9665c93,signoff,17.7,0.0,11.4,,40,,"whole run: 28 passed; drc failed (M5.W.3: the 336 nm M5 fill rectangles beside the narrowed vias)"
+neuquen_hje_11_signoff,neuquen_hje,cdd1c90,signoff,17.7,0.0,11.4,,0,,"whole run: SIGNOFF PASS, 29 passed; 44 supply vias and their M5 fill narrowed"

@@ -3,19 +3,19 @@ neuquen_hje,bench_cycles,10282
 neuquen_hje,bench_first_match_cycles,19
 neuquen_hje,bench_lookups_per_cycle,4
 neuquen_hje,bench_pairs_per_cycle,4
-neuquen_hje,cell_area_um2,8913.48
-neuquen_hje,core_area_um2,70928.1
-neuquen_hje,die_area_um2,70928.1
+neuquen_hje,cell_area_um2,9014.83
+neuquen_hje,core_area_um2,70964.1
+neuquen_hje,die_area_um2,70964.1
 neuquen_hje,excepted_endpoints,312
 neuquen_hje,exceptions,20
-neuquen_hje,hold_slack_ns,0.011849
+neuquen_hje,hold_slack_ns,0.011411
 neuquen_hje,max_delays_ns,40.909
 neuquen_hje,period_ns,0.909
-neuquen_hje,power_mw,187.575
-neuquen_hje,setup_slack_ns,0.013337
-neuquen_hje,synth_cells,44460
-neuquen_hje,timed_endpoints,106770
-neuquen_hje,wire_length_um,745719
+neuquen_hje,power_mw,187.467
+neuquen_hje,setup_slack_ns,0.017654
+neuquen_hje,synth_cells,44367
+neuquen_hje,timed_endpoints,107034
+neuquen_hje,wire_length_um,741882
 table_partition,bench_cycles,10282
 table_partition,bench_first_match_cycles,19
 table_partition,bench_lookups_per_cycle,4
