@@ -26,7 +26,8 @@ commits move checks or change comments and say why.
 The table partition is **signed off**: `signoff run
 signoff/table_partition.toml` gave SIGNOFF PASS at commit `61a7457`
 (run record `runs/table_partition_08_signoff.rst`), on the layout made
-at `d0ac516`, which a clean checkout rebuilds byte for byte. The top
+at `d0ac516`, which a clean checkout of `eb10bdf` rebuilt exactly (the
+GDS differs only in its header's date). The top
 level is **signed off**: `signoff run signoff/neuquen_hje.toml` gave
 SIGNOFF PASS at commit `cdd1c90` (run record
 `runs/neuquen_hje_11_signoff.rst`), on the layout made at that commit
