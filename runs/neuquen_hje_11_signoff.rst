@@ -195,6 +195,12 @@ FF, port register clock spread 31.5 ps, idle power 1.3% of full load,
 IR at 1.25 times with both levels added 2.22% on VDD and 2.69% on VSS
 (limit 3%), chains 349 or 350 flops long.
 
+Commit ``cdf4dc6`` then restructured ``pad_widths.tcl`` (one walk over
+the supply boxes, the pad's enclosure kept, a stop if a narrowed pad
+would still be barred). The ECO stage rebuilt with it wrote a DEF
+byte-identical to the signed one, so the GDS was not rewritten, and the
+own checks above pass on it again.
+
 Weaknesses left: the worst register clock slew at TT rose from 33.6 ps
 (run 10) to 54.0 ps against 60; the top's horizontal routes across the
 output buffer memories are short of tracks (9 wires for 7 at one
