@@ -199,12 +199,12 @@ top_gds_lefs  = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 top_gds_cells = $(foreach flavour,$(TOP_FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def FORCE
-	$(call write_stamp,$(TOP_BUILD)/final.def $(PARTITION_GDS) flow/neuquen_hje/gds.py)
+	$(call write_stamp,$(TOP_BUILD)/final.def $(PARTITION_GDS) flow/gds.py)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	$(KLAYOUT) -zz -rd design_def=$(TOP_BUILD)/final.def -rd out=$@ -rd lefs="$(top_gds_lefs)" \
 	  -rd cells="$(top_gds_cells)" -rd blocks="table_partition=$(PARTITION_GDS)" -rd empty="fake.*" \
-	  -r flow/neuquen_hje/gds.py 2>&1 | tee $(TOP_BUILD)/gds.log
+	  -r flow/gds.py 2>&1 | tee $(TOP_BUILD)/gds.log
 
 gds-neuquen_hje: $(TOP_BUILD)/final.gds
 

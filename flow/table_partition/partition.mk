@@ -23,7 +23,7 @@ tp_cts_inputs    = $(TP_BUILD)/scan.odb $(tp_common) flow/table_partition/cts.tc
 tp_grt_inputs    = $(TP_BUILD)/cts.odb $(tp_common) flow/table_partition/grt.tcl flow/table_partition/report.tcl
 tp_route_inputs  = $(TP_BUILD)/grt.odb $(TP_BUILD)/grt.guide $(tp_common) flow/table_partition/route.tcl flow/table_partition/taps.tcl \
                    flow/table_partition/report.tcl
-tp_gds_inputs    = $(TP_BUILD)/final.def flow/table_partition/gds.py
+tp_gds_inputs    = $(TP_BUILD)/final.def flow/gds.py
 tp_view_inputs   = $(TP_BUILD)/final.odb $(tp_common) flow/table_partition/views.tcl
 tp_hand_inputs   = $(TP_BUILD)/final.odb $(tp_common) flow/table_partition/handoff.tcl flow/table_partition/scan_chains.tcl \
                    flow/table_partition/lef_pins.py
@@ -92,7 +92,7 @@ $(TP_BUILD)/final.gds: $(TP_BUILD)/gds.stamp
 	$(KLAYOUT) -zz -rd design_def=$(TP_BUILD)/final.def -rd out=$@ \
 	  -rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(FLAVOURS),$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(ASAP7)/lef/fakeram_256x64.lef" \
 	  -rd cells="$(foreach flavour,$(FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
-	  -rd empty="fakeram_256x64" -r flow/table_partition/gds.py 2>&1 | tee $(TP_BUILD)/gds.log
+	  -rd empty="fakeram_256x64" -r flow/gds.py 2>&1 | tee $(TP_BUILD)/gds.log
 
 gds-table_partition: $(TP_BUILD)/final.gds
 

@@ -1,9 +1,11 @@
 # ======================================================================
-# gds.py : neuquen_hje GDS with the partitions and the kit's cells
+# gds.py : a level's GDS from its routed DEF, its blocks and the kit's cells
 # ======================================================================
 
 # Run as: klayout -zz -rd design_def=DEF -rd out=GDS -rd lefs="..." -rd cells="..."
-#         -rd blocks="NAME=GDS ..." -rd empty=REGEXP -r flow/neuquen_hje/gds.py
+#         [-rd blocks="NAME=GDS ..."] -rd empty=REGEXP -r flow/gds.py
+# Both levels use it: the top names its hardened partitions in blocks,
+# the partition names none.
 # LEF paths of the platform's technology file count from the DEF's
 # folder, so the LEF files are named here in full, or the signal vias
 # would be lost.
@@ -13,6 +15,7 @@ import re
 
 import pya
 
+blocks = globals().get("blocks", "")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # ---------------------------------------------------------------- routed design
@@ -67,7 +70,8 @@ for entry in blocks.split():
 # ---------------------------------------------------------------- cell layouts
 # The masters come in from the DEF as LEF abstracts. Their shapes are
 # dropped, and the kit's own layouts fill the cells of the same name.
-# A master without a layout (the memories) stays an empty box.
+# A master without a layout (the memories and banks) stays an empty box.
+# Via cells are the DEF's own and stay.
 for cell in layout.each_cell():
     if cell.name in drawn or allowed.fullmatch(cell.name):
         cell.clear_shapes()
