@@ -8,7 +8,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CI_CHECKS = ci-function-table_partition ci-function-neuquen_hje \
             ci-place-table_partition ci-equiv-table_partition \
             ci-early-table_partition ci-early-neuquen_hje \
-            ci-floorplan-table_partition ci-floorplan-fault
+            ci-floorplan-table_partition ci-floorplan-fault ci-utilisation-fault
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -55,13 +55,22 @@ ci-early-neuquen_hje: $(BUILD)/neuquen_hje/synth.v
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py
 
 ci-floorplan-table_partition: $(BUILD)/table_partition/scan.def
-	$(FLOORPLAN_CHECK) table_partition $< --lef '$(PLATFORM_LEF)/*.lef' --flow flow/rules.tcl
+	$(FLOORPLAN_CHECK) table_partition $< --placed --lef '$(PLATFORM_LEF)/*.lef' --flow flow/rules.tcl
 
 # The check must fail on a placed design whose west bank column is turned
 # to face away from the compare logic.
 ci-floorplan-fault: $(BUILD)/table_partition/scan.def
 	mkdir -p $(CI_OUT)
 	sed -E '/u_bank_[01]\.u_ram fakeram_256x64/s/\) FN ;/) N ;/' $< > $(CI_OUT)/turned_bank.def
-	! $(FLOORPLAN_CHECK) table_partition $(CI_OUT)/turned_bank.def --lef '$(PLATFORM_LEF)/*.lef' \
+	! $(FLOORPLAN_CHECK) table_partition $(CI_OUT)/turned_bank.def --placed --lef '$(PLATFORM_LEF)/*.lef' \
 	    --flow flow/rules.tcl | tee $(CI_OUT)/turned_bank.txt
 	grep -q "^FAIL macro orientation" $(CI_OUT)/turned_bank.txt
+
+# The check must fail on a placed design that lacks one of its four banks
+# (45.5% placed, against 48 to 53% before the clock tree).
+ci-utilisation-fault: $(BUILD)/table_partition/scan.def
+	mkdir -p $(CI_OUT)
+	sed -E '/^ *- u_bank_3\.u_ram fakeram_256x64/,/;$$/d' $< > $(CI_OUT)/missing_bank.def
+	! $(FLOORPLAN_CHECK) table_partition $(CI_OUT)/missing_bank.def --placed --lef '$(PLATFORM_LEF)/*.lef' \
+	    --flow flow/rules.tcl | tee $(CI_OUT)/missing_bank.txt
+	grep -q "^FAIL utilisation" $(CI_OUT)/missing_bank.txt

@@ -203,6 +203,15 @@ CHAIN_FLOW_neuquen_hje     = flow/neuquen_hje/floorplan.tcl flow/neuquen_hje/pla
 check-chains-%:
 	$(PYTHON) checks/floorplan_check.py $* $(BUILD)/$*/final.def --lef $(CHAIN_LEFS_$*) --flow $(CHAIN_FLOW_$*)
 
+# The check must fail on the top's layout with the die of its last outline
+# (319.4 x 222.2 um, 1.44:1 against 4:3 within 5%).
+check-aspect-fault:
+	mkdir -p $(CHECKS_OUT)/faults
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 319356 222210 ) ;/' $(BUILD)/neuquen_hje/final.def > $(CHECKS_OUT)/faults/wide_die.def
+	! $(PYTHON) checks/floorplan_check.py neuquen_hje $(CHECKS_OUT)/faults/wide_die.def --lef $(CHAIN_LEFS_neuquen_hje) \
+	    --flow $(CHAIN_FLOW_neuquen_hje) | tee $(CHECKS_OUT)/faults/wide_die.txt
+	grep -q "^FAIL aspect" $(CHECKS_OUT)/faults/wide_die.txt
+
 # The top's checks read the cells of the top's own flavours.
 check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-idle-power-fault $(POWER_OUT)/sim.log: export FLAVOURS = $(TOP_FLAVOURS)
 
@@ -213,7 +222,7 @@ OWN_CHECKS_table_partition = check-vt-table_partition check-scan-table_partition
 OWN_CHECKS_neuquen_hje     = check-vt-neuquen_hje check-reset-x-rtl check-reset-x-netlist check-scan-neuquen_hje \
                              check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-ir \
                              check-chains-neuquen_hje check-reset-x-fault check-idle-power-fault check-ir-fault \
-                             check-link-fault
+                             check-link-fault check-aspect-fault
 
 # Every check runs; the closing line counts them.
 own-checks-table_partition own-checks-neuquen_hje: own-checks-%:

@@ -17,7 +17,8 @@ import sys
 # ---------------------------------------------------------------- targets
 TARGETS = {
     "table_partition": {
-        "utilisation_pct": (48.0, 58.0),
+        # the specification's 52%, within one point
+        "utilisation_pct": (51.0, 53.0),
         "macros": "fakeram_256x64",
         "macro_orient": {"west": "FN", "east": "N"},
         "pin_edge": "east",
@@ -36,6 +37,8 @@ TARGETS = {
         "partitions": {"u_partition_0": "N", "u_partition_2": "N",
                        "u_partition_1": "FN", "u_partition_3": "FN"},
         "channel_um": 12.0,
+        # the specification's 4:3 die, within 5%
+        "aspect": (4.0 / 3.0, 0.05),
         "edges": {"south": ["s_axis_*", "clk", "rst_n"],
                   "north": ["m_axis_*"],
                   "west": ["tck", "tms", "tdi", "tdo", "trst_n", "scan_*"]},
@@ -52,6 +55,12 @@ SCAN_MASTER = re.compile(r"^SDF")
 TAP_MASTER = re.compile(r"^TAPCELL")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
+
+
+# A placed design has not yet grown by its clock tree, repair and hold
+# buffers: 344.5 um2 on the routed partition of d0ac516, 2.6 points of
+# its 52% core. Before the tree, the floor is lowered by 3 points.
+PLACED_ALLOWANCE_PCT = 3.0
 
 
 class CheckError(Exception):
@@ -174,7 +183,7 @@ def oriented_size(sizes, master, orient):
 
 
 # ---------------------------------------------------------------- checks
-def check_utilisation(design, sizes, target, results):
+def check_utilisation(design, sizes, target, results, placed=False):
     # the core is the box of the rows, macros included
     heights = sorted({y for _, y, _ in design["rows"]})
     row_height = min(b - a for a, b in zip(heights, heights[1:]))
@@ -193,6 +202,8 @@ def check_utilisation(design, sizes, target, results):
             blocks += width * height
         used += width * height
     low, high = target["utilisation_pct"]
+    if placed:
+        low -= PLACED_ALLOWANCE_PCT
     if target.get("free_area_only"):
         percent = 100.0 * (used - blocks) / (core_area - blocks)
         where = "of the core outside macros and partitions"
@@ -200,7 +211,8 @@ def check_utilisation(design, sizes, target, results):
         percent = 100.0 * used / core_area
         where = "of the core, macros included"
     results.append(("utilisation", low <= percent <= high,
-                    "%.1f%% %s (target %.0f to %.0f)" % (percent, where, low, high)))
+                    "%.1f%% %s (target %.0f to %.0f%s)" % (percent, where, low, high,
+                                                            ", placed" if placed else "")))
 
 
 def check_partition_macros(design, sizes, target, results):
@@ -279,6 +291,16 @@ def check_top_macros(design, sizes, target, results):
         results.append(("channels", 0 < min(gaps) and widest <= target["channel_um"],
                         "%.2f and %.2f um between stacked partitions (limit %.0f)"
                         % (gaps[0], gaps[1], target["channel_um"])))
+
+
+def check_aspect(design, target, results):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    ratio = width / height
+    wanted, tolerance = target["aspect"]
+    results.append(("aspect", abs(ratio / wanted - 1.0) <= tolerance,
+                    "die %.1f x %.1f um, %.3f:1 (target %.3f:1 within %.0f%%)"
+                    % (width, height, ratio, wanted, 100 * tolerance)))
 
 
 def check_top_pins(design, target, results):
@@ -395,6 +417,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", nargs="+", required=True)
+    parser.add_argument("--placed", action="store_true",
+                        help="a design before its clock tree: the utilisation floor is lowered")
     arguments = parser.parse_args()
     target = TARGETS[arguments.level]
 
@@ -407,12 +431,13 @@ def main():
                              % (arguments.def_file, len(lefs), len(flows)))
         sizes = read_lef_sizes(lefs)
         design = read_def(arguments.def_file)
-        check_utilisation(design, sizes, target, results)
+        check_utilisation(design, sizes, target, results, arguments.placed)
         if arguments.level == "table_partition":
             check_partition_macros(design, sizes, target, results)
             check_partition_pins(design, target, results)
         else:
             check_top_macros(design, sizes, target, results)
+            check_aspect(design, target, results)
             check_top_pins(design, target, results)
         check_layers(design, target, flows, results)
         check_chains(design, target, results)

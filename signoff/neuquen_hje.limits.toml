@@ -86,3 +86,10 @@ min    = 3.96
 [[goal]]
 figure = "bench_first_match_cycles"
 max    = 22
+
+# outline at the specification's 52% partition utilisation: two rows of
+# 115.7 um partitions and a 10 um channel give 241.7 um of height, and a
+# 4:3 rectangle over it is 322.2 x 241.7 um
+[[goal]]
+figure = "die_area_um2"
+max    = 77900

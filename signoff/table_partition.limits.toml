@@ -30,3 +30,9 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at the specification's 52% utilisation: the cells and banks of
+# the signed-off partition (6,821 um2) over a 13,118 um2 core, 118 x 115.7 um
+[[goal]]
+figure = "die_area_um2"
+max    = 13700

@@ -19,17 +19,56 @@ link_design $design
 read_sdc constraints/${design}_func.sdc
 
 # ---------------------------------------------------------------- outline
-# The outline is derived for 52% utilisation: 24,000 cells at 0.15 um2
-# (3,600 um2), the four banks (4 x 16.72 x 42 = 2,809 um2) and the taps
-# (56 um2) make 6,465 um2, and 6,465 / 0.52 = 12,430 um2, which the
-# 118 x 106 um slot of the top's floorplan holds. The core is set in by
-# four rows and snapped to 384 rows of 2,145 sites.
+# The core is derived from the netlist for 52% utilisation, macros
+# included:
+#
+#   core = (cells + banks + growth) / (0.52 - taps)
+#
+# cells counts every flop as its scan twin. Growth is what the layout
+# adds to the synthesized cells, and taps the share of the core that tap
+# cells take; both were measured on the routed partition of d0ac516:
+# 344.5 um2 of clock, repair and hold buffers over the floorplan's
+# 3,616.5 um2 of cells, and 55.1 um2 of taps in a 12,009 um2 core
+# (0.46%). The width stays at 2,145 sites (the pin edge is the east
+# edge; the banks' two columns and the way compare between them fill
+# it), and the rows follow from the area. The core is set in by four
+# rows at the south, west and north edges; the die stays 118 um wide, the
+# width of the top's partition slot.
+set utilisation 0.52
+set growth      344.5
+set tap_share   0.0046
+set site_width  0.054
+set row_height  0.27
+set core_sites  2145
+set core_lx     1.08
+set core_ly     1.08
+
+set db         [ord::get_db]
+set cell_area  0.0
+set block_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_${flavour}]
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area  [expr {($cell_area + $block_area + $growth) / ($utilisation - $tap_share)}]
+set core_width [expr {$core_sites * $site_width}]
+set core_rows  [expr {int(ceil($core_area / $core_width / $row_height))}]
+
+set core_ux    [expr {$core_lx + $core_width}]
+set core_uy    [expr {$core_ly + $core_rows * $row_height}]
 set die_width  118.0
-set die_height 106.0
-set core_lx    1.08
-set core_ly    1.08
-set core_ux    [expr {$core_lx + 2145 * 0.054}]
-set core_uy    [expr {$core_ly + 384 * 0.27}]
+set die_height [expr {$core_uy + $core_ly}]
+
+puts [format "outline: cells %.1f um2, banks %.1f um2, growth %.1f um2, core %.1f um2 (%d rows), die %.3f x %.3f um" \
+  $cell_area $block_area $growth $core_area $core_rows $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -43,12 +82,16 @@ source flow/rules.tcl
 # channel between them keeps every read bus within 28 um of its middle,
 # and the east strip holds the registers behind the pins. The west
 # column is set in by 0.54 um, so that an M5 strap pair lands fully on
-# its supply pins instead of on their ends.
+# its supply pins instead of on their ends. The two bank stacks stand in
+# the middle of the core's height, their south edge 5 rows above a
+# multiple of 8 rows (2.16 um, a whole number of M4 tracks), the phase
+# at which the bank pins have been on track since the first layout.
 set bank_width   16.72
 set bank_height  42.0
 set channel      56.16
 set column_gap   8.1
-set bottom_rows  21
+set centred      [expr {($core_rows - (2 * $bank_height + $column_gap) / $row_height) / 2.0}]
+set bottom_rows  [expr {5 + 8 * int(round(($centred - 5) / 8.0))}]
 
 set west_x   [expr {$core_lx + 0.54}]
 set east_x   [expr {$west_x + $bank_width + $channel}]
