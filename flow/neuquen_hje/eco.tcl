@@ -265,10 +265,6 @@ global_connect
 check_placement
 source flow/table_partition/taps.tcl
 
-# M5 pads of a width that the deck bars, on the supply stacks at the
-# memories' edges, are narrowed on the finished grid.
-source flow/neuquen_hje/pad_widths.tcl
-
 # ---------------------------------------------------------------- results
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

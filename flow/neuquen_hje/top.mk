@@ -162,7 +162,6 @@ top_route_inputs = $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.guide $(top_flow_common
                    flow/neuquen_hje/route.tcl flow/neuquen_hje/pin_guard.tcl flow/table_partition/taps.tcl \
                    constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 top_eco_inputs   = $(TOP_BUILD)/route.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/eco.tcl flow/neuquen_hje/pin_guard.tcl \
-                   flow/neuquen_hje/pad_widths.tcl \
                    flow/run_hook.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \
                    flow/table_partition/taps.tcl constraints/neuquen_hje_func.sdc $(top_common_sdc) \
                    $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
