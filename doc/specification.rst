@@ -825,18 +825,21 @@ holds.
 9.1 Partition
 -------------
 
-The partition is 118 x 106 um, with a core of 115.83 x 103.68 um set in
-by four rows (384 rows of 2,145 sites). Its four banks stand in two
-columns that face each other across the way compare. The west column is
-mirrored (MY) and the east column is not (R0), so both have their pins
-on the inner edge, and every read bus stays within 28 um of the middle.
-All pins are on the east edge, one on every second M4 track (96 nm
-apart), so that the top's V4 cuts on neighbouring pins keep their 34 nm
-spacing. Each pin is 0.2 um long, so that the partition's own vias to a
-pin land inside its shape. The 628 request pins then need 60.3 um. They take the south
-67 um of the edge, and the 169 result pins the north 39 um. The
-partition routes its signals and its own grid on M1 to M6 and brings its
-supply out on M6 straps.
+The partition is 118 x 115.83 um, with a core of 115.83 x 113.67 um
+(421 rows of 2,145 sites) set in by four rows at the south, west and
+north edges. The core is derived from the netlist in section 11.4. Its
+four banks stand in two columns that face each other across the way
+compare. The west column is mirrored (MY) and the east column is not
+(R0), so both have their pins on the inner edge, and every read bus
+stays within 28 um of the middle. The two bank stacks stand in the
+middle of the core's height. All pins are on the east edge, one on
+every second M4 track (96 nm apart), so that the top's V4 cuts on
+neighbouring pins keep their 34 nm spacing. Each pin is 0.2 um long, so
+that the partition's own vias to a pin land inside its shape. The 628
+request pins then need 60.3 um. They take the south 67 um of the edge,
+and the 169 result pins the north 48.8 um. The partition routes its
+signals and its own grid on M1 to M6 and brings its supply out on M6
+straps.
 
 9.2 Top
 -------
@@ -866,7 +869,7 @@ channels):
 
 The spine is never narrower than 40 um, where the output buffer banks
 (33.25 um) fit one above the other. The main dimensions are listed
-below.
+below for the netlist of 43,934 cells (7,683 um2 once scanned).
 
 .. list-table::
    :header-rows: 1
@@ -876,33 +879,32 @@ below.
      - Size
      - Note
    * - Partition
-     - 118 x 106 um
-     - 52% planned utilisation, section 11.4
+     - 118 x 115.83 um
+     - 52% utilisation, section 11.4
    * - Channel
      - 10 um
      - between the partition rows, and between each column and the
        spine
    * - Die height
-     - 222.2 um
-     - 2 x 106 + 10 um, the north row on a 0.192 um step, whole rows
+     - 241.92 um
+     - 2 x 115.83 + 10 um, the north row on a 0.192 um step, whole rows
    * - Spine
-     - about 64 um
+     - 55.8 um
      - 45% of the top's own area, at least 40 um
    * - Die
-     - about 320 x 222 um
-     - 2 x 118 + 2 x 10 um + spine, about 1.44:1
+     - 311.8 x 241.92 um
+     - 2 x 118 + 2 x 10 um + spine, 75,430 um2, 1.29:1
 
-The die is not 4:3. A 4:3 die would need bands of rows along the north
-and south edges, over the partitions and far from the spine's logic,
-and half of their height goes to the row halo, so the placer saw its
-rows fuller than with the whole area in the spine. A spine sized at 55%
-of the top's own area (48.7 um for the netlist of that time) could not
-be routed. The router counted fewer tracks across the spine's axis,
-where the memories stand, than nets that had to cross it, and with
-fewer tracks held back the hold buffers then crowded the channel mouths
-at the east partitions' pins. At 45% the spine routes with no gcell
-edge over its full track count. Both runs are recorded in the run
-records neuquen_hje 01 (outline) and neuquen_hje 04 (global route).
+The die is 3.3% narrower than 4:3, because the partitions at 52% set
+its height and the netlist its area. A spine sized at 55% of the top's
+own area (48.7 um for the netlist of that time) could not be routed.
+The router counted fewer tracks across the spine's axis, where the
+memories stand, than nets that had to cross it, and with fewer tracks
+held back the hold buffers then crowded the channel mouths at the east
+partitions' pins. Both runs are recorded in the run records neuquen_hje
+01 (outline) and neuquen_hje 04 (global route). The memories leave M5
+and M6 over them to signals (section 10), so that wires cross the spine
+over the memories as well as between them.
 
 The routing layers are assigned as follows.
 
@@ -930,7 +932,12 @@ power, so their straps are wide (1.6 um every 2.6 um, alternating VDD
 and VSS, 1.0 um apart), and a 20 um bump pad covers about four straps of
 its own rail in each direction. Narrow straps at this bump density would exceed the
 top's share below. M7 takes the supply down to the rails and crosses the
-partitions' M6 supply pins. A static IR run on the floorplanned grid
+partitions' M6 supply pins. The memories' M4 supply pins are joined to
+M7 by pairs of M5 straps up and M6 straps across, every 5.4 um over each
+memory, as the partition joins its banks. Stacks from M4 straight to M7
+at every pin under every M7 strap would close M5 and M6 over the
+memories to signals, and where an M7 strap ends on a pin, their
+partial five-cut arrays give an M5 pad of a width that M5.W.3 bars. A static IR run on the floorplanned grid
 with the real bump points settles the grid.
 
 The IR drop budget is 3% at 1.25 times peak power, which is 2.4% at
@@ -1065,8 +1072,11 @@ cycle.
 11.4 Cells and area
 -------------------
 
-A placed cell takes about 0.15 um2. The partition's area is derived
-below.
+The partition's core is derived from its netlist at 52% utilisation,
+macros included. Cells count every flop as its scan twin. The layout
+adds clock, repair and hold buffers and tap cells, whose area was
+measured on the routed partition of the earlier 118 x 106 um outline,
+and the core is sized for them as well. The derivation is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1074,21 +1084,24 @@ below.
 
    * - Item
      - um2
-   * - 24,000 cells
-     - 3,600
+   * - 19,160 cells, scanned
+     - 3,616.5
    * - Four banks of 16.72 x 42.0 um
-     - 2,809
-   * - Tap cells
-     - 56
+     - 2,809.0
+   * - Clock, repair and hold buffers (measured)
+     - 344.5
+   * - Tap cells, 0.46% of the core (measured)
+     - 60.4
    * - Total
-     - 6,465
-   * - Outline 118 x 106 um
-     - 12,508
+     - 6,830.4
+   * - Core, 115.83 x 113.67 um (421 rows)
+     - 13,166
    * - Utilisation
      - 52%
 
-The hold buffers that placement adds at the bank inputs, about 1,500,
-come on top of this, and the outline is checked with them in place.
+The die adds four rows of margin at the south, west and north edges and
+stays 118 um wide, 118 x 115.83 um in all (13,668 um2). The floorplan
+check holds the routed partition to 52% within one point.
 
 The top was estimated at 17,000 cells, with two context memories of
 8.36 x 33.6 um and two output buffer banks of 33.25 x 46.8 um (3,674
