@@ -34,17 +34,15 @@ link_design $design
 #   die area = 4 partitions + 4 memories + cell area / 0.45
 #   spine    = die area / stack height - 2 partitions - 2 channels
 #
-# The 44,262-cell netlist has 7,699 um2 of cells once scanned, so
-# 50,032 + 3,674 + 7,699 / 0.45 = 70,815 um2 over 222.2 um of height
-# gives a 62.7 um spine and a die of 318.7 x 222.2 um (1.43:1). At 55%
-# the spine came to 48.7 um, and the global route then failed after hold
+# The 43,926-cell netlist has 7,683 um2 of cells once scanned, so
+# 54,672 + 3,674 + 7,683 / 0.45 = 75,419 um2 over 241.92 um of height
+# gives a 55.8 um spine and a die of 311.8 x 241.92 um (1.29:1, 3.3%
+# under 4:3). At 55% (on the 222.2 um die of an earlier outline) the
+# spine came to 48.7 um, and the global route then failed after hold
 # repair: the request and result buses of the east partitions crowd the
-# channel mouths at their pins, and the memories on the spine's axis
-# leave few tracks across it. A die of exactly 4:3 would need bands along
-# the north and south edges instead, over the partitions, and half of
-# their height goes to the row halo. The spine stays 40 um or wider,
-# where the output buffer banks fit one above the other. SPINE_WIDTH sets
-# it by hand.
+# channel mouths at their pins. The spine stays 40 um or wider, where
+# the output buffer banks fit one above the other. SPINE_WIDTH sets it
+# by hand.
 set site_width  0.054
 set row_height  0.27
 set channel     10.0

@@ -50,18 +50,20 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_pitch
 # ---------------------------------------------------------------- memory grid
 # The memories' supply pins are M4 bars across their width, 0.768 um
 # apart on each rail. Pairs of M5 straps up and M6 straps across, every
-# 5.4 um as in the partition, take them to the M7 straps, and leave most
-# of M5 and M6 over the memories to signals. Stacks from M4 straight to
-# M7 at every pin under every strap had closed M5 and M6 there, so that
+# 2.7 um, take them to the M7 straps, and leave three quarters of M5 and
+# M6 over the memories to signals. Stacks from M4 straight to M7 at
+# every pin under every strap had closed M5 and M6 there, so that
 # global route found no way across the spine at the output buffer banks
 # (34 wires for 28 tracks at one bank's west edge), and where a strap
-# ended on a pin their five-cut arrays broke M5.W.3. The straps begin
-# 1.5 um in from the memory's west edge, well clear of the signal pins
-# at either edge.
+# ended on a pin their five-cut arrays broke M5.W.3. At 5.4 um, as in
+# the partition, the floorplan's IR run read 2.15% at the context
+# memories; at 2.7 um it reads 0.78%, level with the partitions. The
+# straps begin 1.5 um in from the memory's west edge, clear of the
+# signal pins at either edge.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid memories -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.5
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $v6_pitch
