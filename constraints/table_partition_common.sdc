@@ -32,12 +32,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set boundary_inputs  [get_ports {req_valid* req_op* req_key* req_set* req_payload* req_wake rsp_credit rst_n mbist_select mbist_start}]
-set boundary_outputs [get_ports {req_credit rsp_valid rsp_kind* rsp_hit* rsp_payload* rsp_row* rsp_wake mbist_done mbist_fail*}]
+set boundary_outputs [get_ports {rsp_valid rsp_kind* rsp_hit* rsp_payload* rsp_row* mbist_done mbist_fail*}]
 
 set_input_delay  {*}$outside -max 450 $boundary_inputs
 set_input_delay  {*}$outside -min 20  $boundary_inputs
 set_output_delay {*}$outside -max 450 $boundary_outputs
 set_output_delay {*}$outside -min 0   $boundary_outputs
+
+# The credit return and the result wake end in the top's logic, not at
+# a register: the dispatch credit counters (about 240 ps) and the
+# emission branch's clock gate, which is clocked at the root, ahead of
+# the partitions' registers. From the north partitions they also cross
+# 180 um of spine, so the top takes 600 ps of them.
+set top_ended [get_ports {req_credit rsp_wake}]
+
+set_output_delay {*}$outside -max 600 $top_ended
+set_output_delay {*}$outside -min 0   $top_ended
 
 # scan inputs: half of this mode's period
 set scan_delay [expr {$clock_period / 2.0}]

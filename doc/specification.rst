@@ -610,8 +610,12 @@ The table below lists them.
        ``mbist_start``
      - 450 ps
      - 20 ps after the clock
-   * - ``req_credit``, result outputs, ``mbist_done``, ``mbist_fail``
+   * - result outputs except ``rsp_wake``, ``mbist_done``,
+       ``mbist_fail``
      - 450 ps
+     -
+   * - ``req_credit``, ``rsp_wake``
+     - 600 ps
      -
    * - ``scan_en``, ``scan_in``
      - half the period
@@ -619,6 +623,15 @@ The table below lists them.
    * - ``scan_out``
      - 30% of the period
      -
+
+Two outputs end in the top's logic rather than at a register. The
+credit return passes the dispatch credit counters (about 240 ps at SS)
+and the result wake the emission branch's clock gate, which is clocked
+at the root, ahead of the partitions' registers. From the north
+partitions both also cross about 180 um of spine, so the top takes
+600 ps of them and the partition 282 ps. With 450 ps the top's side of
+these paths measured up to 539 ps on the layout of the 118 x 115.83 um
+outline.
 
 A register of the top drives every input, and its clock to output is at
 least 25 ps at FF, so inputs change no earlier than 20 ps after the
@@ -825,21 +838,20 @@ holds.
 9.1 Partition
 -------------
 
-The partition is 118 x 115.83 um, with a core of 115.83 x 113.67 um
-(421 rows of 2,145 sites) set in by four rows at the south, west and
-north edges. The core is derived from the netlist in section 11.4. Its
-four banks stand in two columns that face each other across the way
-compare. The west column is mirrored (MY) and the east column is not
-(R0), so both have their pins on the inner edge, and every read bus
-stays within 28 um of the middle. The two bank stacks stand in the
-middle of the core's height. All pins are on the east edge, one on
-every second M4 track (96 nm apart), so that the top's V4 cuts on
-neighbouring pins keep their 34 nm spacing. Each pin is 0.2 um long, so
-that the partition's own vias to a pin land inside its shape. The 628
-request pins then need 60.3 um. They take the south 67 um of the edge,
-and the 169 result pins the north 48.8 um. The partition routes its
-signals and its own grid on M1 to M6 and brings its supply out on M6
-straps.
+The partition is 118 x 115.83 um, with a core of 115.83 x 113.67 um (421
+rows of 2,145 sites) set in by four rows on every edge. The core is
+derived from the netlist in section 11.4. Its four banks stand in two
+columns that face each other across the way compare. The west column is
+mirrored (MY) and the east column is not (R0), so both have their pins
+on the inner edge, and every read bus stays within 28 um of the middle.
+The two bank stacks stand in the middle of the core's height. All pins
+are on the east edge, one on every second M4 track (96 nm apart), so
+that the top's V4 cuts on neighbouring pins keep their 34 nm spacing.
+Each pin is 0.2 um long, so that the partition's own vias to a pin land
+inside its shape. The 628 request pins then need 60.3 um. They take the
+south 67 um of the edge, and the 169 result pins the north 48.8 um. The
+partition routes its signals and its own grid on M1 to M6 and brings its
+supply out on M6 straps.
 
 9.2 Top
 -------
@@ -927,18 +939,19 @@ The routing layers are assigned as follows.
 
 The supply comes from a bump array at 50 um pitch above the block, with
 VDD and VSS bumps in a checkerboard. Each rail thus has one bump per
-5,000 um2, about 14 bumps a rail over the die. M8 and M9 carry only
-power, so their straps are wide (1.6 um every 2.6 um, alternating VDD
-and VSS, 1.0 um apart), and a 20 um bump pad covers about four straps of
-its own rail in each direction. Narrow straps at this bump density would exceed the
-top's share below. M7 takes the supply down to the rails and crosses the
-partitions' M6 supply pins. The memories' M4 supply pins are joined to
-M7 by pairs of M5 straps up and M6 straps across, every 5.4 um over each
-memory, as the partition joins its banks. Stacks from M4 straight to M7
-at every pin under every M7 strap would close M5 and M6 over the
-memories to signals, and where an M7 strap ends on a pin, their
-partial five-cut arrays give an M5 pad of a width that M5.W.3 bars. A static IR run on the floorplanned grid
-with the real bump points settles the grid.
+5,000 um2, 15 bumps a rail over the die (a 6 x 5 array). M8 and M9 carry
+only power, so their straps are wide (1.6 um every 2.6 um, alternating
+VDD and VSS, 1.0 um apart), and a 20 um bump pad covers about four
+straps of its own rail in each direction. Narrow straps at this bump
+density would exceed the top's share below. M7 takes the supply down to
+the rails and crosses the partitions' M6 supply pins. The memories' M4
+supply pins are joined to M7 by pairs of M5 straps up and M6 straps
+across, every 5.4 um over each memory, as the partition joins its banks.
+Stacks from M4 straight to M7 at every pin under every M7 strap would
+close M5 and M6 over the memories to signals, and where an M7 strap ends
+on a pin, their partial five-cut arrays give an M5 pad of a width that
+M5.W.3 bars. A static IR run on the floorplanned grid with the real bump
+points settles the grid.
 
 The IR drop budget is 3% at 1.25 times peak power, which is 2.4% at
 peak. It is divided as shown below.
@@ -1099,8 +1112,8 @@ and the core is sized for them as well. The derivation is listed below.
    * - Utilisation
      - 52%
 
-The die adds four rows of margin at the south, west and north edges and
-stays 118 um wide, 118 x 115.83 um in all (13,668 um2). The floorplan
+The die adds four rows of margin on every edge, 118 x 115.83 um in all
+(13,668 um2). The floorplan
 check holds the routed partition to 52% within one point.
 
 The top was estimated at 17,000 cells, with two context memories of

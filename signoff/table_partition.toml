@@ -59,6 +59,15 @@ name      = ["clk", "rst_n"]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
+# The credit return and the result wake end in the top's logic (the
+# credit counters, the emission branch's clock gate), so the top takes
+# 600 ps of them.
+[[timing.port]]
+name      = ["req_credit", "rsp_wake"]
+output_ns = [0.0, 0.60]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
 # rst_n comes from the top's reset synchronizer, a register like the
 # others, and keeps the BUFx4 driver given above.
 [[timing.port]]

@@ -32,8 +32,7 @@ read_sdc constraints/${design}_func.sdc
 # (0.46%). The width stays at 2,145 sites (the pin edge is the east
 # edge; the banks' two columns and the way compare between them fill
 # it), and the rows follow from the area. The core is set in by four
-# rows at the south, west and north edges; the die stays 118 um wide, the
-# width of the top's partition slot.
+# rows on every edge, and the die is 118 um wide.
 set utilisation 0.52
 set growth      344.5
 set tap_share   0.0046
