@@ -63,6 +63,7 @@ $(BUILD)/table_partition/timing/%.stamp: $(BUILD)/table_partition/place.odb FORC
 include tools/tools.mk
 include flow/neuquen_hje/top.mk
 include flow/table_partition/partition.mk
+include flow/handoff.mk
 
 synth-table_partition: $(BUILD)/table_partition/synth.v
 

@@ -241,8 +241,11 @@ own-checks-table_partition own-checks-neuquen_hje: own-checks-%:
 SIGNOFF_LAYOUT_table_partition = layout-table_partition
 SIGNOFF_LAYOUT_neuquen_hje     = layout-neuquen_hje
 
+# SIGNOFF_FLAGS passes --record or --release to both levels' runs.
+SIGNOFF_FLAGS ?=
+
 signoff-run-%:
-	signoff run signoff/$*.toml -j 4
+	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff:
 	@passed=0; failed=0; failures=""; \

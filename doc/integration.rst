@@ -93,6 +93,9 @@ The east edge has no pins.
 5 Hand-off
 ==========
 
+5.1 Views
+---------
+
 The views below are produced by make from the repository, for the top
 and for the partition. The top's views are the ones the chip needs. The
 partition's views are needed only where the top is analysed with its
@@ -122,21 +125,215 @@ hierarchy.
      - extracted parasitics, one for each corner
      - top, partition
    * - SDC
-     - constraints for each mode
+     - constraints for each mode, with the clocks propagated
      - top, partition
    * - Scan chain definition
      - the chains with their cells in shift order and the polarity of
        each chain
      - top, partition
    * - TAP instruction map
-     - instruction codes, data register widths and the MBIST fail bit
-       of each memory
+     - instruction codes, data register lengths, and the MBIST register
+       bit and macro instance of each memory
      - top
 
-The flow writes the scan chain definitions as
-``views/neuquen_hje_scan_chains.txt`` and
-``views/table_partition_scan_chains.txt`` in each level's build folder.
-Measured figures of the hand-off are in the README.
+Each level's Liberty views are written from its routed database, one
+corner in a session, because with several corners loaded the fast view
+takes the slow corner's clock-to-output. The input drivers of the
+constraints are left out, so that no arc counts the clock port's driver.
+The mode pins and nets (scan enable, test mode, MBIST select) are left
+free, so the test arcs are in the views too. The top's model leaves out
+its clock crossing bounds, which end inside the block. The kit has one
+set of extraction rules, so the three SPEF files of a level hold the
+same extraction.
+
+The SDC of each mode is written from the mode's constraints on the
+routed layout. Its port delays refer to a register clock pin near the
+mean clock arrival, as described in section 3. The memories have no layout
+in the kit and are empty boxes in the GDS. The TAP instruction map is
+generated from the RTL and compared with the interface specification,
+section 8.1, and a difference stops the build.
+
+5.2 Files and make targets
+--------------------------
+
+``make handoff`` writes every view of both levels and links each into
+the folder ``handoff`` of the level's build folder, under the names
+given below. ``make handoff-neuquen_hje`` and
+``make handoff-table_partition`` do one level. The folder holds links,
+so it is copied with the links followed. Views that a layout target
+already writes are taken from that target.
+
+The top's views are listed in the table below, with paths in
+``build/neuquen_hje``. CORNER is ``ss``, ``tt`` or ``ff``, and MODE is
+``func``, ``shift``, ``mbist`` or ``tap``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 32 18
+
+   * - View
+     - Name in ``handoff``
+     - Written to
+     - Target
+   * - GDS
+     - ``neuquen_hje.gds``
+     - ``final.gds``
+     - ``gds-neuquen_hje``
+   * - LEF
+     - ``neuquen_hje.lef``
+     - ``views/neuquen_hje.lef``
+     - ``handoff-neuquen_hje``
+   * - Liberty
+     - ``neuquen_hje_CORNER.lib``
+     - ``views/neuquen_hje_CORNER.lib``
+     - ``handoff-neuquen_hje``
+   * - Netlist
+     - ``neuquen_hje.v``
+     - ``views/neuquen_hje.v``
+     - ``views-neuquen_hje``
+   * - SPEF
+     - ``neuquen_hje_CORNER.spef``
+     - ``views/neuquen_hje_CORNER.spef``
+     - ``views-neuquen_hje``
+   * - SDC
+     - ``neuquen_hje_MODE.sdc``
+     - ``views/neuquen_hje_MODE.sdc``
+     - ``handoff-neuquen_hje``
+   * - Scan chain definition
+     - ``neuquen_hje_scan_chains.txt``
+     - ``views/neuquen_hje_scan_chains.txt``
+     - ``views-neuquen_hje``
+   * - TAP instruction map
+     - ``neuquen_hje_tap_map.txt``
+     - ``views/neuquen_hje_tap_map.txt``
+     - ``handoff-neuquen_hje``
+
+The partition's views are listed in the table below, with paths in
+``build/table_partition``. MODE is ``func``, ``shift`` or ``mbist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 32 18
+
+   * - View
+     - Name in ``handoff``
+     - Written to
+     - Target
+   * - GDS
+     - ``table_partition.gds``
+     - ``final.gds``
+     - ``gds-table_partition``
+   * - LEF
+     - ``table_partition.lef``
+     - ``views/table_partition.lef``
+     - ``views-table_partition``
+   * - Liberty
+     - ``table_partition_CORNER.lib``
+     - ``views/table_partition_CORNER.lib``
+     - ``views-table_partition``
+   * - Netlist
+     - ``table_partition.v``
+     - ``views/final.v``
+     - ``views-table_partition``
+   * - SPEF
+     - ``table_partition_CORNER.spef``
+     - ``views/table_partition_CORNER.spef``
+     - ``views-table_partition``
+   * - SDC
+     - ``table_partition_MODE.sdc``
+     - ``views/table_partition_MODE.sdc``
+     - ``handoff-table_partition``
+   * - Scan chain definition
+     - ``table_partition_scan_chains.txt``
+     - ``views/table_partition_scan_chains.txt``
+     - ``views-table_partition``
+
+5.3 Read-back
+-------------
+
+``make handoff-readback`` reads the views of both levels back as their
+users would. Its checks are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Views
+     - Read by
+     - Fails when
+   * - Netlist, Liberty, SPEF and SDC
+     - a timing session for each level and corner, which links the
+       netlist to the cell and memory Liberty views of the corner (and
+       the partition's at the top), reads the SPEF and times every mode
+     - a cell has no Liberty view, a driver with a load has no
+       parasitics, a constraint names an object that the netlist lacks,
+       or a mode has no constrained path
+   * - LEF
+     - a session that reads the kit's technology LEF and the abstract
+     - a port of the netlist has no pin or a pin no port, a pin has no
+       shape, no supply pin is found, or the outline differs from the
+       die area of the layout
+   * - TAP instruction map
+     - its generator
+     - an item is not found in the RTL, or the codes and register
+       lengths differ from the interface specification, section 8.1
+
+The partition's LEF and Liberty views are also read by the top's own
+layout. The top's floorplan log reports the partition abstract as read
+(one library cell created), and the top's final timing logs read the
+partition's Liberty view of each corner.
+
+``make handoff-readback-fault`` runs these checks on broken copies of
+the partition's views and passes only when each of them fails. The
+copies are a SPEF cut after half of its nets, a netlist with a cell that
+no library has, an SDC that names a missing pin, an abstract without the
+``scan_en`` pin, and a specification with another SCAN_MODE code.
+
+The read-back was run on the signed layouts of commit cdd1c90 for the
+top and d0ac516 for the partition, and every check passed. The worst
+slacks in functional mode are given in the table below. The other modes
+had no less slack. These figures come from the hand-off views, with the
+partition timed as its Liberty model, and are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Level
+     - Corner
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - top
+     - SS
+     - 8.1
+     - 29.0
+   * - top
+     - TT
+     - 147.4
+     - 14.9
+   * - top
+     - FF
+     - 210.8
+     - 7.9
+   * - partition
+     - SS
+     - 33.0
+     - 15.1
+   * - partition
+     - TT
+     - 86.4
+     - 11.4
+   * - partition
+     - FF
+     - 104.7
+     - 9.7
+
+At the top 232 drivers had no parasitics, and one in the partition.
+Each of them drives no load (unused adder outputs, and 12 repair
+buffers at the top), so the check passes them.
+The top's abstract has 625 signal pins and the partition's 797, each
+equal to the ports of its netlist. Measured figures of the hand-off are
+in the README.
 
 6 Test access
 =============
