@@ -13,6 +13,7 @@ read_sdc constraints/${design}_func.sdc
 source flow/neuquen_hje/layout_modes.tcl
 
 source flow/rules.tcl
+unset_dont_use {SDFH*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]

@@ -16,6 +16,7 @@ source flow/neuquen_hje/layout_modes.tcl
 set_propagated_clock [all_clocks]
 
 source flow/rules.tcl
+unset_dont_use {SDFH*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $reports
 

@@ -16,6 +16,12 @@ read_sdc constraints/${design}_func.sdc
 source flow/neuquen_hje/layout_modes.tcl
 
 source flow/rules.tcl
+
+# Scan flops stand in the netlist from the floorplan on, and repair may
+# size them. Barred with the rest of SDF*, a loaded flop kept x1: the
+# worst setup path at SS started at an SDFHx1 with 13 fF on its QN
+# (134 ps, 173 ps of slew).
+unset_dont_use {SDFH*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ---------------------------------------------------------------- static buffers
