@@ -101,24 +101,4 @@ module hje_tag_free_list (
   assign all_free = outstanding == 8'd0;
   assign busy     = fill & (|free_words);
 
-  // Checks start at the first reset, because simulation from a random
-  // start holds arbitrary state until then. The flag is not logic of the
-  // design: only the checks read it, and synthesis drops it.
-  bit checks_armed;
-
-  initial checks_armed = 1'b0;
-
-  always @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
-
-  // ---------------------------------------------------------------- checks
-  no_double_release : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    release_valid |-> !free_words[release_word] &&
-                      !(head_valid && head_word == release_word) &&
-                      !(next_valid && next_word == release_word));
-
-  allocate_from_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    allocate |-> head_valid && !free_words[head_word]);
-
 endmodule

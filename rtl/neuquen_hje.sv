@@ -438,6 +438,25 @@ module neuquen_hje
       else $error("rsp_valid from partition %0d without rsp_wake", p);
   end
 
+  // each tag free list releases only words that are out, and allocates
+  // from its head, on the front's gated clock
+  for (genvar m = 0; m < 2; m++) begin : g_tag_check
+    assert property (@(posedge u_front.g_tags[m].u_tag_free_list.clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
+      u_front.g_tags[m].u_tag_free_list.release_valid |->
+        !u_front.g_tags[m].u_tag_free_list.free_words[u_front.g_tags[m].u_tag_free_list.release_word] &&
+        !(u_front.g_tags[m].u_tag_free_list.head_valid &&
+          u_front.g_tags[m].u_tag_free_list.head_word == u_front.g_tags[m].u_tag_free_list.release_word) &&
+        !(u_front.g_tags[m].u_tag_free_list.next_valid &&
+          u_front.g_tags[m].u_tag_free_list.next_word == u_front.g_tags[m].u_tag_free_list.release_word))
+      else $error("tag list %0d releases a word that is free", m);
+
+    assert property (@(posedge u_front.g_tags[m].u_tag_free_list.clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
+      u_front.g_tags[m].u_tag_free_list.allocate |->
+        u_front.g_tags[m].u_tag_free_list.head_valid &&
+        !u_front.g_tags[m].u_tag_free_list.free_words[u_front.g_tags[m].u_tag_free_list.head_word])
+      else $error("tag list %0d allocates other than a free head word", m);
+  end
+
   assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || !checks_armed)
     u_front.beat_take |-> front_enable)
     else $error("decode clock gated while a beat enters the branch");
