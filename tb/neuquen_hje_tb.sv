@@ -24,6 +24,10 @@ module neuquen_hje_tb;
   localparam int          MBIST_BITS   = 21;
   localparam int          MAX_FAILURES = 30;
 
+  localparam logic        RST_N_START  = 1'b0;
+  localparam logic        TRST_N_START = 1'b1;
+  localparam logic        TREADY_START = 1'b0;
+
   typedef struct {
     logic [255:0] data;
     bit           last;
@@ -36,52 +40,7 @@ module neuquen_hje_tb;
     int          length;
   } item_t;
 
-  // ---------------------------------------------------------------- ports
-  logic         clk           = 1'b0;
-  logic         rst_n         = 1'b0;
-  logic [255:0] s_axis_tdata  = '0;
-  logic         s_axis_tvalid = 1'b0;
-  logic         s_axis_tready;
-  logic         s_axis_tlast  = 1'b0;
-  logic         s_axis_tuser  = 1'b0;
-  logic [255:0] m_axis_tdata;
-  logic [31:0]  m_axis_tkeep;
-  logic         m_axis_tvalid;
-  logic         m_axis_tready = 1'b0;
-  logic         m_axis_tlast;
-  logic [1:0]   m_axis_tuser;
-  logic         tck           = 1'b0;
-  logic         tms           = 1'b1;
-  logic         tdi           = 1'b0;
-  logic         tdo;
-  logic         trst_n        = 1'b1;
-  logic         scan_en       = 1'b0;
-  logic [31:0]  scan_in       = '0;
-  logic [31:0]  scan_out;
-
-  neuquen_hje dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tkeep  (m_axis_tkeep),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
-    .tck           (tck),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .trst_n        (trst_n),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  `include "tb/neuquen_hje_ports.svh"
 
   // ---------------------------------------------------------------- bench state
   string       test_name      = "workload";
@@ -117,6 +76,11 @@ module neuquen_hje_tb;
   longint      packets_out       = 0;
   longint      first_pair_delay[int];
   bit          monitor_quiet     = 0;
+
+  // beat timing record
+  bit          timing_on    = 0;
+  longint      timing_start = -1;
+  string       timing_log[$];
 
   // output ready pattern
   int          ready_mode    = READY_ALWAYS;
@@ -206,6 +170,16 @@ module neuquen_hje_tb;
     if (powered_up && trst_n === 1'b1 && tck === 1'b1)
       fail("tdo changed while tck was high");
 
+  // ---------------------------------------------------------------- beat timing
+  // Cycles count from the first beat taken after the record starts.
+  function automatic void note_timing(string what);
+    if (!timing_on)
+      return;
+    if (timing_start < 0)
+      timing_start = cycle;
+    timing_log.push_back($sformatf("cycle %0d %s", cycle - timing_start, what));
+  endfunction
+
   // ---------------------------------------------------------------- output checks
   function automatic void take_output_beat();
     int        count;
@@ -294,6 +268,7 @@ module neuquen_hje_tb;
 
     held_valid        = 0;
     last_output_cycle = cycle;
+    note_timing($sformatf("output keep %h last %b user %b", m_axis_tkeep, m_axis_tlast, m_axis_tuser));
     take_output_beat();
   endfunction
 
@@ -335,6 +310,7 @@ module neuquen_hje_tb;
       if (input_must_stall)
         fail("input beat accepted while MBIST_RUN holds the input");
       model.take_beat(offered.data, offered.last, offered.user, cycle);
+      note_timing($sformatf("input last %b user %b", offered.last, offered.user));
       offering          = 0;
       last_accept_cycle = cycle;
     end
@@ -475,11 +451,12 @@ module neuquen_hje_tb;
   endtask
 
   // ---------------------------------------------------------------- core reset
+  // The cycle process may take the request at this edge or the next one.
   task automatic pin_reset(int length);
     reset_request = length;
-    @(posedge clk);
-    while (reset_cycles > 0)
+    do
       @(posedge clk);
+    while (reset_request > 0 || reset_cycles > 0);
   endtask
 
   // ---------------------------------------------------------------- input stimulus
@@ -768,6 +745,59 @@ module neuquen_hje_tb;
     tap_ir(IR_BYPASS);
     wait_cycles(40);
   endtask
+
+  // ---------------------------------------------------------------- timing from idle
+  // A core reset, a build and a configuration beat, then three one-beat
+  // probe packets, each into the idle engine, with every input and
+  // output beat recorded: a lone match in lane 7, eight matches, and a
+  // run of eight rows.
+  task automatic timing_run(output string log[$]);
+    item_t items[$];
+
+    pin_reset(8);
+    build_keys(0, 64, 0);
+    send_config(32, 0, 1, 8);
+    wait_idle(40);
+
+    timing_log.delete();
+    timing_start = -1;
+    timing_on    = 1;
+    for (int packet = 0; packet < 3; packet++) begin
+      items.delete();
+      for (int lane = 0; lane < 8; lane++)
+        case (packet)
+          0:       items.push_back(lane == 7 ? item(table_key(7)) : item(miss_key(lane)));
+          1:       items.push_back(item(table_key(8 + lane)));
+          default: items.push_back(item(table_key(20)));
+        endcase
+      send_items(items);
+      wait_idle(40);
+    end
+    timing_on = 0;
+    log = timing_log;
+  endtask
+
+  function automatic void compare_timing(string what, string expected[$], string seen[$]);
+    if (expected.size() == 0) begin
+      fail($sformatf("%s: no reference timing", what));
+      return;
+    end
+    for (int i = 0; i < expected.size() || i < seen.size(); i++) begin
+      if (i >= seen.size()) begin
+        fail($sformatf("%s: ends before %s", what, expected[i]));
+        return;
+      end
+      if (i >= expected.size()) begin
+        fail($sformatf("%s: %s beyond the reference", what, seen[i]));
+        return;
+      end
+      if (seen[i] != expected[i]) begin
+        fail($sformatf("%s: %s, reference %s", what, seen[i], expected[i]));
+        return;
+      end
+    end
+    $display("%s: %0d beats as in the reference", what, seen.size());
+  endfunction
 
   // ---------------------------------------------------------------- rate burst
   // Clear, build one key per set, probe run-free at full rate, then a run
@@ -1419,6 +1449,8 @@ module neuquen_hje_tb;
     logic [63:0] value;
     bit          done;
     logic [19:0] fail_bits;
+    string       reference[$];
+    string       timing[$];
 
     watchdog_limit = 120000;
     tck_run = 1;
@@ -1439,6 +1471,28 @@ module neuquen_hje_tb;
     check_idcode("IDCODE loaded");
     tap_ir(IR_BYPASS);
     check_paused_scans();
+
+    // scan_en outside SCAN_MODE
+    timing_run(reference);
+    scan_enable = 1;
+    scan_shift  = 1;
+    timing_run(timing);
+    scan_enable = 0;
+    scan_shift  = 0;
+    compare_timing("scan_en high under BYPASS", reference, timing);
+
+    // SCAN_MODE with scan_en low
+    scan_check_enable = 0;
+    tap_ir(IR_SCAN_MODE);
+    timing_run(timing);
+    compare_timing("SCAN_MODE with scan_en low", reference, timing);
+    monitor_quiet       = 1;
+    model_reset_request = 1;
+    tap_ir(IR_BYPASS);
+    wait_cycles(40);
+    monitor_quiet = 0;
+    wait_cycles(20);
+    scan_check_enable = 1;
 
     // SCAN_MODE left by BYPASS
     build_keys(0, 256, 1);

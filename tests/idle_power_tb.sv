@@ -8,59 +8,19 @@ module idle_power_tb;
 
   import hje_ref_model::*;
 
-  localparam real PERIOD_NS   = 0.909;
-  localparam int  TABLE_KEYS  = 1024;
-  localparam int  PROBE_KEYS  = 4096;
-  localparam int  WINDOW      = 300;
-  localparam int  RAMP        = 200;
-  localparam int  QUIET       = 100;
-  localparam int  TIMEOUT     = 20000;
+  localparam real  PERIOD_NS    = 0.909;
+  localparam int   TABLE_KEYS   = 1024;
+  localparam int   PROBE_KEYS   = 4096;
+  localparam int   WINDOW       = 300;
+  localparam int   RAMP         = 200;
+  localparam int   QUIET        = 100;
+  localparam int   TIMEOUT      = 20000;
 
-  logic          clk           = 1'b0;
-  logic          rst_n         = 1'b1;
-  logic [255:0]  s_axis_tdata  = '0;
-  logic          s_axis_tvalid = 1'b0;
-  logic          s_axis_tready;
-  logic          s_axis_tlast  = 1'b0;
-  logic          s_axis_tuser  = 1'b0;
-  logic [255:0]  m_axis_tdata;
-  logic [31:0]   m_axis_tkeep;
-  logic          m_axis_tvalid;
-  logic          m_axis_tready = 1'b1;
-  logic          m_axis_tlast;
-  logic [1:0]    m_axis_tuser;
-  logic          tck           = 1'b0;
-  logic          tms           = 1'b1;
-  logic          tdi           = 1'b0;
-  logic          tdo;
-  logic          trst_n        = 1'b1;
-  logic          scan_en       = 1'b0;
-  logic [31:0]   scan_in       = '0;
-  logic [31:0]   scan_out;
+  localparam logic RST_N_START  = 1'b1;
+  localparam logic TRST_N_START = 1'b1;
+  localparam logic TREADY_START = 1'b1;
 
-  neuquen_hje dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tkeep  (m_axis_tkeep),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
-    .tck           (tck),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .trst_n        (trst_n),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  `include "tb/neuquen_hje_ports.svh"
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
