@@ -25,7 +25,11 @@
   end
 
   // ---------------------------------------------------------------- clock
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  // A bench that also runs at speed changes clock_period_ns between its
+  // phases, on a falling edge.
+  real clock_period_ns = PERIOD_NS;
+
+  always #(clock_period_ns / 2.0) clk = ~clk;
 
   // ---------------------------------------------------------------- pattern
   // A 16-bit LFSR per chain, so that a chain that is one flop too long
