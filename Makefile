@@ -61,6 +61,7 @@ $(BUILD)/table_partition/timing/%.stamp: $(BUILD)/table_partition/place.odb FORC
 
 # ---------------------------------------------------------------- stages
 include tools/tools.mk
+include tools/sim.mk
 include flow/neuquen_hje/top.mk
 include flow/table_partition/partition.mk
 include flow/handoff.mk
@@ -87,3 +88,5 @@ FORCE:
 .SECONDARY:
 include ci.mk
 include checks/checks.mk
+include checks/ir_map.mk
+include checks/netlist_sims.mk
