@@ -129,12 +129,15 @@ puts [format "tree: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack
 
 # ---------------------------------------------------------------- repair
 # Hold keeps 10 ps in hand at both corners, where flat timing across
-# the partition edge reads a few ps worse than its view.
+# the partition edge reads a few ps worse than its view. Setup keeps
+# 20 ps in hand: from one netlist to the next the routed top moved by
+# up to 48 ps (+49.6 and +1.3 ps in func, the synthesis of two
+# partition views), so the flow aims past zero.
 source flow/run_hook.tcl
 run_hook repair_settings
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -221,7 +221,7 @@ remove_fillers
 take_snapshot $block
 
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 repair_design -slew_margin 10
 

@@ -49,7 +49,7 @@ run_hook repair_settings
 
 global_route -start_incremental
 repair_design -slew_margin 20
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
