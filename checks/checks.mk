@@ -222,7 +222,9 @@ OWN_CHECKS_table_partition = check-vt-table_partition check-scan-table_partition
 OWN_CHECKS_neuquen_hje     = check-vt-neuquen_hje check-reset-x-rtl check-reset-x-netlist check-scan-neuquen_hje \
                              check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-ir \
                              check-chains-neuquen_hje check-reset-x-fault check-idle-power-fault check-ir-fault \
-                             check-link-fault check-aspect-fault
+                             check-link-fault check-aspect-fault \
+                             sim-mbist-netlist sim-tap-netlist sim-mbist-netlist-fault sim-tap-netlist-fault \
+                             handoff-readback handoff-readback-fault
 
 # Every check runs; the closing line counts them.
 own-checks-table_partition own-checks-neuquen_hje: own-checks-%:
