@@ -12,8 +12,12 @@ Neuquen-HJE design review findings
 The architecture plan of Neuquen-HJE was reviewed twice. Rows R1 to R13
 come from the first review and rows S1 to S4 from the second. Row A1 is
 the architecture change that the second review caused, and it replaces
-the fix of R13. Rows A2 to A13 are later changes of the architecture,
-each made for the failing case it names. Bench runs are named as the
+the fix of R13. Rows A2 to A15 are later changes of the architecture,
+each made for the failing case it names. Rows O1 to O5 come from a
+review of the 118 x 115.83 um partition outline and the die that
+follows from it, which recomputed the area, the pins along the
+partition edge and the boundary budgets from the scripts and the
+routed partition. Bench runs are named as the
 testbench selects them (``+test=NAME``), and flow runs by their make
 targets and run records.
 
@@ -388,3 +392,76 @@ The findings are listed in the table below.
        the pin, from the leaf that the tree gives its branch.
      - ``make cts-neuquen_hje`` (run record neuquen_hje 08). Sign-off's
        clocks check.
+   * - A14
+     - The memories' M4 supply pins were joined to M7 by stacks at every
+       pin under every M7 strap, which closed M5 and M6 over the
+       memories. Global route found no way across the spine at the
+       output buffer banks (34 wires for 28 tracks at one bank's west
+       edge), the ECO's late slew misses came from wires that ran some
+       200 um round them, and where a strap ended on a pin the partial
+       five-cut stacks broke M5.W.3.
+     - high
+     - The memory grid takes the pins up by M5 straps and across by M6
+       straps, in pairs every 2.7 um, and joins M7 from M6. The ECO's
+       narrowing of the barred vias is removed.
+     - ``make grt-neuquen_hje`` and ``make eco-neuquen_hje`` (run record
+       neuquen_hje 12): gcell edges over the adjusted capacity fell from
+       966 to 261, and the ECO ended with no slew miss. Sign-off's drc
+       check.
+   * - A15
+     - With the memory straps every 5.4 um, as in the partition, the
+       floorplan's IR run read 2.15% of drop on VDD at the context
+       memories, over the top's 1.9% share.
+     - medium
+     - The memory straps stand every 2.7 um.
+     - ``make ir-early-neuquen_hje`` (0.76% VDD, 0.78% VSS) and
+       sign-off's ir check (run record neuquen_hje 12).
+   * - O1
+     - The specification gave the top 450 ps of every partition port.
+       ``req_credit`` and ``rsp_wake`` end in the top's logic (the
+       dispatch credit counters, the emission branch's clock gate at
+       the root), and from the north partitions they cross about
+       180 um of spine, so the top's side measured up to 539 ps. A
+       partition that used its whole 432 ps there would fail flat
+       timing by some 90 ps.
+     - medium
+     - The top takes 600 ps of these two ports and the partition
+       282 ps, in the partition's SDC, its sign-off configuration and
+       the specification's port budget table.
+     - Sign-off's sdc and slack checks of the partition (run record
+       table_partition 09), and the project's flat timing check across
+       both levels.
+   * - O2
+     - The bump file was that of the 222.2 um die, so the IR runs would
+       have fed the new die from points 10 um south of its bumps, with
+       no feed points on its north bump row.
+     - high
+     - The bump file is rewritten from the new floorplan
+       (``make bumps-neuquen_hje``): a 6 x 5 array at 50 um.
+     - ``make ir-early-neuquen_hje`` and sign-off's ir check (run record
+       neuquen_hje 12), and the project's IR check at 1.25 times.
+   * - O3
+     - The top floorplan script's comment still derived the 318.7 x
+       222.2 um die (1.43:1), which the floorplan check now fails.
+     - low
+     - The comment gives the derivation of the 311.8 x 241.92 um die.
+     - Reading of the script against the floorplan log.
+   * - O4
+     - The specification set the partition's core in by four rows at
+       three edges only, which read literally gives 2,165 sites, not
+       2,145.
+     - low
+     - The core is set in by four rows on every edge.
+     - Reading of the specification against the routed partition's
+       rows.
+   * - O5
+     - The specification counted about 14 bumps a rail, where the die
+       takes 15, and derived the tap area from a core that differs from
+       the listed one by 31 um2.
+     - low
+     - The bump count is 15 a rail. The tap row gives the share of the
+       core measured on the earlier layout. The locked limits' comment
+       on the partition's area quotes an earlier estimate (6,821 um2 and
+       a 13,118 um2 core) and is left as locked.
+     - Reading of the specification.
+
