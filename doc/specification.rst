@@ -767,9 +767,9 @@ gate at ``scan_out[8p+j]``. The chains are listed in the table below.
    * - Item
      - Count
    * - Chain length
-     - 1,060 or 1,061 flops
+     - 1,061 or 1,062 flops
    * - Top segment
-     - 348 to 350 flops
+     - 349 or 350 flops
    * - Partition segment
      - 711 or 712 flops
    * - Lockup latches in the partitions
@@ -778,7 +778,7 @@ gate at ``scan_out[8p+j]``. The chains are listed in the table below.
      - 34, one before each partition's ``scan_in`` and two where top
        segments change clock branch
 
-The figures are those of the routed layout of commit 3a96165. The
+The figures are those of the routed layout of commit b2a353b. The
 lockup latches are DLLx1 cells (the ECO may upsize a few). The top
 segments are cut so that the whole chains differ by one flop at most,
 and the flops behind one leaf clock gate follow each other on a chain. The TAP's ``tck`` flops
