@@ -54,3 +54,14 @@ neuquen_hje_11_signoff,neuquen_hje,61a7457,signoff,17.7,0.0,11.4,,40,,"whole run
 table_partition_08_signoff,table_partition,61a7457,signoff,65.8,0.0,8.1,0,0,6770,"whole run on the layout of d0ac516: SIGNOFF PASS, 27 passed"
 neuquen_hje_11_signoff,neuquen_hje,9665c93,signoff,17.7,0.0,11.4,,40,,"whole run: 28 passed; drc failed (M5.W.3: the 336 nm M5 fill rectangles beside the narrowed vias)"
 neuquen_hje_11_signoff,neuquen_hje,cdd1c90,signoff,17.7,0.0,11.4,,0,,"whole run: SIGNOFF PASS, 29 passed; 44 supply vias and their M5 fill narrowed"
+table_partition_09_outline,table_partition,d048430,route,39.7,0.0,8.9,,0,,"118 x 115.83 um, 52.1% of the core; flow timing"
+table_partition_09_outline,table_partition,704ad0f,signoff,57.7,0.0,7.9,,,,"whole run: 25 passed; gatesim (tag list check armed in test mode) and ir (VSS 0.524%) failed"
+table_partition_09_outline,table_partition,fcba394,route,43.5,0.0,9.6,,0,,"M5 straps every 2.7 um; --only ir,gatesim passed, 0.19% VDD and 0.26% VSS"
+neuquen_hje_12_outline,neuquen_hje,d048430,place,-47.8,-3542.5,5.6,,,,"first placement of the 52% outline; ideal clocks"
+neuquen_hje_12_outline,neuquen_hje,d048430,grt,0.4,0.0,,,,,"memory stacks M4 to M7: 966 gcell edges over the adjusted capacity"
+neuquen_hje_12_outline,neuquen_hje,cd5c107,eco,24.0,0.0,13.0,,0,,"memory straps on M5 and M6 every 5.4 um: 261 edges over; two ECO rounds"
+neuquen_hje_12_outline,neuquen_hje,24961c6,eco,1.0,0.0,11.7,,0,,"straps every 2.7 um, new partition views (44,101 cells); three ECO rounds"
+neuquen_hje_12_outline,neuquen_hje,21de993,eco,49.6,0.0,11.8,,0,,"scan flops sizable by repair"
+neuquen_hje_12_outline,neuquen_hje,fcba394,eco,1.3,0.0,11.7,,0,,"partition grid fix; netlist of 43,975 cells"
+neuquen_hje_12_outline,neuquen_hje,b2a353b,place,-51.4,-53.1,5.4,,,,"ideal clocks, func, mbist and tap; shift +700.5"
+neuquen_hje_12_outline,neuquen_hje,b2a353b,eco,20.4,0.0,12.2,,0,,"repairs aim at +20 ps; two ECO rounds"
