@@ -12,7 +12,7 @@ Neuquen-HJE design review findings
 The architecture plan of Neuquen-HJE was reviewed twice. Rows R1 to R13
 come from the first review and rows S1 to S4 from the second. Row A1 is
 the architecture change that the second review caused, and it replaces
-the fix of R13. Rows A2 to A15 are later changes of the architecture,
+the fix of R13. Rows A2 to A18 are later changes of the architecture,
 each made for the failing case it names. Rows O1 to O5 come from a
 review of the 118 x 115.83 um partition outline and the die that
 follows from it, which recomputed the area, the pins along the
@@ -416,6 +416,36 @@ The findings are listed in the table below.
      - The memory straps stand every 2.7 um.
      - ``make ir-early-neuquen_hje`` (0.76% VDD, 0.78% VSS) and
        sign-off's ir check (run record neuquen_hje 12).
+   * - A16
+     - The 115.83 um tall partition, with its M5 straps every 5.4 um,
+       dropped 0.52% on VSS against its 0.5% share, at a clock buffer
+       where a row begins beside a bank, 4.2 um of M2 rail from the next
+       strap.
+     - medium
+     - The partition's M5 straps stand every 2.7 um.
+     - Sign-off's ir check of the partition, 0.19% on VDD and 0.26% on
+       VSS (run record table_partition 09).
+   * - A17
+     - In the TAP test the partition's chains shift, so its results
+       carry chain bits, and the tag free lists' checks, armed from the
+       first reset on, saw tags released twice. The gate-level runs of
+       the partition's layout failed from two seeds of four.
+     - medium
+     - The checks stand beside the top's other checks and are disarmed
+       from test mode until the core reset that ends it, which the
+       interface specification gives. The logic is unchanged.
+     - Sign-off's gatesim check of the partition, 24 of 24 (run record
+       table_partition 09).
+   * - A18
+     - Every SDF* cell was barred from the layout's repairs, so a loaded
+       scan flop kept x1 (134 ps and 173 ps of slew on the worst path),
+       and the routed top's setup slack moved by up to 48 ps from one
+       netlist to the next (+1.0 to +49.6 ps in func).
+     - medium
+     - From placement on, the top's repairs may size the SDFH
+       cells, and they aim at +20 ps of setup slack.
+     - ``make eco-neuquen_hje`` (run record neuquen_hje 12): +20.4 ps in
+       func in the flow. The project's flat timing check.
    * - O1
      - The specification gave the top 450 ps of every partition port.
        ``req_credit`` and ``rsp_wake`` end in the top's logic (the

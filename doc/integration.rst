@@ -342,8 +342,8 @@ The TAP instructions and their codes are given in the interface
 specification, section 8.1. Scan needs SCAN_MODE loaded before
 ``scan_en`` is raised. The 32 chains then shift from ``scan_in[i]`` to
 ``scan_out[i]`` on ``clk`` at 10 ns, in the order of the scan chain
-definition file. Each chain holds about 1,060 flops (1,060 or 1,061 in
-the routed layout of commit 3a96165), and a chain inverts when its
+definition file. Each chain holds about 1,060 flops (1,061 or 1,062 in
+the routed layout of commit b2a353b), and a chain inverts when its
 length is odd; the file gives each chain's length and inversion.
 
 MBIST needs ``clk`` at speed. On MBIST_RUN the block holds
