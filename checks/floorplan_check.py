@@ -54,7 +54,7 @@ FLOP_MASTER = re.compile(r"^(SDF|DFF)")
 SCAN_MASTER = re.compile(r"^SDF")
 TAP_MASTER = re.compile(r"^TAPCELL")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
-BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
+BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 # A placed design has not yet grown by its clock tree, repair and hold

@@ -49,6 +49,14 @@ set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
 
+# ---------------------------------------------------------------- placed timing
+# Some front-end cones are placed far from the register they feed, which
+# stands at its port, and their last gates drive 100 um of unbuffered wire
+# (149 ps of slew into the s_axis_tready register). Setup repair sizes
+# the cells of the failing paths alone, with ideal clocks, before the
+# chains are stitched.
+repair_timing -setup -setup_margin 0 -few_cells -skip_pin_swap
+
 # ---------------------------------------------------------------- scan chains
 # The chains are stitched once the repair is done, so that no buffer
 # stands between two cells of a chain in the placed design.
