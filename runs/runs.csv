@@ -65,3 +65,6 @@ neuquen_hje_12_outline,neuquen_hje,21de993,eco,49.6,0.0,11.8,,0,,"scan flops siz
 neuquen_hje_12_outline,neuquen_hje,fcba394,eco,1.3,0.0,11.7,,0,,"partition grid fix; netlist of 43,975 cells"
 neuquen_hje_12_outline,neuquen_hje,b2a353b,place,-51.4,-53.1,5.4,,,,"ideal clocks, func, mbist and tap; shift +700.5"
 neuquen_hje_12_outline,neuquen_hje,b2a353b,eco,20.4,0.0,12.2,,0,,"repairs aim at +20 ps; two ECO rounds"
+neuquen_hje_13_placed,neuquen_hje,e8f5dca,place,16.9,0.0,5.4,,,,"setup repair of failing paths at placement; ideal clocks, func, mbist and tap; shift +696.0"
+neuquen_hje_13_placed,neuquen_hje,b2a353b,final,-75.5,-75.5,11.9,,,,"with the placement repair of e8f5dca alone: scan_in[30] to its first flop untimed in layout sessions; func mode timing"
+neuquen_hje_13_placed,neuquen_hje,e8f5dca,eco,38.5,0.0,11.9,,0,,"scan inputs timed in layout; func at SS, every mode free +22.1; three ECO rounds"
