@@ -289,11 +289,11 @@ copies are a SPEF cut after half of its nets, a netlist with a cell that
 no library has, an SDC that names a missing pin, an abstract without the
 ``scan_en`` pin, and a specification with another SCAN_MODE code.
 
-The read-back was run on the signed layouts of commit cdd1c90 for the
-top and d0ac516 for the partition, and every check passed. The worst
-slacks in functional mode are given in the table below. The other modes
-had no less slack. These figures come from the hand-off views, with the
-partition timed as its Liberty model, and are not sign-off figures.
+The read-back was run on the layouts of the release build of commit
+e8f5dca, and every check passed. The worst slacks in functional mode
+are given in the table below. The other modes had no less slack. These
+figures come from the hand-off views, with the partition timed as its
+Liberty model, and are not sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -305,35 +305,40 @@ partition timed as its Liberty model, and are not sign-off figures.
      - Hold slack (ps)
    * - top
      - SS
-     - 8.1
+     - 38.5
      - 29.0
    * - top
      - TT
-     - 147.4
-     - 14.9
+     - 166.1
+     - 17.9
    * - top
      - FF
-     - 210.8
-     - 7.9
+     - 205.5
+     - 11.9
    * - partition
      - SS
-     - 33.0
-     - 15.1
+     - 43.9
+     - 16.2
    * - partition
      - TT
-     - 86.4
-     - 11.4
+     - 78.9
+     - 10.8
    * - partition
      - FF
-     - 104.7
-     - 9.7
+     - 98.0
+     - 8.7
 
-At the top 232 drivers had no parasitics, and one in the partition.
-Each of them drives no load (unused adder outputs, and 12 repair
-buffers at the top), so the check passes them.
-The top's abstract has 625 signal pins and the partition's 797, each
-equal to the ports of its netlist. Measured figures of the hand-off are
-in the README.
+At the top 224 drivers had no parasitics, and one in the partition.
+Each of them drives no load (unused adder outputs and repair buffers),
+so the check passes them. The top's abstract has 625 signal pins and
+the partition's 797, each equal to the ports of its netlist.
+
+Three parts of the hand-off are not read back. The GDS of each level is
+read only by the sign-off DRC and LVS. The top's abstract does not join
+the wire stub at each pin to the pin, which the partition's abstract
+does for the top's router, so a router at the chip level may see an
+obstruction at the inner end of a pin. The top's Liberty views leave out
+its clock crossing bounds, as section 5.1 gives.
 
 6 Test access
 =============
@@ -343,7 +348,7 @@ specification, section 8.1. Scan needs SCAN_MODE loaded before
 ``scan_en`` is raised. The 32 chains then shift from ``scan_in[i]`` to
 ``scan_out[i]`` on ``clk`` at 10 ns, in the order of the scan chain
 definition file. Each chain holds about 1,060 flops (1,061 or 1,062 in
-the routed layout of commit b2a353b), and a chain inverts when its
+the routed layout of commit e8f5dca), and a chain inverts when its
 length is odd; the file gives each chain's length and inversion.
 
 MBIST needs ``clk`` at speed. On MBIST_RUN the block holds
@@ -368,7 +373,73 @@ pins are on M9 only.
 From the bumps to the cells the IR drop is budgeted at 3% at 1.25 times
 peak power, which is 2.4% at peak. The top takes 1.9% of it and each
 partition 0.5%. The drop in the chip's supply up to the bumps is outside
-this budget. Measured power and IR figures are in the README.
+this budget.
+
+The static drop was computed by the sign-off command's IR check of each
+level, with the power of the final netlist and its parasitics on the
+bench's workload (``+test=workload``, 9,347 ns at the signed period).
+The project's own check then adds the partition's worst drop to the
+top's, rail by rail, and scales the sum by 1.25. The release build of
+commit e8f5dca gave the figures in the table below. They are estimates, because the SRAM models are
+typical only and the macro power is the figure of the design
+specification, section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Power on the workload
+     - VDD drop
+     - VSS drop
+     - Share
+   * - partition
+     - 36.0 mW
+     - 0.19%
+     - 0.26%
+     - 0.5%
+   * - top
+     - 188.6 mW
+     - 1.31%
+     - 1.58%
+     - 1.9%
+   * - both levels added, at 1.25 times
+     -
+     - 1.88%
+     - 2.30%
+     - 3.0%
+
+The map below gives the top's drop on VDD and VSS with the bump array
+over it (``make picture-ir-neuquen_hje`` on the same run).
+
+.. image:: images/neuquen_hje_ir.png
+   :width: 90%
+
+Standard-cell power with the input stalled was compared with full load
+on the routed netlists of both levels, linked flat with their
+parasitics and timed at TT, with the activity of a zero-delay
+simulation of ``tests/idle_power_tb.sv`` on the same netlists. The bench loads a table
+of 1,024 keys and sends 4,096 probe keys. The full-load window is the
+300 cycles after the first 200 pairs (4.000 pairs a cycle), and the
+idle window the 300 cycles that start once the input has been empty and
+the output quiet for 100 cycles, and 100 cycles more have passed. The
+results are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Window
+     - Standard cells
+     - Macros
+   * - full load
+     - 71.730 mW
+     - 67.639 mW
+   * - idle
+     - 0.873 mW
+     - 2.578 mW
+
+Idle standard-cell power is 1.2% of full load, against 15%.
 
 8 Idle behaviour
 ================

@@ -778,7 +778,7 @@ gate at ``scan_out[8p+j]``. The chains are listed in the table below.
      - 34, one before each partition's ``scan_in`` and two where top
        segments change clock branch
 
-The figures are those of the routed layout of commit b2a353b. The
+The figures are those of the routed layout of commit e8f5dca. The
 lockup latches are DLLx1 cells (the ECO may upsize a few). The top
 segments are cut so that the whole chains differ by one flop at most,
 and the flops behind one leaf clock gate follow each other on a chain. The TAP's ``tck`` flops

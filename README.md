@@ -8,7 +8,7 @@ four lookups and four pairs a cycle at the peak. It has an IEEE 1149.1
 TAP, full scan in 32 chains and March C- memory BIST over its 20 SRAM
 macros.
 
-![Routed top level](doc/images/neuquen_hje.png)
+![Routed top level, layout of commit e8f5dca](doc/images/neuquen_hje.png)
 
 The design is described in `doc/`: the interface specification
 (`doc/interface.rst`), the design specification with its floorplan,
@@ -23,63 +23,89 @@ commits move checks or change comments and say why.
 
 ## Status
 
-The table partition is **signed off**: `signoff run
-signoff/table_partition.toml` gave SIGNOFF PASS at commit `61a7457`
-(run record `runs/table_partition_08_signoff.rst`), on the layout made
-at `d0ac516`, which a clean checkout of `eb10bdf` rebuilt exactly (the
-GDS differs only in its header's date). The top
-level is **signed off**: `signoff run signoff/neuquen_hje.toml` gave
-SIGNOFF PASS at commit `cdd1c90` (run record
-`runs/neuquen_hje_11_signoff.rst`), on the layout made at that commit
-with the partition of `d0ac516`. Only the project's own targets stay
-open, in `signoff/pending`: the partition's utilization (56.8% against
-52%) and the die's aspect (1.44:1 against about 4:3). The top's placed
-slack now meets its target (-27.9 ps against -45 ps). Flat setup slack
-across both levels is +8.1 ps at SS, SLVT cells are 18.9% of the top's
-cells against a cap of 25%, and the worst register clock slew at TT is
-54.0 ps against 60.
+Both levels are **signed off** on the specification's outline. One
+`make signoff` from a clean checkout of commit `e8f5dca`, with an empty
+build folder, rebuilt both levels from synthesis to GDS and gave
+SIGNOFF PASS for `table_partition` and for `neuquen_hje`, and every
+project check passed (run record `runs/release_1_0.rst`). It took
+2 hours 14 minutes, from 12:15 to 14:29 UTC, of which the partition's layout, sign-off run and own checks took about 30 minutes. The table partition is 118 x 115.83 um at 52.0%
+utilization, and the die is 312.07 x 241.92 um (1.29:1, within 5% of
+4:3) and 75,495 um2 against the 77,900 um2 goal. `signoff/pending` is
+empty.
 
-The table below gives each target against the measured figure, with the
-commit and run that measured it; a run number names the record of that
-level in `runs/`. Top-level figures are those of the
-layout made at `cdd1c90` (the partition of `d0ac516`) unless a row says
-otherwise.
+Nothing is listed as open against a target. The weaknesses that the
+runs and the design review found, and that no check fails on, are these:
+
+- Mutants that survive the benches, within the bars: at the top the
+  tag-free arbiter's order (the specification sets no order or bound on
+  it), the request-wake term of the dispatch busy signal (it changes
+  power only) and one control mutant whose two inputs carry the same
+  marker; in the partition three mutants of the MBIST engine's last
+  element and start, for which no test has been written. The release
+  record (`runs/release_1_0.rst`) lists them.
+- The top's abstract does not join the wire stub at each pin to the
+  pin, as the partition's does, the GDS of neither level is read back by
+  a consumer other than the sign-off DRC and LVS, and the top's Liberty
+  views carry no bounds for its clock domain crossings (integration
+  notes, section 5).
+- MBIST fault injection covers 8 of the 20 macros, one or more of each
+  kind; the other macros are covered only by the fault-free run.
+- The clock pins of clock gates reach about 82 ps of slew at TT by an
+  estimate on a layout of run 12, against 36 to 42 ps at the registers.
+- The sign-off DRC deck ran on sample windows of the GDS: 36 of the
+  partition's 144 windows and 160 of the top's 800.
+- The register clock slew at TT was estimated on the layout of
+  `24961c6` (run 12) and not measured again on the release layout.
+
+The table below gives each target against the measured figure. Figures
+marked "release" come from that `make signoff` run at `e8f5dca`; a run
+number names the record of that level in `runs/`.
 
 | Target (statement of work) | Table partition | Top (neuquen_hje) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 27 checks (`61a7457`, run 08) | SIGNOFF PASS, 29 checks (`cdd1c90`, run 11) |
-| Core clock 1.1 GHz, setup at SS, every mode | +65.8 ps (run 08) | +17.7 ps at sign-off in func, mbist and tap (run 11); in the flow's extraction +0.7 ps with every mode free, +8.1 ps in func |
-| Hold at FF, every mode | +8.1 ps (run 08) | +11.4 ps at sign-off (run 11) |
-| Placed slack at SS, ideal clocks, no worse than -45 ps | +79.1 ps func and mbist, +4,775 shift, total 0 (`d0ac516` placement, flow timing) | -27.9 ps worst and -1,611.2 ps total in func, mbist and tap, +735.3 ps in shift (`4ae6cd5` placement, run 11); -46.5 ps before the RTL change (run 10) |
-| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes | as the partition; sign-off sdc check passes (run 11) |
-| Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | partition budgets derived from the top: 450 ps of each boundary path for the top | sign-off sdc and clocks checks pass (run 11) |
-| Throughput, lookups and pairs per cycle (at least 3.96) | tested in the top bench | 4.000 and 4.000 (bench workload, sign-off run 11) |
-| First match without contention (at most 22 cycles) | | 19 cycles (bench latency) |
-| SLVT at most 25% of cells | 0.0% (own check) | 18.9% (own check on the routed netlist); the top's layout takes SLVT cells where its repairs need them |
-| Outline about 4:3; partition utilisation 52% | 118 x 106 um; 56.8% of the core (run 08): **missed** by 5 points | die 319.4 x 222.2 um, 1.44:1: **missed** |
-| Top channels no wider than 12 um | | 10.16 um (floorplan check) |
-| Pin edges, macro orientation, layers | floorplan check passes, pins on every second M4 track (`15a9e57`) | floorplan check passes on placement (run 02) |
-| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.35%, VSS 0.45% at peak (run 08) | VDD 1.43%, VSS 1.70% at peak against the 1.9% share (run 11); at 1.25 times with the partition added, VDD 2.22% and VSS 2.69% against 3% (own check) |
-| Idle power at most 15% of full load | | 1.3% (own check on the routed netlist with its parasitics) |
-| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check) | 32 chains, all 32 shift on the routed netlist (own check) |
-| Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,164 at first synthesis (`636b6bd`); 19,160 frozen | 75,553 at first synthesis (`d91b5ac`); 44,367 with the partition view of `d0ac516` (run 11) |
-| Coverage, lines and branches (90%) | 100% and 100% (run 08) | 100% and 100% (run 11) |
-| Mutants (26 of 30, 14 of 20 in control) | 90% (run 08) | 26 of 30 and 19 of 20 (run 11) |
-| Flat timing across the hierarchy | partition alone: +47.0 ps setup at SS, +8.6 ps hold at FF (own check) | +8.1 ps setup at SS in func and tap, +24.4 ps in mbist, +408.5 ps in shift; hold +7.9 ps at FF (own check on the routed levels) |
+| Sign-off verdict | SIGNOFF PASS, 28 checks (release) | SIGNOFF PASS, 29 checks (release) |
+| Core clock 1.1 GHz, setup at SS, every mode | +63.3 ps in func, +64.0 ps in mbist (release) | +47.3 ps in func and tap, +67.0 ps in mbist, +293.5 ps in shift at sign-off (release); in the flow's extraction +38.5 ps in func and tap, +55.6 ps in mbist, +22.1 ps with every mode free (run 13) |
+| Hold at FF, every mode | +8.9 ps (release) | +11.7 ps at sign-off (release) |
+| Placed slack at SS, ideal clocks, no worse than -45 ps | +79.1 ps func and mbist (`d0ac516` placement, flow timing) | +16.9 ps in func, mbist and tap, +696.0 ps in shift, total 0 (`e8f5dca` placement, run 13) |
+| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes (release) | as the partition (release) |
+| Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | budgets from the top: 450 ps of each boundary path for the top, 600 ps of `req_credit` and `rsp_wake` (specification, section 7.2) | sign-off sdc and clocks checks pass (release) |
+| Throughput, lookups and pairs per cycle (at least 3.96) | 4.000 and 4.000 (partition bench, release) | 4.000 and 4.000 (bench workload, release) |
+| First match without contention (at most 22 cycles) | | 19 cycles (bench, release) |
+| SLVT at most 25% of cells | 0.0% (own check, release) | 16.3% of the logic cells (own check on the routed netlist, release) |
+| Outline about 4:3; partition utilisation 52% | 118 x 115.83 um, 13,668 um2; 52.0% of the core (release) | die 312.07 x 241.92 um, 1.29:1, 75,495 um2 against the 77,900 um2 goal (release) |
+| Top channels no wider than 12 um | | 10.12 um (floorplan check, release) |
+| Pin edges, macro orientation, layers | floorplan check passes (release) | floorplan check passes (release) |
+| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.19%, VSS 0.26% at peak (release) | VDD 1.31%, VSS 1.58% at peak against the 1.9% share (release); at 1.25 times with the partition added, VDD 1.88% and VSS 2.30% against 3% (own check, release). Estimates: the SRAM models are typical only |
+| Idle power at most 15% of full load | | 1.2%: 0.873 mW idle against 71.730 mW of standard-cell power at full load (own check on the routed netlists with their parasitics, release) |
+| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check, release) | 32 chains of 1,061 or 1,062, all 32 shift on the routed netlists (own check, release) |
+| MBIST on all 20 macros, through the TAP | | 6 of 6 runs on the routed netlists: fault-free, and one fault in a bank, a context memory, an output buffer bank, a coupling fault and bank 0 of every partition (own check, release) |
+| TAP: IDCODE, BYPASS, SCAN_MODE, MBIST_RUN | | 28 of 28 results on the routed netlists (own check, release) |
+| Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,208 synthesized (release) | 43,967 synthesized with the partition view (release) |
+| Coverage, lines and branches (90%) | 100% and 100% (release) | 100% and 100% (release) |
+| Mutants (26 of 30, 14 of 20 in control) | 27 of 30 and 20 of 20 (release) | 28 of 30 and 19 of 20 (release) |
+| Flat timing across the hierarchy | partition alone: +43.3 ps setup at SS in func, +44.2 ps in mbist, +9.3 ps hold at FF (own check, release) | +38.5 ps setup at SS in func and tap, +53.1 ps in mbist, +313.4 ps in shift; hold +9.6 ps at FF (own check on the routed levels, release) |
+| Port register clock spread | 15.8 ps, 12.2 ps from the mean (own check, release) | 34.4 ps, 20.5 ps from the mean against 45.5 ps (own check, release) |
 
 WAYS is 4: the partition's first synthesis gave 19,164 cells against
 the 24,000 estimate, and only 4 ways give the 20 macros of the plan.
 The top's first synthesis was 4.4 times its estimate; synthesis clock
 gating of register enables and two rounds of area work on the front end
-and the emitter brought it to 44,061 cells, which sizes the spine.
+and the emitter brought it to about 44,000 cells, which sizes the spine.
 
 ## Building
 
 The flow needs the machine's installed tools: the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD
-and OpenSTA, KLayout, Verilator, Python 3, and the sign-off command
-`signoff`, whose verdict is the project's sign-off. The ASAP7 platform is
-read from `$FLOW_HOME/platforms/asap7`.
+simulation and equivalence tools named in `tools/README.rst`, with the
+step that each one runs and its version, OpenROAD and OpenSTA, KLayout,
+Verilator, Python 3, and the sign-off command `signoff`, whose verdict
+is the project's sign-off. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
+
+Every result is rebuilt from the committed files. To rebuild and sign
+off both levels, clone the repository, point `build/` at an empty
+folder (it may be a link to a folder elsewhere) and run `make signoff`.
+A stage is redone when the content of its inputs changes, not their
+dates.
 
 | Command | What it does |
 |---|---|
@@ -89,5 +115,8 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make place-neuquen_hje` | top synthesis, floorplan, scan, placement |
 | `make layout-neuquen_hje` | top to routed GDS and hand-off views |
 | `make signoff` | every level from synthesis to GDS, the sign-off runs and the project's own checks |
-
-`build/` holds all results; it may be a link to a folder elsewhere.
+| `make handoff` | the hand-off views of both levels (integration notes, section 5) |
+| `make handoff-readback` | the hand-off views read back by timing and abstract sessions |
+| `make sim-scan-netlist`, `sim-mbist-netlist`, `sim-tap-netlist` | scan, MBIST and TAP simulations of the routed netlists |
+| `make picture-ir-neuquen_hje` | the top's IR drop map with its bump array |
+| `make picture-routed-neuquen_hje`, `picture-table_partition` | the layout pictures in `doc/images` |
