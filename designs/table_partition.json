@@ -62,9 +62,9 @@
       "+test=stalls +seed=1",
       "+test=resets",
       "+test=tap",
-      "+test=mbist_fault +ram_fault=u_partition_1.u_bank_3 +ram_couple=u_bank_2",
-      "+test=mbist_fault +ram_fault=u_context_0 +ram_couple=u_context_1",
-      "+test=mbist_fault +ram_fault=u_outbuf_1 +ram_couple=u_outbuf_0",
+      "+test=mbist_fault +ram_fault=u_partition_1.u_bank_3 +ram_couple=u_bank_2 +ram_rise=u_partition_0.u_bank_1",
+      "+test=mbist_fault +ram_fault=u_context_0 +ram_couple=u_context_1 +ram_rise=u_outbuf_0",
+      "+test=mbist_fault +ram_fault=u_outbuf_1 +ram_couple=u_outbuf_0 +ram_rise=u_context_0",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

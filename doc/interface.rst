@@ -334,7 +334,9 @@ buffer), then puts all 20 memories under BIST control and runs March C-
 on them at the ``clk`` rate, all engines in parallel. The data register
 captures the done bit and one fail flag per memory, so the run is polled
 while MBIST_RUN stays the instruction. A run takes about 2,600 ``clk``
-cycles.
+cycles. With nothing in flight when MBIST_RUN is loaded, the done bit
+is clear for 2,000 ``clk`` cycles after the Update-IR and set from
+2,900 ``clk`` cycles and two ``tck`` periods after it.
 
 +------------+--------------------------------------------------+
 | Fail bit   | Memory                                           |

@@ -811,7 +811,7 @@ is raised two cycles after the last fail flag can change, so a capture
 never shows done with a fail flag missing. The fail flags map to the
 memories as given in the interface specification, section 8.3.
 
-The memory models hold two faults for the testbench, each chosen by a
+The memory models hold three faults for the testbench, each chosen by a
 plusarg whose TOKEN is an instance path such as ``u_partition_2.u_bank_1``
 or ``u_outbuf_1``. A model takes the fault when its own path contains the
 parts of TOKEN in order, compared in letters and digits only and ignoring
@@ -825,12 +825,19 @@ given in the table below.
 +-----------------------+---------------------------------------------+
 | ``+ram_couple=TOKEN`` | every write to word 40 also writes word 20  |
 +-----------------------+---------------------------------------------+
+| ``+ram_rise=TOKEN``   | a write that raises word 20 from all zeros  |
+|                       | sets word 40 to all ones                    |
++-----------------------+---------------------------------------------+
 
-Only the descending elements find the coupling fault. They write word 40
-before they read word 20, so that read finds the inverse of the value it
-expects. The ascending elements read and rewrite word 20 before they
-reach word 40, and the later write gives word 20 the value it already
-holds.
+Only the descending elements find the first coupling fault. They write
+word 40 before they read word 20, so that read finds the inverse of the
+value it expects. The ascending elements read and rewrite word 20
+before they reach word 40, and the later write gives word 20 the value
+it already holds. Only the first ascending element (read 0, write 1)
+finds the second fault. It raises word 20 before it reads zeros at word
+40. The descending element that reads 0 and writes 1 raises word 20
+only after it has passed word 40, and the later elements find word 40
+holding ones where they expect ones or overwrite it first.
 
 9 Floorplan
 ===========

@@ -28,6 +28,8 @@ module fakeram_256x64 (
         memory[addr_in] <= wd_in;
       if (we_in && coupled && addr_in == AGGRESSOR_WORD)
         memory[VICTIM_WORD] <= wd_in;
+      if (we_in && rise_coupled && addr_in == RISE_WORD && memory[RISE_WORD] == 0 && wd_in != 0)
+        memory[RISE_VICTIM] <= {DATA_BITS{1'b1}};
     end
   end
 

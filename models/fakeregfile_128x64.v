@@ -29,6 +29,8 @@ module fakeregfile_128x64 (
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     if (wen_in && coupled && waddr_in == AGGRESSOR_WORD)
       memory[VICTIM_WORD] <= (memory[VICTIM_WORD] & ~wmask_in) | (wdata_in & wmask_in);
+    if (wen_in && rise_coupled && waddr_in == RISE_WORD && memory[RISE_WORD] == 0 && (wdata_in & wmask_in) != 0)
+      memory[RISE_VICTIM] <= {DATA_BITS{1'b1}};
   end
 
   // ---------------------------------------------------------------- read port

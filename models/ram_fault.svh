@@ -5,15 +5,20 @@
 // ---------------------------------------------------------------- fault words
 // +ram_fault=TOKEN makes bit 7 of word 3 read as 1. +ram_couple=TOKEN
 // makes every write to word 40 write word 20 as well, a coupling fault
-// that only the descending March elements find. The including model
-// defines ADDRESS_BITS and DATA_BITS.
+// that only the descending March elements find. +ram_rise=TOKEN makes a
+// write that raises word 20 from all zeros set word 40 to all ones, a
+// coupling fault that only the first ascending read of zeros finds. The
+// including model defines ADDRESS_BITS and DATA_BITS.
 localparam [ADDRESS_BITS-1:0] STUCK_WORD     = 3;
 localparam [DATA_BITS-1:0]    STUCK_MASK     = 'h80;
 localparam [ADDRESS_BITS-1:0] AGGRESSOR_WORD = 40;
 localparam [ADDRESS_BITS-1:0] VICTIM_WORD    = 20;
+localparam [ADDRESS_BITS-1:0] RISE_WORD      = 20;
+localparam [ADDRESS_BITS-1:0] RISE_VICTIM    = 40;
 
 reg stuck_cell;
 reg coupled;
+reg rise_coupled;
 
 // ---------------------------------------------------------------- token match
 // A model is chosen when every dot-separated part of TOKEN occurs, in
@@ -83,8 +88,9 @@ endfunction
 
 // ---------------------------------------------------------------- fault selection
 initial begin
-  stuck_cell  = 1'b0;
-  coupled     = 1'b0;
+  stuck_cell   = 1'b0;
+  coupled      = 1'b0;
+  rise_coupled = 1'b0;
   fault_token = 0;
   own_path    = 0;
   $sformat(own_path, "%m");
@@ -103,4 +109,7 @@ initial begin
   fault_token = 0;
   if ($value$plusargs("ram_couple=%s", fault_token))
     coupled = token_matches(fault_token);
+  fault_token = 0;
+  if ($value$plusargs("ram_rise=%s", fault_token))
+    rise_coupled = token_matches(fault_token);
 end

@@ -22,6 +22,8 @@ module neuquen_hje_tb;
 
   localparam int          MATCH_GOAL   = 22;
   localparam int          MBIST_BITS   = 21;
+  localparam int          MBIST_CLEAR  = 1700;
+  localparam int          MBIST_CYCLES = 2900;
   localparam int          MAX_FAILURES = 30;
 
   localparam logic        RST_N_START  = 1'b0;
@@ -713,8 +715,10 @@ module neuquen_hje_tb;
     bit          done;
     logic [19:0] fail_bits;
     int          polls;
+    longint      issued;
 
     tap_ir(IR_MBIST_RUN);
+    issued = cycle;
     wait_cycles(40);
     input_must_stall = 1;
 
@@ -722,6 +726,25 @@ module neuquen_hje_tb;
     if (done !== 1'b0)
       fail("MBIST done at the first poll");
     polls = 0;
+
+    // With nothing in flight the run length is fixed. A poll captures
+    // two and a half to three and a half tck periods after it starts, so
+    // done must still be clear at the first capture below and set at the
+    // second.
+    if (!traffic) begin
+      while (cycle < issued + MBIST_CLEAR)
+        @(posedge clk);
+      mbist_poll(done, fail_bits);
+      polls++;
+      if (done !== 1'b0)
+        fail($sformatf("MBIST done less than %0d cycles and four tck periods after the instruction", MBIST_CLEAR));
+      while (cycle < issued + MBIST_CYCLES)
+        @(posedge clk);
+      mbist_poll(done, fail_bits);
+      polls++;
+      if (done !== 1'b1)
+        fail($sformatf("MBIST not done %0d cycles and two tck periods after the instruction", MBIST_CYCLES));
+    end
     while (!done && polls < 12) begin
       wait_cycles(400);
       mbist_poll(done, fail_bits);
@@ -1629,18 +1652,20 @@ module neuquen_hje_tb;
     return bits;
   endfunction
 
-  // A stuck cell (+ram_fault) and a coupling fault (+ram_couple) may be
-  // given together, in different memories.
+  // A stuck cell (+ram_fault) and two coupling faults (+ram_couple,
+  // +ram_rise) may be given together, in different memories.
   task automatic test_mbist_fault();
     string       token;
     logic [19:0] stuck;
     logic [19:0] coupled;
+    logic [19:0] rising;
     logic [19:0] expected;
 
     watchdog_limit = 40000;
     tck_run = 1;
     stuck   = '0;
     coupled = '0;
+    rising  = '0;
     if ($value$plusargs("ram_fault=%s", token)) begin
       stuck = fault_bits(token);
       if (stuck == '0)
@@ -1651,12 +1676,18 @@ module neuquen_hje_tb;
       if (coupled == '0)
         fail($sformatf("no memory for +ram_couple=%s", token));
     end
-    expected = stuck | coupled;
+    if ($value$plusargs("ram_rise=%s", token)) begin
+      rising = fault_bits(token);
+      if (rising == '0)
+        fail($sformatf("no memory for +ram_rise=%s", token));
+    end
+    expected = stuck | coupled | rising;
     if (expected == '0) begin
-      fail("+ram_fault=TOKEN or +ram_couple=TOKEN is missing");
+      fail("+ram_fault=TOKEN, +ram_couple=TOKEN or +ram_rise=TOKEN is missing");
       return;
     end
-    $display("stuck cells %h, coupled words %h: expecting fail flags %h", stuck, coupled, expected);
+    $display("stuck cells %h, coupled words %h, rising couplings %h: expecting fail flags %h",
+             stuck, coupled, rising, expected);
     mbist_run(expected, 0);
   endtask
 
