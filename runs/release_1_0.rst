@@ -212,13 +212,53 @@ survivors are listed below.
    * - partition 19, 20, 24
      - the MBIST engine's last-element compare, single-operation term
        and start condition of the fail flag
-     - not caught by the partition bench; no test has been written for
-       them
+     - not caught by the partition bench of the release; commit
+       ``4652912``, after the release, catches 19 and 20, and 24 stays
+       because every run starts after a core reset (run record
+       table_partition 10)
+
+The release run
+===============
+
+Release 1.0 is commit ``e53bc26``, which adds the records of the run
+above to ``e8f5dca``. A second clone, of ``e53bc26``, with ``build`` a
+link to an empty folder, ran::
+
+    make signoff SIGNOFF_FLAGS='--release'
+
+from 14:31:35 UTC to 16:53:02 UTC (2 hours 21 minutes). The CI run of commit
+``4652912`` ran beside it from 15:45 to 16:06, and sign-off runs limited
+to design, bench, coverage and mutants from 15:06 to 15:41. The sign-off
+verdicts under the release bars read::
+
+    SIGNOFF PASS table_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS neuquen_hje: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks of table_partition: 9 passed, 0 failed
+    own checks of neuquen_hje: 20 passed, 0 failed
+    signoff: 6 steps passed, 0 failed
+
+The record check compared the run's main figures with
+``runs/signoff.csv`` as committed from the first run, 18 figures of the
+partition and 19 of the top, and every one was within its tolerance.
+Both levels' final DEF files are byte for byte those of the first run,
+and the top's sign-off setup and hold slack (+47.3 and +11.7 ps), IR
+drop (1.578%) and mutant scores are the same.
+
+After the release
+=================
+
+Commit ``4652912`` adds a run-length window and a rising coupling fault
+to the MBIST tests of the bench (run record table_partition 10). It
+changes the bench, the memory models and their specification, and no
+RTL, constraint or flow file. Sign-off runs limited to design, bench,
+coverage and mutants passed on it at both levels, and CI passed in 20
+minutes. The whole sign-off, with its gate-level runs of the new bench,
+was not repeated on it.
 
 Not run
 =======
 
-``signoff run --release`` was not part of this run. The benches
+The benches
 generate their own stimuli, so the project has no test input files in
 ``tests/cases`` or ``tests/fixtures``. The register clock slew at TT
 was not measured on this layout.

@@ -70,3 +70,5 @@ neuquen_hje_13_placed,neuquen_hje,b2a353b,final,-75.5,-75.5,11.9,,,,"with the pl
 neuquen_hje_13_placed,neuquen_hje,e8f5dca,eco,38.5,0.0,11.9,,0,,"scan inputs timed in layout; func at SS, every mode free +22.1; three ECO rounds"
 release_1_0,table_partition,e8f5dca,signoff,63.3,0.0,8.9,,0,13668,"clean make signoff from an empty build folder; SIGNOFF PASS, 28 checks"
 release_1_0,neuquen_hje,e8f5dca,signoff,47.3,0.0,11.7,,0,75495,"clean make signoff from an empty build folder; SIGNOFF PASS, 29 checks"
+release_1_0,table_partition,e53bc26,signoff,63.3,0.0,8.9,,0,13668,"clean make signoff with the release bars; SIGNOFF PASS, 29 checks"
+release_1_0,neuquen_hje,e53bc26,signoff,47.3,0.0,11.7,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks"

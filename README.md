@@ -21,17 +21,38 @@ length tests one stage earlier, in the key decoder, for the top's placed
 slack (run record `runs/neuquen_hje_11_signoff.rst`); other later RTL
 commits move checks or change comments and say why.
 
+## Release 1.0
+
+Release 1.0 is commit `e53bc26`. It holds the design files of commit
+`e8f5dca`, which the clean `make signoff` below signed off, and the
+records of that run. A second clean `make signoff`, from an empty build
+folder at `e53bc26` with the release bars (`SIGNOFF_FLAGS='--release'`),
+gave SIGNOFF PASS at both levels, 29 and 30 checks, with the record
+check holding every figure within its tolerance of `runs/signoff.csv`,
+and every project check passed (9 and 20). Both levels' final DEF files
+equal those of the first clean run. It took 2 hours 21 minutes. Nothing
+is open at the release.
+
+Commit `4652912`, after the release, adds MBIST tests to the bench and
+a fault to the memory models (run record
+`runs/table_partition_10_mbist_bench.rst`). On it, sign-off runs
+limited to design, bench, coverage and mutants passed at both levels,
+and CI passed; the whole sign-off, with the gate-level runs of the new
+bench, was not repeated on it. The RTL, constraints and flow are those
+of the release.
+
 ## Status
 
 Both levels are **signed off** on the specification's outline. One
 `make signoff` from a clean checkout of commit `e8f5dca`, with an empty
 build folder, rebuilt both levels from synthesis to GDS and gave
 SIGNOFF PASS for `table_partition` and for `neuquen_hje`, and every
-project check passed (run record `runs/release_1_0.rst`). It took
-2 hours 14 minutes, from 12:15 to 14:29 UTC, of which the partition's layout, sign-off run and own checks took about 30 minutes. The table partition is 118 x 115.83 um at 52.0%
-utilization, and the die is 312.07 x 241.92 um (1.29:1, within 5% of
-4:3) and 75,495 um2 against the 77,900 um2 goal. `signoff/pending` is
-empty.
+project check passed (run record `runs/release_1_0.rst`). It took 2
+hours 14 minutes, of which the partition's layout, sign-off run and own
+checks took about 30 minutes. The table partition is 118 x 115.83 um at
+52.0% utilization, and the die is 312.07 x 241.92 um (1.29:1, within 5%
+of 4:3) and 75,495 um2 against the 77,900 um2 goal. `signoff/pending`
+is empty.
 
 Nothing is listed as open against a target. The weaknesses that the
 runs and the design review found, and that no check fails on, are these:
@@ -40,9 +61,10 @@ runs and the design review found, and that no check fails on, are these:
   tag-free arbiter's order (the specification sets no order or bound on
   it), the request-wake term of the dispatch busy signal (it changes
   power only) and one control mutant whose two inputs carry the same
-  marker; in the partition three mutants of the MBIST engine's last
-  element and start, for which no test has been written. The release
-  record (`runs/release_1_0.rst`) lists them.
+  marker; in the partition the start condition that clears the MBIST
+  fail flags, which the core reset before every run clears as well. The
+  release record (`runs/release_1_0.rst`) and run record
+  `runs/table_partition_10_mbist_bench.rst` give the reasons.
 - The top's abstract does not join the wire stub at each pin to the
   pin, as the partition's does, the GDS of neither level is read back by
   a consumer other than the sign-off DRC and LVS, and the top's Liberty
@@ -66,23 +88,23 @@ number names the record of that level in `runs/`.
 | Sign-off verdict | SIGNOFF PASS, 28 checks (release) | SIGNOFF PASS, 29 checks (release) |
 | Core clock 1.1 GHz, setup at SS, every mode | +63.3 ps in func, +64.0 ps in mbist (release) | +47.3 ps in func and tap, +67.0 ps in mbist, +293.5 ps in shift at sign-off (release); in the flow's extraction +38.5 ps in func and tap, +55.6 ps in mbist, +22.1 ps with every mode free (run 13) |
 | Hold at FF, every mode | +8.9 ps (release) | +11.7 ps at sign-off (release) |
-| Placed slack at SS, ideal clocks, no worse than -45 ps | +79.1 ps func and mbist (`d0ac516` placement, flow timing) | +16.9 ps in func, mbist and tap, +696.0 ps in shift, total 0 (`e8f5dca` placement, run 13) |
+| Placed slack at SS, ideal clocks, no worse than -45 ps | +89.5 ps in func and mbist, +4,793.1 ps in shift, total 0 (`e8f5dca` placement of a development build, flow timing of `make place-table_partition`) | +16.9 ps in func, mbist and tap, +696.0 ps in shift, total 0 (`e8f5dca` placement, run 13) |
 | Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes (release) | as the partition (release) |
 | Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | budgets from the top: 450 ps of each boundary path for the top, 600 ps of `req_credit` and `rsp_wake` (specification, section 7.2) | sign-off sdc and clocks checks pass (release) |
-| Throughput, lookups and pairs per cycle (at least 3.96) | 4.000 and 4.000 (partition bench, release) | 4.000 and 4.000 (bench workload, release) |
+| Throughput, lookups and pairs per cycle (at least 3.96) | measured at the top | 4.000 and 4.000 (bench workload, release) |
 | First match without contention (at most 22 cycles) | | 19 cycles (bench, release) |
 | SLVT at most 25% of cells | 0.0% (own check, release) | 16.3% of the logic cells (own check on the routed netlist, release) |
 | Outline about 4:3; partition utilisation 52% | 118 x 115.83 um, 13,668 um2; 52.0% of the core (release) | die 312.07 x 241.92 um, 1.29:1, 75,495 um2 against the 77,900 um2 goal (release) |
 | Top channels no wider than 12 um | | 10.12 um (floorplan check, release) |
 | Pin edges, macro orientation, layers | floorplan check passes (release) | floorplan check passes (release) |
-| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.19%, VSS 0.26% at peak (release) | VDD 1.31%, VSS 1.58% at peak against the 1.9% share (release); at 1.25 times with the partition added, VDD 1.88% and VSS 2.30% against 3% (own check, release). Estimates: the SRAM models are typical only |
+| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.19%, VSS 0.26% on the bench workload at the peak rate (release) | VDD 1.31%, VSS 1.58% on the bench workload at the peak rate, against the 1.9% share (release); at 1.25 times with the partition added, VDD 1.88% and VSS 2.30% against 3% (own check, release). Estimates: the SRAM models are typical only |
 | Idle power at most 15% of full load | | 1.2%: 0.873 mW idle against 71.730 mW of standard-cell power at full load (own check on the routed netlists with their parasitics, release) |
 | Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check, release) | 32 chains of 1,061 or 1,062, all 32 shift on the routed netlists (own check, release) |
 | MBIST on all 20 macros, through the TAP | | 6 of 6 runs on the routed netlists: fault-free, and one fault in a bank, a context memory, an output buffer bank, a coupling fault and bank 0 of every partition (own check, release) |
 | TAP: IDCODE, BYPASS, SCAN_MODE, MBIST_RUN | | 28 of 28 results on the routed netlists (own check, release) |
 | Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,208 synthesized (release) | 43,967 synthesized with the partition view (release) |
 | Coverage, lines and branches (90%) | 100% and 100% (release) | 100% and 100% (release) |
-| Mutants (26 of 30, 14 of 20 in control) | 27 of 30 and 20 of 20 (release) | 28 of 30 and 19 of 20 (release) |
+| Mutants (26 of 30, 14 of 20 in control) | 27 of 30 and 20 of 20 (release); 29 of 30 and 20 of 20 with the MBIST tests of `4652912` (table_partition 10) | 28 of 30 and 19 of 20 (release, and at `4652912`) |
 | Flat timing across the hierarchy | partition alone: +43.3 ps setup at SS in func, +44.2 ps in mbist, +9.3 ps hold at FF (own check, release) | +38.5 ps setup at SS in func and tap, +53.1 ps in mbist, +313.4 ps in shift; hold +9.6 ps at FF (own check on the routed levels, release) |
 | Port register clock spread | 15.8 ps, 12.2 ps from the mean (own check, release) | 34.4 ps, 20.5 ps from the mean against 45.5 ps (own check, release) |
 
