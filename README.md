@@ -70,8 +70,9 @@ runs and the design review found, and that no check fails on, are these:
   a consumer other than the sign-off DRC and LVS, and the top's Liberty
   views carry no bounds for its clock domain crossings (integration
   notes, section 5).
-- MBIST fault injection covers 8 of the 20 macros, one or more of each
-  kind; the other macros are covered only by the fault-free run.
+- The final-netlist MBIST simulations inject faults in 8 of the 20
+  macros, one or more of each kind; the other macros are covered there
+  only by the fault-free run.
 - The clock pins of clock gates reach about 82 ps of slew at TT by an
   estimate on a layout of run 12, against 36 to 42 ps at the registers.
 - The sign-off DRC deck ran on sample windows of the GDS: 36 of the
