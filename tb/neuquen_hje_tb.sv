@@ -710,6 +710,14 @@ module neuquen_hje_tb;
     fail_bits = value[20:1];
   endtask
 
+  // poll whose capture falls at least two and a half tck periods after
+  // the given cycle
+  task automatic mbist_poll_from(longint from, output bit done, output logic [19:0] fail_bits);
+    while (cycle < from)
+      @(posedge clk);
+    mbist_poll(done, fail_bits);
+  endtask
+
   // MBIST run through the TAP
   task automatic mbist_run(logic [19:0] expected_fail, bit traffic);
     bit          done;
@@ -732,15 +740,11 @@ module neuquen_hje_tb;
     // done must still be clear at the first capture below and set at the
     // second.
     if (!traffic) begin
-      while (cycle < issued + MBIST_CLEAR)
-        @(posedge clk);
-      mbist_poll(done, fail_bits);
+      mbist_poll_from(issued + MBIST_CLEAR, done, fail_bits);
       polls++;
       if (done !== 1'b0)
         fail($sformatf("MBIST done less than %0d cycles and four tck periods after the instruction", MBIST_CLEAR));
-      while (cycle < issued + MBIST_CYCLES)
-        @(posedge clk);
-      mbist_poll(done, fail_bits);
+      mbist_poll_from(issued + MBIST_CYCLES, done, fail_bits);
       polls++;
       if (done !== 1'b1)
         fail($sformatf("MBIST not done %0d cycles and two tck periods after the instruction", MBIST_CYCLES));
@@ -1652,10 +1656,23 @@ module neuquen_hje_tb;
     return bits;
   endfunction
 
+  // memories that a fault plusarg selects; one named but matching no
+  // memory fails the test
+  function automatic logic [19:0] fault_plusarg(string name);
+    string       token;
+    logic [19:0] bits;
+    bits = '0;
+    if ($value$plusargs({name, "=%s"}, token)) begin
+      bits = fault_bits(token);
+      if (bits == '0)
+        fail($sformatf("no memory for +%s=%s", name, token));
+    end
+    return bits;
+  endfunction
+
   // A stuck cell (+ram_fault) and two coupling faults (+ram_couple,
   // +ram_rise) may be given together, in different memories.
   task automatic test_mbist_fault();
-    string       token;
     logic [19:0] stuck;
     logic [19:0] coupled;
     logic [19:0] rising;
@@ -1663,24 +1680,9 @@ module neuquen_hje_tb;
 
     watchdog_limit = 40000;
     tck_run = 1;
-    stuck   = '0;
-    coupled = '0;
-    rising  = '0;
-    if ($value$plusargs("ram_fault=%s", token)) begin
-      stuck = fault_bits(token);
-      if (stuck == '0)
-        fail($sformatf("no memory for +ram_fault=%s", token));
-    end
-    if ($value$plusargs("ram_couple=%s", token)) begin
-      coupled = fault_bits(token);
-      if (coupled == '0)
-        fail($sformatf("no memory for +ram_couple=%s", token));
-    end
-    if ($value$plusargs("ram_rise=%s", token)) begin
-      rising = fault_bits(token);
-      if (rising == '0)
-        fail($sformatf("no memory for +ram_rise=%s", token));
-    end
+    stuck   = fault_plusarg("ram_fault");
+    coupled = fault_plusarg("ram_couple");
+    rising  = fault_plusarg("ram_rise");
     expected = stuck | coupled | rising;
     if (expected == '0) begin
       fail("+ram_fault=TOKEN, +ram_couple=TOKEN or +ram_rise=TOKEN is missing");
