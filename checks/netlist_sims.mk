@@ -43,26 +43,41 @@ sim-scan-netlist-fault: $(CELL_MODELS) $(TOP_NETLIST)
 	test $$(grep -c "^FAIL chain" $(SIMS_OUT)/faults/scan.txt) -eq 1
 
 # ---------------------------------------------------------------- MBIST
-# One run without a fault and one with a stuck bit in a single macro of
-# each kind. Two more runs take a coupling fault, which only the
-# descending March elements find, and bank 0 of every partition. The
-# expected flags follow the fail bit map in section 8.3 of the interface
-# specification (bit 4p + w for bank w of partition p, 16 and 17 for the
-# context memories, 18 and 19 for the output buffer banks).
-MBIST_CASES = clean bank context outbuf coupled banks_0
+# One run without a fault, and one run for each of the 20 macros with a
+# stuck bit in that macro alone. Three more runs take a coupling fault
+# that only the descending March elements find, a rising coupling fault
+# that only the first ascending read finds, and bank 0 of every
+# partition at once. The expected flags follow the fail bit map in
+# section 8.3 of the interface specification: bit 4p + w for bank w of
+# partition p, 16 and 17 for the context memories, 18 and 19 for the
+# output buffer banks. Each entry is case:fault:flags.
+MBIST_MACRO_CASES = \
+  bank_0_0:u_partition_0.u_bank_0:00001 bank_0_1:u_partition_0.u_bank_1:00002 \
+  bank_0_2:u_partition_0.u_bank_2:00004 bank_0_3:u_partition_0.u_bank_3:00008 \
+  bank_1_0:u_partition_1.u_bank_0:00010 bank_1_1:u_partition_1.u_bank_1:00020 \
+  bank_1_2:u_partition_1.u_bank_2:00040 bank_1_3:u_partition_1.u_bank_3:00080 \
+  bank_2_0:u_partition_2.u_bank_0:00100 bank_2_1:u_partition_2.u_bank_1:00200 \
+  bank_2_2:u_partition_2.u_bank_2:00400 bank_2_3:u_partition_2.u_bank_3:00800 \
+  bank_3_0:u_partition_3.u_bank_0:01000 bank_3_1:u_partition_3.u_bank_1:02000 \
+  bank_3_2:u_partition_3.u_bank_2:04000 bank_3_3:u_partition_3.u_bank_3:08000 \
+  context_0:u_context_0:10000 context_1:u_context_1:20000 \
+  outbuf_0:u_outbuf_0:40000 outbuf_1:u_outbuf_1:80000
+
+case_field = $(word $(2),$(subst :, ,$(1)))
+$(foreach entry,$(MBIST_MACRO_CASES), \
+  $(eval MBIST_FAULT_$(call case_field,$(entry),1)  = +ram_fault=$(call case_field,$(entry),2)) \
+  $(eval MBIST_EXPECT_$(call case_field,$(entry),1) = $(call case_field,$(entry),3)))
+
+MBIST_CASES = clean $(foreach entry,$(MBIST_MACRO_CASES),$(call case_field,$(entry),1)) coupled rise banks_0
 
 MBIST_FAULT_clean    =
-MBIST_FAULT_bank     = +ram_fault=u_partition_2.u_bank_1
-MBIST_FAULT_context  = +ram_fault=u_context_1
-MBIST_FAULT_outbuf   = +ram_fault=u_outbuf_0
 MBIST_FAULT_coupled  = +ram_couple=u_partition_1.u_bank_3
+MBIST_FAULT_rise     = +ram_rise=u_context_0
 MBIST_FAULT_banks_0  = +ram_fault=u_bank_0
 
 MBIST_EXPECT_clean   = 00000
-MBIST_EXPECT_bank    = 00200
-MBIST_EXPECT_context = 20000
-MBIST_EXPECT_outbuf  = 40000
 MBIST_EXPECT_coupled = 00080
+MBIST_EXPECT_rise    = 10000
 MBIST_EXPECT_banks_0 = 01111
 
 MBIST_RESULTS = ready_after_reset capture_ir_mbist_run mbist_busy mbist_done mbist_fail_flags \
@@ -86,12 +101,12 @@ sim-mbist-netlist: $(CELL_MODELS) $(TOP_NETLIST)
 	  "$$passed/$(words $(MBIST_CASES))_runs"; \
 	test $$passed -eq $(words $(MBIST_CASES))
 
-# The fault of the bank run with the fail bit of its neighbour (bank 2
+# The fault of run bank_2_1 with the fail bit of its neighbour (bank 2
 # of the same partition) expected must fail on the flags alone.
 sim-mbist-netlist-fault: $(CELL_MODELS) $(TOP_NETLIST)
 	@mkdir -p $(SIMS_OUT)/faults
 	! $(SIM_BENCH) mbist_fault --bench mbist_top_tb --work $(SIMS_OUT)/mbist_fault --require "$(MBIST_RESULTS)" \
-	  --plusarg +expect_fail=00400 --plusarg $(MBIST_FAULT_bank) $(SIM_NETLISTS) tests/mbist_top_tb.sv \
+	  --plusarg +expect_fail=00400 --plusarg $(MBIST_FAULT_bank_2_1) $(SIM_NETLISTS) tests/mbist_top_tb.sv \
 	  | tee $(SIMS_OUT)/faults/mbist.txt
 	grep -q "^FAIL mbist_fail_flags .*flags 00200, expected 00400" $(SIMS_OUT)/faults/mbist.txt
 	test $$(grep -c "^FAIL" $(SIMS_OUT)/faults/mbist.txt) -eq 1
