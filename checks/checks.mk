@@ -154,6 +154,22 @@ check-port-clock-fault:
 	! SKEW_LIMIT_PS=1 $(PORT_CLOCK_table_partition) $(LAYOUT) checks/port_clock.tcl > $(CHECKS_OUT)/faults/port_clock.txt 2>&1
 	grep "^CHECK FAIL port_clock" $(CHECKS_OUT)/faults/port_clock.txt
 
+# ---------------------------------------------------------------- clock gate slew
+# A report of the clock gates' CLK pins at TT, on each level's TT
+# parasitics and the partition's TT view (sign-off judges the registers').
+GATE_SLEW_table_partition = LEVEL=table_partition DEF=$(BUILD)/table_partition/final.def \
+                            SPEF=$(BUILD)/table_partition/views/table_partition_tt.spef
+GATE_SLEW_neuquen_hje     = LEVEL=neuquen_hje DEF=$(BUILD)/neuquen_hje/final.def \
+                            SPEF=$(BUILD)/neuquen_hje/views/neuquen_hje_tt.spef \
+                            PARTITION_LEF=$(BUILD)/table_partition/views/table_partition.lef \
+                            PARTITION_LIB=$(BUILD)/table_partition/views/table_partition_tt.lib
+
+report-gate-clock-slew-%:
+	@mkdir -p $(CHECKS_OUT)
+	@$(GATE_SLEW_$*) $(LAYOUT) checks/gate_clock_slew.tcl > $(CHECKS_OUT)/gate_clock_slew_$*.log 2>&1; status=$$?; \
+	  grep -E "^(error|gate|REPORT)" $(CHECKS_OUT)/gate_clock_slew_$*.log; \
+	  exit $$status
+
 # ---------------------------------------------------------------- idle power
 POWER_OUT = $(CHECKS_OUT)/power
 
@@ -213,16 +229,17 @@ check-aspect-fault:
 	grep -q "^FAIL aspect" $(CHECKS_OUT)/faults/wide_die.txt
 
 # The top's checks read the cells of the top's own flavours.
-check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-idle-power-fault $(POWER_OUT)/sim.log: export FLAVOURS = $(TOP_FLAVOURS)
+check-timing-neuquen_hje check-port-clock-neuquen_hje report-gate-clock-slew-neuquen_hje check-idle-power check-idle-power-fault $(POWER_OUT)/sim.log: export FLAVOURS = $(TOP_FLAVOURS)
 
 # ---------------------------------------------------------------- per level
 OWN_CHECKS_table_partition = check-vt-table_partition check-scan-table_partition check-timing-table_partition \
                              check-port-clock-table_partition check-chains-table_partition \
+                             report-gate-clock-slew-table_partition \
                              check-vt-fault check-scan-fault check-timing-fault check-port-clock-fault
 OWN_CHECKS_neuquen_hje     = check-vt-neuquen_hje check-reset-x-rtl check-reset-x-netlist check-scan-neuquen_hje \
                              check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-ir \
                              check-chains-neuquen_hje check-reset-x-fault check-idle-power-fault check-ir-fault \
-                             check-link-fault check-aspect-fault \
+                             check-link-fault check-aspect-fault report-gate-clock-slew-neuquen_hje \
                              sim-mbist-netlist sim-tap-netlist sim-mbist-netlist-fault sim-tap-netlist-fault \
                              handoff-readback handoff-readback-fault
 
