@@ -261,4 +261,6 @@ Not run
 The benches
 generate their own stimuli, so the project has no test input files in
 ``tests/cases`` or ``tests/fixtures``. The register clock slew at TT
-was not measured on this layout.
+was measured on this layout by sign-off's clocks check, 45.5 ps in the
+partition and 40.5 ps at the top against 60 ps; this record said at
+first that it was not measured, which was wrong (release 1.0.1 record).

@@ -72,3 +72,5 @@ release_1_0,table_partition,e8f5dca,signoff,63.3,0.0,8.9,,0,13668,"clean make si
 release_1_0,neuquen_hje,e8f5dca,signoff,47.3,0.0,11.7,,0,75495,"clean make signoff from an empty build folder; SIGNOFF PASS, 29 checks"
 release_1_0,table_partition,e53bc26,signoff,63.3,0.0,8.9,,0,13668,"clean make signoff with the release bars; SIGNOFF PASS, 29 checks"
 release_1_0,neuquen_hje,e53bc26,signoff,47.3,0.0,11.7,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks"
+release_1_0_1,table_partition,90877dd,signoff,63.3,0.0,8.9,,0,13668,"clean make signoff with the release bars; SIGNOFF PASS, 29 checks; own checks 10 of 10"
+release_1_0_1,neuquen_hje,90877dd,signoff,47.3,0.0,11.7,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks; own checks 21 of 21; 24 netlist MBIST runs"

@@ -21,7 +21,22 @@ length tests one stage earlier, in the key decoder, for the top's placed
 slack (run record `runs/neuquen_hje_11_signoff.rst`); other later RTL
 commits move checks or change comments and say why.
 
-## Release 1.0
+## Releases
+
+Release 1.0.1 is commit `90877dd`. Its RTL, constraints and flow are
+those of release 1.0; it adds MBIST tests to the bench and a fault to
+the memory models (`4652912`, run record
+`runs/table_partition_10_mbist_bench.rst`), a stuck-bit run for each of
+the 20 macros to the routed-netlist MBIST simulations (`e07fcb1`), and a
+report of the clock gates' clock pin slew at TT to the project's checks
+(`90877dd`). One `make signoff` from a clean checkout of `90877dd`, with
+an empty build folder and the release bars (`SIGNOFF_FLAGS='--release'`),
+rebuilt both levels from synthesis to GDS in 2 hours 11 minutes and gave
+SIGNOFF PASS at both levels, 29 and 30 checks, with the record check
+holding every figure within its tolerance of `runs/signoff.csv`, and
+every project check passed (10 and 21). Both levels' final DEF files
+equal those of the release 1.0 runs (run record
+`runs/release_1_0_1.rst`). Nothing is open at the release.
 
 Release 1.0 is commit `e53bc26`. It holds the design files of commit
 `e8f5dca`, which the clean `make signoff` below signed off, and the
@@ -33,22 +48,16 @@ and every project check passed (9 and 20). Both levels' final DEF files
 equal those of the first clean run. It took 2 hours 21 minutes. Nothing
 is open at the release.
 
-Commit `4652912`, after the release, adds MBIST tests to the bench and
-a fault to the memory models (run record
-`runs/table_partition_10_mbist_bench.rst`). On it, sign-off runs
-limited to design, bench, coverage and mutants passed at both levels,
-and CI passed; the whole sign-off, with the gate-level runs of the new
-bench, was not repeated on it. The RTL, constraints and flow are those
-of the release.
-
 ## Status
 
-Both levels are **signed off** on the specification's outline. One
-`make signoff` from a clean checkout of commit `e8f5dca`, with an empty
-build folder, rebuilt both levels from synthesis to GDS and gave
-SIGNOFF PASS for `table_partition` and for `neuquen_hje`, and every
-project check passed (run record `runs/release_1_0.rst`). It took 2
-hours 14 minutes, of which the partition's layout, sign-off run and own
+Both levels are **signed off** on the specification's outline. Three
+runs of `make signoff`, each from a clean checkout with an empty build
+folder, rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS
+for `table_partition` and for `neuquen_hje`, with every project check
+passing: at `e8f5dca` and at `e53bc26` for release 1.0 (run record
+`runs/release_1_0.rst`), and at `90877dd` for release 1.0.1 under the
+release bars (run record `runs/release_1_0_1.rst`). The last took 2
+hours 11 minutes, of which the partition's layout, sign-off run and own
 checks took about 30 minutes. The table partition is 118 x 115.83 um at
 52.0% utilization, and the die is 312.07 x 241.92 um (1.29:1, within 5%
 of 4:3) and 75,495 um2 against the 77,900 um2 goal. `signoff/pending`
@@ -70,23 +79,22 @@ runs and the design review found, and that no check fails on, are these:
   a consumer other than the sign-off DRC and LVS, and the top's Liberty
   views carry no bounds for its clock domain crossings (integration
   notes, section 5).
-- The final-netlist MBIST simulations inject faults in 8 of the 20
-  macros, one or more of each kind; the other macros are covered there
-  only by the fault-free run.
-- The clock pins of clock gates reach about 82 ps of slew at TT by an
-  estimate on a layout of run 12, against 36 to 42 ps at the registers.
 - The sign-off DRC deck ran on sample windows of the GDS: 36 of the
   partition's 144 windows and 160 of the top's 800.
-- The register clock slew at TT was estimated on the layout of
-  `24961c6` (run 12) and not measured again on the release layout.
+- The clock gates' CLK pins have no slew bar of their own; the
+  project's report reads 43.6 ps at TT at worst of the top's 759 gates
+  and prints no verdict on it.
 
 The table below gives each target against the measured figure. Figures
-marked "release" come from that `make signoff` run at `e8f5dca`; a run
-number names the record of that level in `runs/`.
+marked "release" come from the `make signoff` run of release 1.0.1 at
+`90877dd` (run record `runs/release_1_0_1.rst`), whose final DEF files,
+sign-off figures and project check figures equal those of the release
+1.0 runs at `e8f5dca` and `e53bc26`; a run number names the record of
+that level in `runs/`.
 
 | Target (statement of work) | Table partition | Top (neuquen_hje) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 28 checks (release) | SIGNOFF PASS, 29 checks (release) |
+| Sign-off verdict | SIGNOFF PASS under the release bars, 29 checks (release) | SIGNOFF PASS under the release bars, 30 checks (release) |
 | Core clock 1.1 GHz, setup at SS, every mode | +63.3 ps in func, +64.0 ps in mbist (release) | +47.3 ps in func and tap, +67.0 ps in mbist, +293.5 ps in shift at sign-off (release); in the flow's extraction +38.5 ps in func and tap, +55.6 ps in mbist, +22.1 ps with every mode free (run 13) |
 | Hold at FF, every mode | +8.9 ps (release) | +11.7 ps at sign-off (release) |
 | Placed slack at SS, ideal clocks, no worse than -45 ps | +89.5 ps in func and mbist, +4,793.1 ps in shift, total 0 (`e8f5dca` placement of a development build, flow timing of `make place-table_partition`) | +16.9 ps in func, mbist and tap, +696.0 ps in shift, total 0 (`e8f5dca` placement, run 13) |
@@ -101,12 +109,13 @@ number names the record of that level in `runs/`.
 | Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.19%, VSS 0.26% on the bench workload at the peak rate (release) | VDD 1.31%, VSS 1.58% on the bench workload at the peak rate, against the 1.9% share (release); at 1.25 times with the partition added, VDD 1.88% and VSS 2.30% against 3% (own check, release). Estimates: the SRAM models are typical only |
 | Idle power at most 15% of full load | | 1.2%: 0.873 mW idle against 71.730 mW of standard-cell power at full load (own check on the routed netlists with their parasitics, release) |
 | Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check, release) | 32 chains of 1,061 or 1,062, all 32 shift on the routed netlists (own check, release) |
-| MBIST on all 20 macros, through the TAP | | 6 of 6 runs on the routed netlists: fault-free, and one fault in a bank, a context memory, an output buffer bank, a coupling fault and bank 0 of every partition (own check, release) |
+| MBIST on all 20 macros, through the TAP | | 24 of 24 runs on the routed netlists: fault-free, a stuck bit in each of the 20 macros alone, each setting only that macro's fail bit, a descending and a rising coupling fault, and bank 0 of every partition (own check, release) |
 | TAP: IDCODE, BYPASS, SCAN_MODE, MBIST_RUN | | 28 of 28 results on the routed netlists (own check, release) |
 | Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,208 synthesized (release) | 43,967 synthesized with the partition view (release) |
 | Coverage, lines and branches (90%) | 100% and 100% (release) | 100% and 100% (release) |
-| Mutants (26 of 30, 14 of 20 in control) | 27 of 30 and 20 of 20 (release); 29 of 30 and 20 of 20 with the MBIST tests of `4652912` (table_partition 10) | 28 of 30 and 19 of 20 (release, and at `4652912`) |
+| Mutants (26 of 30, 14 of 20 in control) | 29 of 30 and 20 of 20 (release; 27 of 30 at release 1.0, before the MBIST tests of `4652912`, table_partition 10) | 28 of 30 and 19 of 20 (release) |
 | Flat timing across the hierarchy | partition alone: +43.3 ps setup at SS in func, +44.2 ps in mbist, +9.3 ps hold at FF (own check, release) | +38.5 ps setup at SS in func and tap, +53.1 ps in mbist, +313.4 ps in shift; hold +9.6 ps at FF (own check on the routed levels, release) |
+| Clock slew at TT (sign-off bar 60 ps) | 45.5 ps at the registers (sign-off clocks check, release); 29.1 ps at its one clock gate (own report, release) | 40.5 ps at the registers (sign-off clocks check, release); 43.6 ps at worst of 759 clock gates (own report, release) |
 | Port register clock spread | 15.8 ps, 12.2 ps from the mean (own check, release) | 34.4 ps, 20.5 ps from the mean against 45.5 ps (own check, release) |
 
 WAYS is 4: the partition's first synthesis gave 19,164 cells against
@@ -141,5 +150,6 @@ dates.
 | `make handoff` | the hand-off views of both levels (integration notes, section 5) |
 | `make handoff-readback` | the hand-off views read back by timing and abstract sessions |
 | `make sim-scan-netlist`, `sim-mbist-netlist`, `sim-tap-netlist` | scan, MBIST and TAP simulations of the routed netlists |
+| `make report-gate-clock-slew-table_partition`, `-neuquen_hje` | the clock gates' clock pin slew at TT, on the built layout |
 | `make picture-ir-neuquen_hje` | the top's IR drop map with its bump array |
 | `make picture-routed-neuquen_hje`, `picture-table_partition` | the layout pictures in `doc/images` |
