@@ -148,6 +148,9 @@ the layout of run 12, not a measurement of the release layout.
 Not run
 =======
 
-CI ran on a clean clone of the commit that adds this record, as listed
-in ``runs/runs.csv``. The drc check read sample windows of the GDS, as
-before (36 of 144 in the partition, 160 of 800 at the top).
+CI, the README's test command, ran on a clean clone of ``9ba62b2`` (the
+commit that adds this record) with an empty HOME and only PATH,
+FLOW_HOME and PDK_ROOT set, after the run above had ended, and passed 9
+of 9 checks in 17 minutes (19:49:33 to 20:06:45 UTC). The drc check
+read sample windows of the GDS, as before (36 of 144 in the partition,
+160 of 800 at the top).

@@ -36,7 +36,8 @@ SIGNOFF PASS at both levels, 29 and 30 checks, with the record check
 holding every figure within its tolerance of `runs/signoff.csv`, and
 every project check passed (10 and 21). Both levels' final DEF files
 equal those of the release 1.0 runs (run record
-`runs/release_1_0_1.rst`). Nothing is open at the release.
+`runs/release_1_0_1.rst`, added in `9ba62b2`, on which CI passed).
+Nothing is open at the release.
 
 Release 1.0 is commit `e53bc26`. It holds the design files of commit
 `e8f5dca`, which the clean `make signoff` below signed off, and the
