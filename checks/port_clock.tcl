@@ -19,46 +19,17 @@ proc fail {name message} {
 # data ports only: clocks, resets and test pins have budgets of their own
 set port_patterns(table_partition) {req_* rsp_* mbist_*}
 set port_patterns(neuquen_hje)     {s_axis_* m_axis_*}
-set macro_names(table_partition)   {fakeram_256x64}
-set macro_names(neuquen_hje)       {fakeregfile_128x64 fakeram7_64x256}
 
-set inputs [list $::env(DEF) $::env(SPEF) constraints/${level}_func.sdc]
-if {$level eq "neuquen_hje"} {
-  lappend inputs $::env(PARTITION_LEF) $::env(PARTITION_LIB)
-}
-foreach path $inputs {
+source checks/level_views.tcl
+
+foreach path [level_inputs $level] {
   if {![file exists $path]} {
     fail $name "missing input $path"
   }
 }
 
 if {[catch {
-  # ---------------------------------------------------------------- views
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  set flavours [expr {[info exists ::env(FLAVOURS)] ? $::env(FLAVOURS) : "L"}]
-
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour $flavours {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-    foreach group {INVBUF SIMPLE AO OA} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_2*.lib.gz]
-    }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_2*.lib]
-  }
-  foreach macro $macro_names($level) {
-    read_lef     $platform/lef/$macro.lef
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
-  if {$level eq "neuquen_hje"} {
-    read_lef     $::env(PARTITION_LEF)
-    read_liberty $::env(PARTITION_LIB)
-  }
-
-  read_def $::env(DEF)
-  read_spef $::env(SPEF)
-  set ::clock_tree_built 1
-  read_sdc constraints/${level}_func.sdc
-  set_propagated_clock [all_clocks]
+  read_level $level SS
 
   # ---------------------------------------------------------------- port registers
   set ports [get_ports $port_patterns($level)]
