@@ -37,7 +37,11 @@ holding every figure within its tolerance of `runs/signoff.csv`, and
 every project check passed (10 and 21). Both levels' final DEF files
 equal those of the release 1.0 runs (run record
 `runs/release_1_0_1.rst`, added in `9ba62b2`, on which CI passed).
-Nothing is open at the release.
+Nothing is open at the release. Commit `bb81bdb`, after it, makes the
+port clock check and the clock gate report share one reader of a
+level's layout and views; on the release layout their outputs are the
+same as before and the own checks pass, and the whole sign-off was not
+repeated on it.
 
 Release 1.0 is commit `e53bc26`. It holds the design files of commit
 `e8f5dca`, which the clean `make signoff` below signed off, and the
