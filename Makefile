@@ -32,7 +32,7 @@ synth_inputs     = rtl/files.f $(RTL_SOURCES) tools/synth.tcl tools/tools.mk con
                    $(wildcard $(call common_sdc,$(1))) $(VIEWS_$(1))
 floorplan_inputs = $(BUILD)/$(1)/synth.v $(flow_common) flow/scan_swap.tcl $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl) \
                    constraints/$(1)_func.sdc $(wildcard $(call common_sdc,$(1)))
-place_inputs     = $(BUILD)/$(1)/floorplan.odb $(flow_common) flow/$(1)/place.tcl \
+place_inputs     = $(BUILD)/$(1)/floorplan.odb $(flow_common) flow/$(1)/place.tcl flow/spares.tcl \
                    constraints/$(1)_func.sdc $(wildcard $(call common_sdc,$(1)))
 timing_inputs    = $(BUILD)/$(1)/place.odb $(flow_common) flow/mode_timing.tcl \
                    constraints/$(1)_$(2).sdc $(wildcard $(call common_sdc,$(1)))

@@ -25,7 +25,7 @@ file mkdir $reports
 # here, with the flops that shared their net, and go back on the
 # register tree next to those flops once it is built. Flops behind the
 # leaf clock gates are no candidates, since their clock is gated
-# further.
+# further, and spare flops are none either.
 set memory_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     }
     set neighbours {}
     foreach other [$net getITerms] {
-      if {[string match SDFH* [[[$other getInst] getMaster] getName]]} {
+      if {[string match SDFH* [[[$other getInst] getMaster] getName]] && ![string match spare_* [[$other getInst] getName]]} {
         lappend neighbours $other
       }
     }

@@ -217,7 +217,17 @@ slew_misses $reports/eco_start_electrical.txt
 source flow/run_hook.tcl
 run_hook repair_settings
 
-remove_fillers
+# The fill comes out as FILLER cells alone: remove_fillers would take the
+# decaps as well.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    lappend fill $inst
+  }
+}
+foreach inst $fill {
+  odb::dbInst_destroy $inst
+}
 take_snapshot $block
 
 global_route -start_incremental

@@ -57,6 +57,19 @@ repair_design
 # chains are stitched.
 repair_timing -setup -setup_margin 0 -few_cells -skip_pin_swap
 
+# ---------------------------------------------------------------- spares
+# Spare flops take the root clock, so that a patch can give a new
+# register any branch, and join the chains with the root's own flops.
+set block        [ord::get_db_block]
+set spare_pitch  24
+set spare_clock  [[$block findBTerm clk] getNet]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate_front* [$inst getName]]} {
+    set spare_enable [[$inst findITerm SE] getNet]
+  }
+}
+source flow/spares.tcl
+
 # ---------------------------------------------------------------- scan chains
 # The chains are stitched once the repair is done, so that no buffer
 # stands between two cells of a chain in the placed design.

@@ -19,6 +19,12 @@ source flow/rules.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $reports
 
+# ---------------------------------------------------------------- decaps
+# Half of every row gap, which leaves the other half, next to the cells,
+# for the buffers of the repair on the routed wires.
+set decap_share 0.5
+source flow/decaps.tcl
+
 # ---------------------------------------------------------------- detailed route
 read_guides $build/grt.guide
 source flow/neuquen_hje/pin_guard.tcl

@@ -48,7 +48,7 @@ top_floorplan_inputs = $(TOP_BUILD)/synth.v $(TOP_BUILD)/spine_width.txt $(TOP_P
                        constraints/neuquen_hje_func.sdc $(top_common_sdc)
 top_ir_inputs        = $(TOP_BUILD)/floorplan.odb flow/platform.tcl flow/neuquen_hje/ir_early.tcl \
                        flow/neuquen_hje/bumps.toml
-top_place_inputs     = $(TOP_BUILD)/floorplan.odb $(top_flow_common) flow/neuquen_hje/place.tcl flow/neuquen_hje/scan_chains.tcl \
+top_place_inputs     = $(TOP_BUILD)/floorplan.odb $(top_flow_common) flow/neuquen_hje/place.tcl flow/neuquen_hje/scan_chains.tcl flow/spares.tcl \
                        flow/run_hook.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \
                        constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW) $(PARTITION_CHAINS))
 top_cts_inputs       = $(TOP_BUILD)/place.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/cts.tcl \
@@ -159,7 +159,7 @@ $(foreach stage,place cts grt final,$(eval $(call top_timing_rules,$(stage))))
 # The router reads the global route's guides; the routed database goes
 # to the ECO stage, which writes the final one.
 top_route_inputs = $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.guide $(top_flow_common) flow/neuquen_hje/corners.tcl \
-                   flow/neuquen_hje/route.tcl flow/neuquen_hje/pin_guard.tcl flow/table_partition/taps.tcl \
+                   flow/neuquen_hje/route.tcl flow/neuquen_hje/pin_guard.tcl flow/table_partition/taps.tcl flow/decaps.tcl \
                    constraints/neuquen_hje_func.sdc $(top_common_sdc) $(wildcard $(PARTITION_VIEW:_ss.lib=_*.lib))
 top_eco_inputs   = $(TOP_BUILD)/route.odb $(top_flow_common) flow/neuquen_hje/corners.tcl flow/neuquen_hje/eco.tcl flow/neuquen_hje/pin_guard.tcl \
                    flow/run_hook.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \

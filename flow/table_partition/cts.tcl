@@ -44,7 +44,9 @@ clock_tree_synthesis \
   {*}$tree_args
 
 # ---------------------------------------------------------------- banks on the tree
-# Each bank takes the leaf buffer nearest its clock pin.
+# Each bank takes the leaf buffer nearest its clock pin, among the leaves
+# that clock functional flops, so that no bank hangs on a leaf of spare
+# flops alone.
 set leaf_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $net eq $gated_net} {
@@ -55,7 +57,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
       incr sinks
     }
   }

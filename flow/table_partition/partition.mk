@@ -21,7 +21,7 @@ tp_common = flow/table_partition/corners.tcl flow/rules.tcl $(tp_sdc)
 tp_scan_inputs   = $(TP_BUILD)/place.odb $(tp_common) flow/table_partition/scan.tcl flow/table_partition/scan_chains.tcl
 tp_cts_inputs    = $(TP_BUILD)/scan.odb $(tp_common) flow/table_partition/cts.tcl flow/table_partition/report.tcl tools/tools.mk
 tp_grt_inputs    = $(TP_BUILD)/cts.odb $(tp_common) flow/table_partition/grt.tcl flow/table_partition/report.tcl
-tp_route_inputs  = $(TP_BUILD)/grt.odb $(TP_BUILD)/grt.guide $(tp_common) flow/table_partition/route.tcl flow/table_partition/taps.tcl \
+tp_route_inputs  = $(TP_BUILD)/grt.odb $(TP_BUILD)/grt.guide $(tp_common) flow/table_partition/route.tcl flow/table_partition/taps.tcl flow/decaps.tcl \
                    flow/table_partition/report.tcl
 tp_gds_inputs    = $(TP_BUILD)/final.def flow/gds.py
 tp_view_inputs   = $(TP_BUILD)/final.odb $(tp_common) flow/table_partition/views.tcl

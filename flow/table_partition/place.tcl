@@ -21,6 +21,16 @@ source flow/rules.tcl
 set density 0.60
 
 global_placement -timing_driven -density $density
+
+# ---------------------------------------------------------------- spares
+# Every flop of the partition runs on its one gated clock, and the spare
+# flop does too.
+set block        [ord::get_db_block]
+set spare_pitch  24
+set spare_clock  [[[$block findInst u_clock_gate.u_icg] findITerm GCLK] getNet]
+set spare_enable [[$block findBTerm scan_en] getNet]
+source flow/spares.tcl
+
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair

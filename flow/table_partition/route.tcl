@@ -16,6 +16,12 @@ set_propagated_clock [all_clocks]
 source flow/rules.tcl
 source flow/table_partition/report.tcl
 
+# ---------------------------------------------------------------- decaps
+# Half of every row gap, as at the top, although no repair follows the
+# route here.
+set decap_share 0.5
+source flow/decaps.tcl
+
 # ---------------------------------------------------------------- detailed route
 read_guides $build/grt.guide
 
