@@ -155,8 +155,9 @@ check-port-clock-fault:
 	grep "^CHECK FAIL port_clock" $(CHECKS_OUT)/faults/port_clock.txt
 
 # ---------------------------------------------------------------- clock gate slew
-# A report of the clock gates' CLK pins at TT, on each level's TT
-# parasitics and the partition's TT view (sign-off judges the registers').
+# The clock gates' CLK pins at TT, on each level's TT parasitics and the
+# partition's TT view, against the specification's bar (sign-off judges
+# the registers').
 GATE_SLEW_table_partition = LEVEL=table_partition DEF=$(BUILD)/table_partition/final.def \
                             SPEF=$(BUILD)/table_partition/views/table_partition_tt.spef
 GATE_SLEW_neuquen_hje     = LEVEL=neuquen_hje DEF=$(BUILD)/neuquen_hje/final.def \
@@ -164,11 +165,71 @@ GATE_SLEW_neuquen_hje     = LEVEL=neuquen_hje DEF=$(BUILD)/neuquen_hje/final.def
                             PARTITION_LEF=$(BUILD)/table_partition/views/table_partition.lef \
                             PARTITION_LIB=$(BUILD)/table_partition/views/table_partition_tt.lib
 
-report-gate-clock-slew-%:
+check-gate-clock-slew-%:
 	@mkdir -p $(CHECKS_OUT)
 	@$(GATE_SLEW_$*) $(LAYOUT) checks/gate_clock_slew.tcl > $(CHECKS_OUT)/gate_clock_slew_$*.log 2>&1; status=$$?; \
-	  grep -E "^(error|gate|REPORT)" $(CHECKS_OUT)/gate_clock_slew_$*.log; \
+	  grep -E "^(error|gate|CHECK)" $(CHECKS_OUT)/gate_clock_slew_$*.log; \
 	  exit $$status
+
+# A bar of 20 ps, under the partition's measured slew, must fail on the
+# figure rather than on a missing input.
+check-gate-clock-slew-fault:
+	@mkdir -p $(CHECKS_OUT)/faults
+	! SLEW_LIMIT_PS=20 $(GATE_SLEW_table_partition) $(LAYOUT) checks/gate_clock_slew.tcl > $(CHECKS_OUT)/faults/gate_clock_slew.txt 2>&1
+	grep "^CHECK FAIL gate_clock_slew_table_partition gates_" $(CHECKS_OUT)/faults/gate_clock_slew.txt
+
+# ---------------------------------------------------------------- decoupling cells
+# The Liberty has no decap cell, so their figures are estimates from the
+# device sizes, simulated at TT. The top counts each partition's decaps
+# at every instance, as its power figure counts each partition's power.
+DECAP_OUT                = $(CHECKS_OUT)/decap
+DECAP_BLOCKS_neuquen_hje = --block table_partition=$(BUILD)/table_partition/final.def
+decap_level              = $(PYTHON) checks/decap_estimate.py level $(1) $(2) \
+                           --report $(BUILD)/signoff/$(1)/report.json $(DECAP_BLOCKS_$(1)) --work $(DECAP_OUT)/$(1)
+
+report-decap-cells:
+	$(PYTHON) checks/decap_estimate.py cells --work $(DECAP_OUT)/cells
+
+check-decap-%:
+	@mkdir -p $(DECAP_OUT)
+	$(call decap_level,$*,$(BUILD)/$*/final.def) --summary $(DECAP_OUT)/$*.txt
+
+# The idle-power check reads this summary, and a failed estimate leaves
+# none, so that check fails on the missing input.
+$(DECAP_OUT)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call decap_level,$*,$(BUILD)/$*/final.def) --summary $@ > $(DECAP_OUT)/$*.log 2>&1 \
+	  || { rm -f $@; grep -E "^(error|CHECK)" $(DECAP_OUT)/$*.log; }
+
+# The partition's layout with every decap turned into a filler, as in
+# release 1.0.1, must fail.
+check-decap-fault:
+	@mkdir -p $(CHECKS_OUT)/faults
+	sed -E 's/ DECAPx[0-9]+_ASAP7_75t_L / FILLER_ASAP7_75t_L /' $(BUILD)/table_partition/final.def \
+	  > $(CHECKS_OUT)/faults/no_decap.def
+	! $(call decap_level,table_partition,$(CHECKS_OUT)/faults/no_decap.def) | tee $(CHECKS_OUT)/faults/decap.txt
+	grep -q "^error: no decap cell" $(CHECKS_OUT)/faults/decap.txt
+	grep -q "^CHECK FAIL decap_table_partition" $(CHECKS_OUT)/faults/decap.txt
+
+# ---------------------------------------------------------------- spare cells
+SPARES_table_partition = LEVEL=table_partition DB=$(BUILD)/table_partition/final.odb
+SPARES_neuquen_hje     = LEVEL=neuquen_hje DB=$(BUILD)/neuquen_hje/final.odb
+
+check-spares-%:
+	@mkdir -p $(CHECKS_OUT)
+	@$(SPARES_$*) $(LAYOUT) checks/spare_distance.tcl > $(CHECKS_OUT)/spare_distance_$*.log 2>&1; status=$$?; \
+	  grep -E "^(error|spare|standard|farthest|CHECK)" $(CHECKS_OUT)/spare_distance_$*.log; \
+	  exit $$status
+
+# The partition's floorplan, which has no spares yet, must fail, and so
+# must a bar of 1 um on its final layout.
+check-spares-fault:
+	@mkdir -p $(CHECKS_OUT)/faults
+	! LEVEL=table_partition DB=$(BUILD)/table_partition/floorplan.odb $(LAYOUT) checks/spare_distance.tcl \
+	  > $(CHECKS_OUT)/faults/spares_none.txt 2>&1
+	grep "^error: no spare cell" $(CHECKS_OUT)/faults/spares_none.txt
+	! SPARE_DISTANCE_UM=1 $(SPARES_table_partition) $(LAYOUT) checks/spare_distance.tcl > $(CHECKS_OUT)/faults/spares_far.txt 2>&1
+	grep "^CHECK FAIL spare_distance_table_partition groups_" $(CHECKS_OUT)/faults/spares_far.txt
 
 # ---------------------------------------------------------------- idle power
 POWER_OUT = $(CHECKS_OUT)/power
@@ -179,15 +240,16 @@ $(POWER_OUT)/sim.log: $(CELL_MODELS) $(TOP_NETLIST) tests/idle_power_tb.sv
 	  tb/hje_ref_model.sv tests/idle_power_tb.sv --top idle_power_tb --seed 1 +vcd=$(POWER_OUT)/windows.vcd > $@.new 2>&1
 	mv $@.new $@
 
-POWER_INPUTS = $(PARTITION_TIMING) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) VCD=$(POWER_OUT)/windows.vcd
+POWER_INPUTS = $(PARTITION_TIMING) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) VCD=$(POWER_OUT)/windows.vcd \
+               DECAP_SUMMARY=$(DECAP_OUT)/neuquen_hje.txt
 
-check-idle-power: $(POWER_OUT)/sim.log
+check-idle-power: $(POWER_OUT)/sim.log $(DECAP_OUT)/neuquen_hje.txt
 	@$(POWER_INPUTS) SIM_LOG=$< $(LAYOUT) checks/idle_power.tcl > $(CHECKS_OUT)/idle_power.log 2>&1; status=$$?; \
-	  grep -E "^(error|activity|parasitics|full load|idle|CHECK)" $(CHECKS_OUT)/idle_power.log; \
+	  grep -E "^(error|activity|parasitics|full load|idle|decap|CHECK)" $(CHECKS_OUT)/idle_power.log; \
 	  exit $$status
 
 # The idle window moved onto the full-load one must fail.
-check-idle-power-fault: $(POWER_OUT)/sim.log
+check-idle-power-fault: $(POWER_OUT)/sim.log $(DECAP_OUT)/neuquen_hje.txt
 	@mkdir -p $(CHECKS_OUT)/faults
 	awk '/^WINDOW full/ { full = $$3 " " $$4 } /^WINDOW idle/ { $$0 = "WINDOW idle " full } { print }' $< \
 	  > $(CHECKS_OUT)/faults/power_sim.log
@@ -229,17 +291,19 @@ check-aspect-fault:
 	grep -q "^FAIL aspect" $(CHECKS_OUT)/faults/wide_die.txt
 
 # The top's checks read the cells of the top's own flavours.
-check-timing-neuquen_hje check-port-clock-neuquen_hje report-gate-clock-slew-neuquen_hje check-idle-power check-idle-power-fault $(POWER_OUT)/sim.log: export FLAVOURS = $(TOP_FLAVOURS)
+check-timing-neuquen_hje check-port-clock-neuquen_hje check-gate-clock-slew-neuquen_hje check-idle-power check-idle-power-fault $(POWER_OUT)/sim.log: export FLAVOURS = $(TOP_FLAVOURS)
 
 # ---------------------------------------------------------------- per level
 OWN_CHECKS_table_partition = check-vt-table_partition check-scan-table_partition check-timing-table_partition \
                              check-port-clock-table_partition check-chains-table_partition \
-                             report-gate-clock-slew-table_partition \
-                             check-vt-fault check-scan-fault check-timing-fault check-port-clock-fault
+                             check-gate-clock-slew-table_partition check-spares-table_partition check-decap-table_partition \
+                             check-vt-fault check-scan-fault check-timing-fault check-port-clock-fault \
+                             check-gate-clock-slew-fault check-spares-fault check-decap-fault
 OWN_CHECKS_neuquen_hje     = check-vt-neuquen_hje check-reset-x-rtl check-reset-x-netlist check-scan-neuquen_hje \
                              check-timing-neuquen_hje check-port-clock-neuquen_hje check-idle-power check-ir \
                              check-chains-neuquen_hje check-reset-x-fault check-idle-power-fault check-ir-fault \
-                             check-link-fault check-aspect-fault report-gate-clock-slew-neuquen_hje \
+                             check-link-fault check-aspect-fault check-gate-clock-slew-neuquen_hje \
+                             check-spares-neuquen_hje check-decap-neuquen_hje \
                              sim-mbist-netlist sim-tap-netlist sim-mbist-netlist-fault sim-tap-netlist-fault \
                              handoff-readback handoff-readback-fault
 

@@ -2,22 +2,21 @@
 # gate_clock_slew.tcl : clock slew at the clock gates' clock pins at TT
 # ======================================================================
 
-# A report, not a check: it prints the worst rising and falling slew at
-# the CLK pin of every clock gate of one level, at TT with that level's
-# TT parasitics. The registers' clock pins are sign-off's (clocks check)
-# and are not measured here. It fails only when it cannot measure: a
-# missing input, no clock gate, or a pin without a slew.
-#
-# Environment: LEVEL, DEF, SPEF (TT); for the top also PARTITION_LEF and
-# PARTITION_LIB (the partition's TT timing view).
-
 set level $::env(LEVEL)
 set name  gate_clock_slew_$level
+set limit 60.0
+if {[info exists ::env(SLEW_LIMIT_PS)] && $::env(SLEW_LIMIT_PS) ne ""} {
+  set limit $::env(SLEW_LIMIT_PS)
+}
 
 proc fail {name message} {
   puts "error: $message"
-  puts "REPORT FAIL $name no_figure"
+  puts "CHECK FAIL $name no_figure"
   exit 1
+}
+
+if {![string is double -strict $limit] || $limit <= 0} {
+  fail $name "slew limit '$limit' is not a positive number of picoseconds"
 }
 
 source checks/level_views.tcl
@@ -65,8 +64,17 @@ if {[llength $missing]} {
   fail $name "no slew at [llength $missing] clock pins, first [lindex $missing 0]"
 }
 
-# ---------------------------------------------------------------- figures
+# ---------------------------------------------------------------- verdict
+set over 0
 foreach edge {rise fall} {
   puts [format "gate %-4s %6.1f ps at TT, worst of %d clock gates: %s" $edge $worst($edge) $count $where($edge)]
+  if {$worst($edge) > $limit} {
+    puts [format "gate %-4s slew over the limit of %.1f ps" $edge $limit]
+    set over 1
+  }
 }
-puts [format "REPORT PASS %s gates_%d_worst_%.1f_ps" $name $count [expr {max($worst(rise), $worst(fall))}]]
+
+set verdict [expr {$over ? "FAIL" : "PASS"}]
+puts [format "CHECK %s %s gates_%d_worst_%.1f_ps_limit_%.1f_ps" $verdict $name $count \
+  [expr {max($worst(rise), $worst(fall))}] $limit]
+exit $over

@@ -4,7 +4,8 @@
 
 # Environment: PARTITION_NETLIST, TOP_NETLIST, VCD and SIM_LOG from
 # tests/idle_power_tb.sv run on those netlists; PARTITION_SPEF and
-# TOP_SPEF where they exist. IDLE_LIMIT_PCT defaults to 15.
+# TOP_SPEF where they exist; DECAP_SUMMARY from decap_estimate.py on the
+# top with its partitions. IDLE_LIMIT_PCT defaults to 15.
 
 set name  idle_power
 set limit [expr {[info exists ::env(IDLE_LIMIT_PCT)] ? $::env(IDLE_LIMIT_PCT) : 15.0}]
@@ -15,7 +16,7 @@ proc fail {name message} {
   exit 1
 }
 
-foreach variable {PARTITION_NETLIST TOP_NETLIST VCD SIM_LOG} {
+foreach variable {PARTITION_NETLIST TOP_NETLIST VCD SIM_LOG DECAP_SUMMARY} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
     fail $name "missing input $variable"
   }
@@ -33,6 +34,25 @@ foreach window {full idle} {
 if {![regexp -line {^FIGURE idle_pairs 0$} $text]} {
   fail $name "the idle window still had output"
 }
+
+# ---------------------------------------------------------------- decap leakage
+# The Liberty has no decap cell and the netlists hold no physical cells,
+# so the decaps' leakage is the estimate from their device sizes.
+set summary [open $::env(DECAP_SUMMARY)]
+set summary_text [read $summary]
+close $summary
+foreach key {level blocks cells leakage_mw source} {
+  if {![regexp -line "^$key +(\\S.*)\$" $summary_text -> decap($key)]} {
+    fail $name "no $key in $::env(DECAP_SUMMARY)"
+  }
+}
+if {$decap(level) ne "neuquen_hje" || $decap(blocks) eq "none"} {
+  fail $name "$::env(DECAP_SUMMARY) counts $decap(level) alone, not the top with its partitions"
+}
+if {![string is double -strict $decap(leakage_mw)] || $decap(leakage_mw) <= 0} {
+  fail $name "no decap leakage in $::env(DECAP_SUMMARY)"
+}
+set decap_power [expr {1e-3 * $decap(leakage_mw)}]
 
 if {[catch {
   # ---------------------------------------------------------------- design at TT
@@ -86,13 +106,19 @@ if {[catch {
 if {$cell_power(full) <= 0} {
   fail $name "no standard-cell power at full load"
 }
-set percent [expr {100.0 * $cell_power(idle) / $cell_power(full)}]
+set measured [expr {100.0 * $cell_power(idle) / $cell_power(full)}]
+set percent  [expr {100.0 * ($cell_power(idle) + $decap_power) / ($cell_power(full) + $decap_power)}]
 
 puts "activity      gate-level simulation of the netlists, windows of the dump"
 puts "parasitics    $parasitics"
 puts [format "full load     %.3f mW standard cells, %.3f mW macros" [expr {1e3 * $cell_power(full)}] [expr {1e3 * $macro_power(full)}]]
 puts [format "idle          %.3f mW standard cells, %.3f mW macros" [expr {1e3 * $cell_power(idle)}] [expr {1e3 * $macro_power(idle)}]]
-puts [format "idle / full   %.1f%% (limit %.0f%%)" $percent $limit]
+puts [format "decap         %.3f uW leakage of %s cells (the top and %s), an estimate" \
+  [expr {1e6 * $decap_power}] $decap(cells) $decap(blocks)]
+puts "decap source  $decap(source), $::env(DECAP_SUMMARY)"
+puts [format "idle / full   %.1f%% with the decap estimate (%.3f of %.3f mW), %.1f%% measured (limit %.0f%%)" \
+  $percent [expr {1e3 * ($cell_power(idle) + $decap_power)}] [expr {1e3 * ($cell_power(full) + $decap_power)}] \
+  $measured $limit]
 set verdict [expr {$percent <= $limit ? "PASS" : "FAIL"}]
 puts [format "CHECK %s %s %.1f%%" $verdict $name $percent]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

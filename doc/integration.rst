@@ -141,10 +141,23 @@ corner in a session, because with several corners loaded the fast view
 takes the slow corner's clock-to-output. The input drivers of the
 constraints are left out, so that no arc counts the clock port's driver.
 The mode pins and nets (scan enable, test mode, MBIST select) are left
-free, so the test arcs are in the views too. The top's model leaves out
-its clock crossing bounds, which end inside the block. The kit has one
-set of extraction rules, so the three SPEF files of a level hold the
-same extraction.
+free, so the test arcs are in the views too. The top's model carries no
+clock crossing bounds, and section 5.4 gives what the chip must
+constrain instead. The kit has one set of extraction rules, so the three
+SPEF files of a level hold the same extraction.
+
+The top's abstract carries, as part of each signal pin, the wire and via
+pads of the pin's net that continue the pin inward on its own track, up
+to the via where the net leaves the track. The pieces are taken from the
+routed layout, on M4 and M5, and the obstruction is cut back from every
+signal pin with its piece, so that a router at the chip level finds the
+pin's own metal at the inner end of the pin, not an obstruction. On the
+release 1.0.1 layout 542 of the 625 signal pins have such a piece, and
+the other 83 leave their track through a via inside the pin. The
+partition's abstract joins to its pins only the M4 obstruction
+rectangles that abut a pin on its track, and elsewhere its obstruction
+still covers its pins and their wires. The top's layout is routed to the
+partition's abstract as it stands.
 
 The SDC of each mode is written from the mode's constraints on the
 routed layout. Its port delays refer to a register clock pin near the
@@ -333,12 +346,65 @@ Each of them drives no load (unused adder outputs and repair buffers),
 so the check passes them. The top's abstract has 625 signal pins and
 the partition's 797, each equal to the ports of its netlist.
 
-Three parts of the hand-off are not read back. The GDS of each level is
-read only by the sign-off DRC and LVS. The top's abstract does not join
-the wire stub at each pin to the pin, which the partition's abstract
-does for the top's router, so a router at the chip level may see an
-obstruction at the inner end of a pin. The top's Liberty views leave out
-its clock crossing bounds, as section 5.1 gives.
+The GDS of each level is not read back. It is read only by the sign-off
+DRC and LVS.
+
+5.4 Clock crossings
+-------------------
+
+``clk`` and ``tck`` are asynchronous. Inside the block every crossing
+between two registers enters a two-flop synchronizer, and the block's
+constraints bound each crossing path by one core period (909 ps) up to
+the first synchronizer stage, without clock latency and with no hold
+relation. These bounds are closed at the block's sign-off. They run
+between registers inside the block, and a Liberty view holds only arcs
+between the block's pins, so the view cannot carry them. The timing model writer carries neither the
+bounds nor the asynchronous relation of the two clocks into the view
+either: the TT view written with the bound from ``rst_n`` cut to
+300 ps, or with ``clk`` and ``tck`` in asynchronous clock groups, is the
+same as the view of the hand-off. Because the bounds leave clock
+latency out, the chip's clock trees cannot move them, and the chip has
+nothing to constrain for the crossings inside the block.
+
+The pins whose arcs in the view come from a crossing or from an
+asynchronous reset are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Pin
+     - Arcs in the view
+     - Path inside the block
+   * - ``rst_n``
+     - setup to rising ``clk``, setup to rising ``tck``, no hold
+     - the reset synchronizer's first stage on ``clk``, and the recovery
+       of the TAP's record of an active test mode on ``tck``, which
+       ``rst_n`` clears only while ``trst_n`` is low
+   * - ``trst_n``
+     - setup to rising and falling ``tck``, no hold
+     - the recovery of the TAP flops
+   * - ``scan_out``
+     - output from falling ``clk`` and from falling ``tck``
+     - the lockup latches on ``clk``, and the TAP's SCAN_MODE record
+       through the test mode gate on ``tck``, which is static while scan
+       is in use
+
+The chip must constrain two things:
+
+- The chip clocks that drive ``clk`` and ``tck`` must be in
+  asynchronous clock groups (``set_clock_groups -asynchronous``).
+  Otherwise the chip's timing relates the ``tck`` arcs of ``rst_n`` and
+  ``scan_out`` to ``clk`` logic at whatever edge alignment the two
+  periods give. With the clocks related and the test mode free, as in
+  the session that writes the view, the path from the SCAN_MODE record
+  to ``scan_out[0]`` misses its budget by 659 ps at TT, although the
+  record never changes while scan is in use.
+- ``rst_n`` and ``trst_n`` are asynchronous at the pins. Where the chip
+  drives one of them from a register of the same clock, the view's setup
+  arc of that clock is timed as it stands. Where its source has no clock
+  the pin is a false path at the chip, and only the requirements of
+  section 2 apply.
 
 6 Test access
 =============

@@ -436,6 +436,43 @@ qualified scan enable. The ``test_enable`` of every branch gate is the
 qualified scan enable as well (``scan_en`` and SCAN_MODE), so every
 branch shifts in scan.
 
+The CLK pin of every clock gate, at both levels, must see a slew of at
+most 60 ps at TT. This is the bar that the sign-off clocks check sets
+for the registers' clock pins, and the kit's data for
+``ICGx2_ASAP7_75t_L`` give no reason for another one. Its tables change
+smoothly with the clock slew, as the table below shows for TT and LVT
+with an enable slew of 20 ps and a load of 11.52 fF. The minimum high
+pulse follows the slew and stays far inside the half period of
+454.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure of the gate
+     - CLK slew 40 ps
+     - CLK slew 80 ps
+   * - ENA setup, rising ENA
+     - 39.7 ps
+     - 46.1 ps
+   * - ENA hold, rising ENA
+     - -20.6 ps
+     - -24.3 ps
+   * - CLK to GCLK, rising
+     - 34.2 ps
+     - 36.5 ps
+   * - CLK to GCLK, falling
+     - 33.9 ps
+     - 39.5 ps
+   * - Minimum high pulse
+     - 40.3 ps
+     - 80.6 ps
+
+At the release 1.0.1 layout the worst of the top's 759 gates saw
+43.6 ps and the partition's gate 29.1 ps, so the bar leaves the top
+16.4 ps. The project's clock gate slew check measures every gate of a
+level on the routed layout with its TT parasitics.
+
 With the input stalled, standard-cell power must be at most 15% of its
 value at full load. Measured figures are in the README.
 
@@ -995,6 +1032,78 @@ The power analysis takes the macro powers below.
      - 4.0 mW
      - 2
 
+10.1 Decoupling cells
+---------------------
+
+Both levels place decap cells (``DECAPx1`` to ``DECAPx10`` of the LVT
+library, LEF class CORE SPACER) in part of the free row space before
+detailed routing. Each cell is one nmos and one pmos device of 3N fins
+(N is the size in the cell name), cross-coupled so that both gates are
+held in inversion between VDD and VSS. The kit's Liberty has no decap
+cell and its LEF gives no capacitance, so the figures of these cells
+are estimates. They are simulated in ngspice from the device sizes of
+the kit's cell netlist, with the kit's BSIM-CMG models at TT, 0.70 V and
+25 C, the corner of the idle-power figure. The leakage is the DC supply
+current times the supply voltage, and the capacitance is the
+small-signal capacitance between VDD and VSS at 1.1 GHz. The estimates
+are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell (estimates)
+     - Fins, both devices
+     - Capacitance
+     - Leakage
+   * - ``DECAPx1_ASAP7_75t_L``
+     - 6
+     - 0.402 fF
+     - 2.31 pW
+   * - ``DECAPx2_ASAP7_75t_L``
+     - 12
+     - 0.803 fF
+     - 4.54 pW
+   * - ``DECAPx4_ASAP7_75t_L``
+     - 24
+     - 1.607 fF
+     - 8.99 pW
+   * - ``DECAPx6_ASAP7_75t_L``
+     - 36
+     - 2.410 fF
+     - 13.45 pW
+   * - ``DECAPx10_ASAP7_75t_L``
+     - 60
+     - 4.017 fF
+     - 22.36 pW
+
+Both figures scale with the fin count, at 0.067 fF and 0.37 to 0.39 pW
+a fin. Nearly all of the leakage is gate leakage, because neither device
+has a voltage across its channel. The same simulation gives INVx1 a
+leakage of 0.56 to 0.79 times its Liberty value, so the leakage estimate
+can be low by up to a factor of two. It also leaves out the capacitance
+of the cells' own wiring and diffusion, and therefore understates the
+capacitance.
+
+A level's decap capacitance C is the sum over the five sizes of the
+count in its final DEF times the capacitance above. The top's figure
+also counts the decaps of each of its four partition instances, as its
+sign-off power figure counts each partition's power. C is compared with
+the charge that the peak workload draws in one cycle, Q = P / (VDD f),
+where P is the level's sign-off power figure at TT and f is 1.1 GHz.
+The decaps hold the charge C VDD. At the power figures of release 1.0.1
+(36.04 mW for a partition and 188.60 mW for the die), Q is 46.8 pC and
+244.9 pC, which C VDD would match at 66.9 pF and 350 pF. The run record
+of each layout gives its counts, C and the share C VDD / Q.
+
+The power analysis of the netlists sees no decap, because the netlists
+hold no physical cells and the Liberty no decap cell. The idle-power
+figure of section 5 therefore adds the leakage estimate of the top and
+its four partitions to the standard-cell power, both idle and at full
+load, and the 15% bar applies to the sums. The estimate is reported on
+a line of its own, marked as an estimate and with its source, beside
+the measured figures.
+
 11 Budgets
 ==========
 
@@ -1141,3 +1250,145 @@ synthesis within 2 to 6, and only WAYS = 4 gives the 20 macros of this
 plan. The sign-off cell ceilings are 48,000 for the partition and
 34,000 for the top, and sign-off passes synthesized counts up to 1.5
 times the ceiling. Measured figures are in the README.
+
+12 Spare cells
+==============
+
+Both levels carry spare cells from release 1.1 on, so that a logic fix
+after tapeout can be made in the metal layers alone. The cells stand in
+groups on a regular grid over the standard-cell rows. A patch takes its
+gates from the groups next to the logic it changes.
+
+12.1 Group
+----------
+
+Every group holds the 13 cells in the table below, 1.49 um2 in one row
+5.51 um long. The mix covers the inversions, the two-input functions and
+the AND-OR and OR-AND forms that a register's next-state logic is made
+of, a buffer for a long new net, one scan flop for a new register, and
+a tie cell of each value. The gates are the x1 and x2 sizes, which the
+repairs of the layout also use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 14
+
+   * - Cell name
+     - Master
+     - Count
+     - Area (um2)
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 0.117
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0.175
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.175
+   * - ``aoi22_0``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 0.146
+   * - ``oai22_0``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 0.146
+   * - ``xor2_0``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.175
+   * - ``buf_0``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 0.102
+   * - ``flop_0``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 0.365
+   * - ``tiehi_0``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 0.044
+   * - ``tielo_0``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.044
+
+Every spare is named ``spare_G_NAME``, where G is the group's number.
+The gates' inputs and the flop's D are tied to the group's tie-low cell
+on the net ``spare_G_tie``, and the gates' outputs are left open. The
+gates and the tie net are dont_touch, so that no repair sizes, buffers
+or removes them. The flop is not, because the clock tree builder must
+be free to take it as a sink.
+
+12.2 Grid and count
+-------------------
+
+The bar is that the centre of every placed standard cell lies within
+20 um of the centre of a group. The grid divides the core into equal
+cells no wider or taller than 24 um, and a group stands at the centre
+of each. A cell's centre is then at most half the diagonal of a grid
+cell from a node, 16.2 um at the partition's 23.2 x 22.7 um, which
+leaves 3.8 um for the moves below. A node that falls on a macro moves to the nearest row
+segment within one pitch, and is left out when none is that near or
+when a group already stands within half a pitch. The group is placed
+fixed on its sites, clear of the well taps, right after global
+placement, so that legalization moves the other cells round it and the
+group stays in one piece.
+
+The grid and the count it gives at each level are listed in the table
+below. The spares count in utilization, and the partition stays at 52%
+within one point on the release 1.0 outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22
+
+   * - Item
+     - Partition
+     - Top
+   * - Grid
+     - 5 x 5
+     - 14 x 11
+   * - Grid cell (um)
+     - 23.2 x 22.7
+     - 22.3 x 22.0
+   * - Groups
+     - 21
+     - 48
+   * - Spare cells
+     - 273
+     - 624
+   * - Spare area (um2)
+     - 31.2
+     - 71.4
+   * - Share of standard-cell area
+     - 0.78%
+     - 0.78%
+
+The top's nodes on the four partitions are left out, except those
+within one pitch of the spine and the channel, which move to the rows
+at their edges. The project's spare distance check measures the
+largest distance at each level against the 20 um bar.
+
+12.3 Spare flops
+----------------
+
+A spare flop is a scan flop like any other. Its SE pin takes the scan
+enable of its level, and the chain stitching of section 8.2 takes it
+with the functional flops, so every chain still shifts through every
+flop and the 5% balance holds.
+
+Every flop of the partition runs on the one gated clock of section 5,
+and so does its spare flop. The top's spare flops take the root clock
+``clk``, so that a patch can give a new register either a gated or an
+ungated clock by changing only its CLK net. They join the chains with
+the root branch's own flops, ahead of the decode and emission branches,
+so a top segment still changes branch at most twice and the lockup
+latches of section 8.2 stay where they were. The memories' and banks'
+clock pins are hung on leaves that clock functional flops of their own
+branch, never on a leaf that clocks spare flops alone.

@@ -26,9 +26,14 @@ $(TP_VIEWS)/table_partition_%.sdc: $(TP_BUILD)/final.odb flow/handoff_sdc.tcl co
 # constraints one mode a session.
 TOP_VIEW_ENV = FLAVOURS="$(TOP_FLAVOURS)" BUILD_DIR=$(TOP_BUILD) PARTITION_VIEW=$(PARTITION_VIEW)
 
-$(TOP_VIEWS)/neuquen_hje.lef: $(TOP_BUILD)/final.odb flow/neuquen_hje/top_abstract.tcl
+# The stubs that the abstract session lists from the layout are joined
+# to their pins and cut out of the obstruction. A failed join removes
+# the abstract, so that the next run writes it again.
+$(TOP_VIEWS)/neuquen_hje.lef: $(TOP_BUILD)/final.odb flow/neuquen_hje/top_abstract.tcl flow/table_partition/lef_pins.py
 	@mkdir -p $(@D)
 	BUILD_DIR=$(TOP_BUILD) $(LAYOUT) flow/neuquen_hje/top_abstract.tcl 2>&1 | tee $(TOP_VIEWS)/abstract.log
+	python3 flow/table_partition/lef_pins.py --stubs $(TOP_VIEWS)/neuquen_hje_pin_stubs.txt $@ | tee -a $(TOP_VIEWS)/abstract.log \
+	  || { rm -f $@; exit 1; }
 
 $(TOP_VIEWS)/neuquen_hje_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TP_VIEWS)/table_partition_%.lib \
                                 flow/neuquen_hje/top_views.tcl flow/neuquen_hje/corners.tcl \

@@ -155,6 +155,6 @@ dates.
 | `make handoff` | the hand-off views of both levels (integration notes, section 5) |
 | `make handoff-readback` | the hand-off views read back by timing and abstract sessions |
 | `make sim-scan-netlist`, `sim-mbist-netlist`, `sim-tap-netlist` | scan, MBIST and TAP simulations of the routed netlists |
-| `make report-gate-clock-slew-table_partition`, `-neuquen_hje` | the clock gates' clock pin slew at TT, on the built layout |
+| `make check-gate-clock-slew-table_partition`, `-neuquen_hje` | the clock gates' clock pin slew at TT against the specification's bar, on the built layout |
 | `make picture-ir-neuquen_hje` | the top's IR drop map with its bump array |
 | `make picture-routed-neuquen_hje`, `picture-table_partition` | the layout pictures in `doc/images` |
