@@ -62,7 +62,11 @@ set_dont_use $barred
 # ---------------------------------------------------------------- sources
 set sources {}
 set includes {}
+# A patched copy of the sources names its own list.
 set list_file rtl/files.f
+if {[info exists ::env(SYNTH_FILE_LIST)]} {
+  set list_file $::env(SYNTH_FILE_LIST)
+}
 set list_dir  [file dirname $list_file]
 set handle [open $list_file]
 foreach line [split [read $handle] \n] {
@@ -97,7 +101,11 @@ read_rtl {*}$read_options {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_thread_count 8
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # ---------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff constraints/${design}_func.sdc

@@ -41,6 +41,8 @@ EQUIV_CLOCKS_neuquen_hje     = clk tck
 # judged by sign-off's crossing check instead.
 EQUIV_RULES_neuquen_hje = control_rule: off
 
+EQUIV_THREADS ?= 8
+
 $(BUILD)/%/equiv/check.log: $(BUILD)/%/synth.v
 	rm -rf $(BUILD)/$*/equiv
 	mkdir -p $(BUILD)/$*/equiv/in
@@ -58,7 +60,7 @@ $(BUILD)/%/equiv/check.log: $(BUILD)/%/synth.v
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS_$*))]"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "$(EQUIV_RULES_$*)"; } > $(BUILD)/$*/equiv/job.yaml
 	cd $$(realpath $(BUILD)/$*/equiv) && $(PROVE) job.yaml 2>&1 | tee check.log.new && mv check.log.new check.log
@@ -106,7 +108,7 @@ $(BUILD)/%/equiv-place/check.log: $(BUILD)/%/$$(PLACED_STAGE_$$*).odb
 	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS_$*))]"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "$(EQUIV_RULES_$*)"; } > $(BUILD)/$*/equiv-place/job.yaml
 	cd $$(realpath $(BUILD)/$*/equiv-place) && $(PROVE) job.yaml 2>&1 | tee check.log.new && mv check.log.new check.log
