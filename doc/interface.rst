@@ -106,7 +106,9 @@ packet that follows until the next configuration beat.
 +---------+-------------+-----------------------------------------------------------+
 | 8       | set_base    | 1: load the row counter from base_row                     |
 +---------+-------------+-----------------------------------------------------------+
-| 31:9    | reserved    | must be 0                                                 |
+| 9       | reserved    | must be 0 in release 1.1, ignored in release 1.2          |
++---------+-------------+-----------------------------------------------------------+
+| 31:10   | reserved    | must be 0                                                 |
 +---------+-------------+-----------------------------------------------------------+
 | 63:32   | base_row    | row number of the next item, loaded when set_base is 1    |
 +---------+-------------+-----------------------------------------------------------+
@@ -123,6 +125,12 @@ a bad configuration beat. It is dropped whole and sets the format error
 flag. A configuration beat that arrives before the data packet in
 progress has ended closes that packet as if the previous beat had had
 tlast, sets the format error flag, and is then applied.
+
+In release 1.1 bit 9 is reserved like bits 31:10. Release 1.2 ignores
+it, because the accelerator's driver sets it on the last configuration
+beat of a query. In release 1.2 a beat with bit 9 set and every other
+reserved bit 0 is applied as usual and sets no flag, and a beat with bit
+9 and any other reserved bit set is still a bad configuration beat.
 
 3.3 Data packets
 ----------------
@@ -304,7 +312,7 @@ table below does not list select BYPASS.
 +-----------+------+-----------+-------------------------------------------------------+
 | Name      | Code | DR width  | Data register                                         |
 +===========+======+===========+=======================================================+
-| IDCODE    | 0x1  | 32        | 0x14A45001 (version 1, part 0x4A45, bit 0 one)        |
+| IDCODE    | 0x1  | 32        | identification code, fields in the table below        |
 +-----------+------+-----------+-------------------------------------------------------+
 | SCAN_MODE | 0x4  | 1         | bypass bit; test mode is on while this is the         |
 |           |      |           | instruction                                           |
@@ -313,6 +321,23 @@ table below does not list select BYPASS.
 +-----------+------+-----------+-------------------------------------------------------+
 | BYPASS    | 0xF  | 1         | bypass bit, captures 0                                |
 +-----------+------+-----------+-------------------------------------------------------+
+
+The IDCODE data register holds the fields in the table below. Release
+1.2 differs from release 1.1 in the version alone.
+
++--------+--------------+-------------+-------------+
+| Bits   | Field        | Release 1.1 | Release 1.2 |
++========+==============+=============+=============+
+| 31:28  | version      | 0x1         | 0x2         |
++--------+--------------+-------------+-------------+
+| 27:12  | part number  | 0x4A45      | 0x4A45      |
++--------+--------------+-------------+-------------+
+| 11:1   | manufacturer | 0x000       | 0x000       |
++--------+--------------+-------------+-------------+
+| 0      | fixed        | 1           | 1           |
++--------+--------------+-------------+-------------+
+| 31:0   | IDCODE       | 0x14A45001  | 0x24A45001  |
++--------+--------------+-------------+-------------+
 
 8.2 Scan
 --------

@@ -789,6 +789,10 @@ the falling edge of ``tck``. Leaving SCAN_MODE or MBIST_RUN, by a new
 instruction or by ``trst_n``, resets the core through the reset
 synchronizer.
 
+The identification register captures the IDCODE of the interface
+specification, section 8.1. Its version field is 1 in release 1.1 and 2
+in release 1.2 (section 13).
+
 8.2 Scan
 --------
 
@@ -1392,3 +1396,157 @@ so a top segment still changes branch at most twice and the lockup
 latches of section 8.2 stay where they were. The memories' and banks'
 clock pins are hung on leaves that clock functional flops of their own
 branch, never on a leaf that clocks spare flops alone.
+
+13 Release 1.2
+==============
+
+Release 1.2 is made from the routed release 1.1 top by a change of the
+metal layers alone, and the partition stays as it is. The revision
+changes the two items in the table below, both in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - Logic changed
+   * - IDCODE (interface specification, section 8.1)
+     - 0x14A45001, version 1
+     - 0x24A45001, version 2
+     - the value that bits 28 and 29 of ``u_tap.idcode_register``
+       capture
+   * - Configuration bit 9 (interface specification, section 3.2)
+     - reserved
+     - ignored
+     - ``beat_bad`` of ``hje_config`` leaves bit 9 out of the reserved
+       bits
+
+The registers whose next state changes are listed in the table below.
+The configuration fields keep their data inputs, and only their enable
+changes, through the eight clock gates that ``apply`` drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 38
+
+   * - Registers
+     - Count
+     - Change
+   * - ``u_tap.idcode_register[28]`` and ``[29]``
+     - 2
+     - D, the value captured in Capture-DR
+   * - ``u_front.u_key_decoder.stage_1_bad`` and ``low_bad``
+     - 2
+     - D, from ``beat_bad``
+   * - key_width, run_length, probe, item_count and item_offsets of
+       ``u_front.u_config``
+     - 111
+     - enable, from ``apply``
+
+A new synthesis of the release 1.2 RTL, with the script and settings of
+release 1.1, restructures most of the top's logic, so it cannot serve
+as the target of the metal change. The change of the routed netlist
+follows the table above instead.
+
+The testbench's run ``+test=revision`` holds the cases of the revision,
+each with its own verdict. Release 1.1 must fail the IDCODE reads after
+``trst_n`` and after a reset through ``tms`` and the beat with bit 9
+alone among the reserved bits. Both releases must pass the beats with
+bit 9 and another reserved bit.
+
+13.1 Metal change
+-----------------
+
+The release 1.2 top is the routed release 1.1 top with new connections
+to four spare cells (section 12), made on M1 to M4 by the ECO stage of
+the flow (``make layout-eco``). No cell is added, removed, moved or
+resized, and the fill stays in place. The stage finds the changed
+registers by name and their gates and nets by tracing from them, and
+takes the free spares nearest to the logic that they change. The spare
+cells that the run on the release 1.1 layout took are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Spare cell
+     - Inputs
+     - Drives
+   * - ``spare_12_nor2_1``
+     - ``~state[2]`` of the TAP (``_001518_``) and a decode that is low
+       in Shift-DR and Capture-DR alone (``_028743_``)
+     - ``release_1_2_capture``, high in Capture-DR alone
+   * - ``spare_12_xor2_0``
+     - the release 1.1 next state of ``u_tap.idcode_register[28]``
+       (``_028801_``) and ``release_1_2_capture``
+     - the register's D pin
+   * - ``spare_21_xor2_0``
+     - the release 1.1 next state of ``u_tap.idcode_register[29]``
+       (``_028803_``) and ``release_1_2_capture``
+     - the register's D pin
+   * - ``spare_0_tiehi_0``
+     - none
+     - pin E of the AND5 ``_051231_`` in the reserved-bit tree of
+       ``beat_bad``, in place of the QN of
+       ``u_front.u_input_port.beat_data[9]``
+
+Each XOR2 inverts its bit's captured value in Capture-DR and passes the
+release 1.1 next state in every other state. The gates that drove the
+two D pins keep their place and now drive the XOR2 spares. The
+reserved-bit tree takes the inverted register outputs, so a 1 on its
+bit 9 input stands for bit 9 at 0, as if the bit were left out.
+
+The 11 nets whose pins change are the patch nets. Three of them only
+lose pins: the QN net of ``beat_data[9]`` (``_010332_``) and the tie nets
+``spare_12_tie`` and ``spare_21_tie``. They keep their wiring less the
+branch to the lost pins. The other eight are routed anew on M2 to M4 in
+a router session of their own, in which every other net is held as
+special wiring, and their wiring is then spliced into the patched
+layout. Outside the patch nets the final DEF equals that of release 1.1
+line for line.
+
+The results are given in the table below. They come from the run of
+``make layout-eco`` on the release 1.1 layout, with its own DEF
+comparison and timing, and from the sign-off checks frozen, equiv, rtl,
+slack and electrical of the configuration ``neuquen_hje_eco``, all of
+which passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Nets rerouted (frozen check), all of them patch nets
+     - 11
+     -
+   * - Layers changed (DEF comparison)
+     - M1 to M4, V1 to V3
+     -
+   * - Layers unchanged (frozen check)
+     - M5 to M9, V4 to V8
+     -
+   * - Cells moved, removed and resized (frozen check)
+     - 0, 0 and 0
+     -
+   * - Setup at SS in func, mbist and tap (sign-off)
+     - +30.6 ps
+     - +30.6 ps
+   * - Hold at FF in every mode (sign-off)
+     - +11.1 ps
+     - +11.1 ps
+   * - Hold at the D pins of ``idcode_register[28]`` and ``[29]``,
+       SS and FF (own timing)
+     - +40.8 and +44.5 ps
+     - +23.5 and +27.2 ps
+
+The equivalence check proves the patched routed netlist equal to the
+synthesis of the release 1.2 RTL, and the RTL check proves it against
+that RTL. The TAP bench of the release 1.2 sources reads 0x24A45001 and
+passes all 28 of its results on the patched routed netlist
+(``make sim-tap-netlist-eco``). On the release 1.1 netlist it fails the
+five IDCODE reads and nothing else.
