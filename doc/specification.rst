@@ -1511,8 +1511,10 @@ line for line.
 The results are given in the table below. They come from the run of
 ``make layout-eco`` on the release 1.1 layout, with its own DEF
 comparison and timing, and from the sign-off checks frozen, equiv, rtl,
-slack and electrical of the configuration ``neuquen_hje_eco``, all of
-which passed.
+structure, placement, routing, slack, electrical, lvs and drc of the
+configuration ``neuquen_hje_eco``, all of which passed. The release 1.1
+slacks come from the slack check of the top's own configuration on the
+same release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -1528,7 +1530,7 @@ which passed.
      - M1 to M4, V1 to V3
      -
    * - Layers unchanged (frozen check)
-     - M5 to M9, V4 to V8
+     - V0, M5 to M9, V4 to V9 and Pad
      -
    * - Cells moved, removed and resized (frozen check)
      - 0, 0 and 0
@@ -1543,6 +1545,10 @@ which passed.
        SS and FF (own timing)
      - +40.8 and +44.5 ps
      - +23.5 and +27.2 ps
+
+The frozen check counts one cell as added (cells_added 1). It is the
+tie cell ``spare_0_tiehi_0``, whose output had no net in release 1.1,
+and the DEF's component list is the same in both releases.
 
 The equivalence check proves the patched routed netlist equal to the
 synthesis of the release 1.2 RTL, and the RTL check proves it against
