@@ -50,6 +50,77 @@ foreach record $memory_pins {
   [lindex $record 0] disconnect
 }
 
+# ---------------------------------------------------------------- gates across the buffer banks
+# The output buffer banks leave no horizontal track free over them
+# (EST-0332), so a gated clock that crosses them detours: a leaf clock
+# gate east of the banks clocked a port register west of them through
+# 150 um of wire, 52 ps after the port registers' mean arrival. A leaf
+# gate with registers on the far side of the banks, level with them,
+# gets a copy on that side, with the same clock, enable and test enable,
+# that takes those registers.
+set bank_x0 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set box [$inst getBBox]
+    if {$bank_x0 eq ""} {
+      lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] bank_x0 bank_x1 bank_y0 bank_y1
+    }
+    set bank_x0 [expr {min($bank_x0, [$box xMin])}]
+    set bank_x1 [expr {max($bank_x1, [$box xMax])}]
+    set bank_y0 [expr {min($bank_y0, [$box yMin])}]
+    set bank_y1 [expr {max($bank_y1, [$box yMax])}]
+  }
+}
+set bank_middle [expr {($bank_x0 + $bank_x1) / 2}]
+
+proc bank_side {x} {
+  return [expr {$x < $::bank_middle ? "west" : "east"}]
+}
+
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match *u_gate_* [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set side [bank_side [lindex [[$gate findITerm GCLK] getAvgXY] 1]]
+  set far {}
+  foreach term [$gated getITerms] {
+    lassign [$term getAvgXY] found x y
+    if {![$term isOutputSignal] && $y >= $bank_y0 && $y <= $bank_y1 && [bank_side $x] ne $side} {
+      lappend far $term
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+
+  set far_side [expr {$side eq "west" ? "east" : "west"}]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$far_side]
+  set copy_net [odb::dbNet_create $block [$gated getName]_$far_side]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach term $far {
+    lassign [$term getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $term disconnect
+    $term connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr copies
+  puts "clock gate [$gate getName]: [llength $far] registers beyond the buffer banks to [$copy getName]"
+}
+puts "clock gates copied beyond the buffer banks: $copies"
+
 # ---------------------------------------------------------------- tree
 # Clock wires are estimated on M5, where the trunks go, and not by the
 # platform's mean value, which is more than twice as resistive. The
