@@ -341,3 +341,19 @@ signoff:
 	done; \
 	echo "signoff: $$passed steps passed, $$failed failed$${failures:+ ($$failures )}"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------- release 1.2 sign-off
+# After release 1.1's: the partition again on the patched sources, whose
+# bench it is tested by, then the patched top with the frozen check, and
+# the checks of the patched layout.
+SIGNOFF_STEPS_table_partition_eco = eco-copies signoff-run-table_partition_eco
+SIGNOFF_STEPS_neuquen_hje_eco     = synth-eco layout-eco signoff-run-neuquen_hje_eco own-checks-eco
+
+signoff-eco:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS_table_partition_eco) $(SIGNOFF_STEPS_neuquen_hje_eco); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "SIGNOFF STEP FAILED: $$step"; fi; \
+	done; \
+	echo "signoff-eco: $$passed steps passed, $$failed failed$${failures:+ ($$failures )}"; \
+	test $$failed -eq 0

@@ -248,20 +248,11 @@ read_sdc constraints/${design}_func.sdc
 # The streams enter and leave within the spine's width (spine and both
 # channels), s_axis at the south end and m_axis at the north end. The
 # test pins come in on the west edge through the channel between the
-# west partitions.
-set spine_low  $partition_width
-set spine_high $east_x
-set west_low   $partition_height
-set west_high  $north_y
-
-set_io_pin_constraint -pin_names [get_ports {s_axis_* clk rst_n}] -region bottom:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports {m_axis_*}]           -region top:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n scan_*}] -region left:$west_low-$west_high
-
-place_pins \
-  -hor_layers M4 \
-  -ver_layers M5 \
-  -exclude right:*
+# west partitions. Every pin stands where release 1.0 placed it, on M4
+# or M5: pins.tcl is written from that release's final DEF by
+# pin_file.py, because the pin placer follows the netlist, and the same
+# RTL synthesized against a later partition view moved most of them.
+source flow/neuquen_hje/pins.tcl
 
 # ---------------------------------------------------------------- results
 puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, north row at y %.3f um" \

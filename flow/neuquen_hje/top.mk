@@ -25,8 +25,11 @@ PARTITION_DEF    ?= $(BUILD)/table_partition/place.def
 TOP_CHAINS        = $(TOP_BUILD)/views/neuquen_hje_scan_chains.txt
 
 # Spine width in um between the two channels; empty derives it from the
-# netlist's cell area (floorplan.tcl).
-TOP_SPINE ?=
+# netlist's cell area (floorplan.tcl). The outline of release 1.0 stands
+# from release 1.1 on, so the spine is the 56.06 um that its netlist
+# gave: the same RTL synthesized against the release 1.1 partition's
+# view came to 56.07 um, one site wider (312.120 um).
+TOP_SPINE ?= 56.06
 
 # Settings that only the router in use knows are sourced from this
 # folder by name, where a layout script calls run_hook.
@@ -44,7 +47,7 @@ top_common_sdc       = constraints/neuquen_hje_common.sdc
 top_flow_common      = flow/platform.tcl flow/rules.tcl flow/neuquen_hje/layout_modes.tcl
 
 top_floorplan_inputs = $(TOP_BUILD)/synth.v $(TOP_BUILD)/spine_width.txt $(TOP_PARTITION_LEF) $(top_flow_common) flow/neuquen_hje/scan.tcl \
-                       flow/neuquen_hje/floorplan.tcl flow/neuquen_hje/grid.tcl \
+                       flow/neuquen_hje/floorplan.tcl flow/neuquen_hje/grid.tcl flow/neuquen_hje/pins.tcl \
                        constraints/neuquen_hje_func.sdc $(top_common_sdc)
 top_ir_inputs        = $(TOP_BUILD)/floorplan.odb flow/platform.tcl flow/neuquen_hje/ir_early.tcl \
                        flow/neuquen_hje/bumps.toml
