@@ -37,9 +37,13 @@ $(ECO_TOP_BUILD)/timing/%.stamp: private FLAVOURS = $(TOP_FLAVOURS)
 $(ECO_TOP_BUILD)/patch.stamp: $(TOP_BUILD)/final.odb FORCE
 	$(call write_stamp,$(eco_patch_inputs))
 
+ECO_PASSED_OVER = $(ECO_TOP_BUILD)/passed_over.txt
+
 $(addprefix $(ECO_TOP_BUILD)/,patched.odb patched.def patch_nets.txt route_nets.txt patch_pins.txt trim_pins.txt dont_touch.txt) &: \
     $(ECO_TOP_BUILD)/patch.stamp
-	$(ECO_ENV) $(LAYOUT) flow/neuquen_hje/release_1_2.tcl 2>&1 | tee $(ECO_TOP_BUILD)/patch.log
+	@mkdir -p $(ECO_TOP_BUILD)
+	rm -f $(ECO_PASSED_OVER)
+	SPARES_PASSED_OVER=$(ECO_PASSED_OVER) $(ECO_ENV) $(LAYOUT) flow/neuquen_hje/release_1_2.tcl 2>&1 | tee $(ECO_TOP_BUILD)/patch.log
 
 patch-eco: $(ECO_TOP_BUILD)/patched.def
 
@@ -51,10 +55,21 @@ ECO_DEF_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
 $(ECO_TOP_BUILD)/route.stamp: $(ECO_TOP_BUILD)/patched.def FORCE
 	$(call write_stamp,$(eco_route_inputs))
 
+# A spare whose pin the router cannot reach past the held wiring
+# (DRT-0073) is passed over, and the patch is made again with the next
+# nearest one, up to three times.
 $(ECO_TOP_BUILD)/trimmed.def $(ECO_TOP_BUILD)/patch_routed.def &: $(ECO_TOP_BUILD)/route.stamp
-	$(PYTHON) flow/neuquen_hje/eco_def.py trim $(ECO_TOP_BUILD)/patched.def $(ECO_TOP_BUILD)/trim_pins.txt \
-	  $(ECO_TOP_BUILD)/trimmed.def --lef $(ECO_DEF_LEF) 2>&1 | tee $(ECO_TOP_BUILD)/trim.log
-	$(ECO_ENV) $(LAYOUT) flow/neuquen_hje/release_1_2_route.tcl 2>&1 | tee $(ECO_TOP_BUILD)/route.log
+	for attempt in 1 2 3 4; do \
+	  $(PYTHON) flow/neuquen_hje/eco_def.py trim $(ECO_TOP_BUILD)/patched.def $(ECO_TOP_BUILD)/trim_pins.txt \
+	    $(ECO_TOP_BUILD)/trimmed.def --lef $(ECO_DEF_LEF) 2>&1 | tee $(ECO_TOP_BUILD)/trim.log || exit 1; \
+	  if $(ECO_ENV) $(LAYOUT) flow/neuquen_hje/release_1_2_route.tcl 2>&1 | tee $(ECO_TOP_BUILD)/route.log; then exit 0; fi; \
+	  spare=$$(sed -n 's/.*No access point for \(spare_[0-9]*_[a-z0-9]*_[0-9]*\)\/.*/\1/p' $(ECO_TOP_BUILD)/route.log | head -1); \
+	  if [ -z "$$spare" ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+	  echo "release 1.2: $$spare passed over, its pin has no access point" | tee -a $(ECO_TOP_BUILD)/patch.log; \
+	  echo $$spare >> $(ECO_PASSED_OVER); \
+	  SPARES_PASSED_OVER=$(ECO_PASSED_OVER) $(ECO_ENV) $(LAYOUT) flow/neuquen_hje/release_1_2.tcl 2>&1 \
+	    | tee -a $(ECO_TOP_BUILD)/patch.log || exit 1; \
+	done
 
 route-eco: $(ECO_TOP_BUILD)/patch_routed.def
 

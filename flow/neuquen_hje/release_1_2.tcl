@@ -112,13 +112,22 @@ proc evaluate_cone {values mask} {
 
 # ---------------------------------------------------------------- spares
 # A spare is free while every input sits on its group's tie net and its
-# output drives nothing.
+# output drives nothing. Spares that an earlier try could not route to
+# are passed over.
+set ::passed_over {}
+if {[info exists ::env(SPARES_PASSED_OVER)] && [file exists $::env(SPARES_PASSED_OVER)]} {
+  set handle [open $::env(SPARES_PASSED_OVER)]
+  set ::passed_over [split [string trim [read $handle]] \n]
+  close $handle
+}
+
 proc free_spare {kinds place taken} {
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group kind] ||
-        [lsearch -exact $kinds $kind] < 0 || [lsearch -exact $taken $inst] >= 0} {
+        [lsearch -exact $kinds $kind] < 0 || [lsearch -exact $taken $inst] >= 0 ||
+        [lsearch -exact $::passed_over [$inst getName]] >= 0} {
       continue
     }
     set free 1
