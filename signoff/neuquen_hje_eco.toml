@@ -13,12 +13,17 @@ gds   = "build/eco/neuquen_hje/final.gds"
 
 # ---------------------------------------------------------------- release 1.1 layout
 # Release 1.2 is a metal-only patch of the routed release 1.1 top. Spare
-# cells take the new connections on M1 to M4, and every other layer stays
-# as release 1.1 has it.
+# cells take the new connections on M1 to M4, and the layers above stay
+# as release 1.1 has them. Every layer is held, so that a moved wire of
+# any other net fails, and the patch nets alone may differ: with M1 to M4
+# left out, a clock net's M3 segment moved by one track passed.
 [frozen]
 start  = "build/neuquen_hje/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V0", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["_001518_", "_010332_", "_028743_", "_028801_", "_028803_", "release_1_2_capture", "release_1_2_idcode_28",
+          "release_1_2_idcode_29", "release_1_2_reserved_tie", "spare_12_tie", "spare_21_tie"]
+reason = "the 11 patch nets that the release 1.2 stage lists in build/eco/neuquen_hje/patch_nets.txt, which alone may change"
 
 # ---------------------------------------------------------------- macros
 # The partition is release 1.1's. Its own run on the release 1.2 sources

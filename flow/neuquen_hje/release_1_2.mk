@@ -11,11 +11,11 @@ ECO_SOURCES   = $(BUILD)/eco/src
 ECO_ENV = FLAVOURS="$(TOP_FLAVOURS)" BASE_DIR=$(TOP_BUILD) BUILD_DIR=$(ECO_TOP_BUILD) \
           PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_VIEW=$(PARTITION_VIEW)
 
-.PHONY: layout-eco patch-eco route-eco timing-eco gds-eco check-eco-def check-eco-def-fault \
+.PHONY: pin-release-1-1 check-release-1-1 check-release-1-1-fault layout-eco patch-eco route-eco timing-eco gds-eco check-eco-def check-eco-def-fault \
         sim-tap-netlist-eco sim-tap-netlist-eco-fault own-checks-eco
 
 # ---------------------------------------------------------------- inputs
-eco_patch_inputs  = $(TOP_BUILD)/final.odb flow/platform.tcl flow/neuquen_hje/release_1_2.tcl
+eco_patch_inputs  = $(TOP_BUILD)/final.odb flow/platform.tcl flow/neuquen_hje/release_1_2.tcl flow/neuquen_hje/release_1_1.sha256
 eco_route_inputs  = $(addprefix $(ECO_TOP_BUILD)/,patched.def patch_nets.txt route_nets.txt trim_pins.txt) \
                     $(TOP_PARTITION_LEF) flow/neuquen_hje/eco_def.py flow/neuquen_hje/release_1_2_route.tcl
 eco_final_inputs  = $(addprefix $(ECO_TOP_BUILD)/,trimmed.def patch_routed.def route_nets.txt dont_touch.txt) \
@@ -37,11 +37,30 @@ $(ECO_TOP_BUILD)/timing/%.stamp: private FLAVOURS = $(TOP_FLAVOURS)
 $(ECO_TOP_BUILD)/patch.stamp: $(TOP_BUILD)/final.odb FORCE
 	$(call write_stamp,$(eco_patch_inputs))
 
+# The patch is made on release 1.1 and nothing else: the final DEF of
+# each level must hash as in flow/neuquen_hje/release_1_1.sha256, which
+# make pin-release-1-1 writes from the release 1.1 build.
+RELEASE_1_1_FILES = table_partition/final.def neuquen_hje/final.def
+
+pin-release-1-1:
+	cd $(BUILD) && sha256sum $(RELEASE_1_1_FILES) > $(CURDIR)/flow/neuquen_hje/release_1_1.sha256
+
+check-release-1-1: $(TOP_BUILD)/final.odb
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/flow/neuquen_hje/release_1_1.sha256
+
+# A top DEF that differs from release 1.1 by one character must fail.
+check-release-1-1-fault: $(TOP_BUILD)/final.odb
+	@mkdir -p $(ECO_TOP_BUILD)/faults/neuquen_hje $(ECO_TOP_BUILD)/faults/table_partition
+	cp $(BUILD)/table_partition/final.def $(ECO_TOP_BUILD)/faults/table_partition/final.def
+	sed '1s/$$/ /' $(TOP_BUILD)/final.def > $(ECO_TOP_BUILD)/faults/neuquen_hje/final.def
+	! (cd $(ECO_TOP_BUILD)/faults && sha256sum --check --strict $(CURDIR)/flow/neuquen_hje/release_1_1.sha256)
+
 ECO_PASSED_OVER = $(ECO_TOP_BUILD)/passed_over.txt
 
 $(addprefix $(ECO_TOP_BUILD)/,patched.odb patched.def patch_nets.txt route_nets.txt patch_pins.txt trim_pins.txt dont_touch.txt) &: \
     $(ECO_TOP_BUILD)/patch.stamp
 	@mkdir -p $(ECO_TOP_BUILD)
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/flow/neuquen_hje/release_1_1.sha256
 	rm -f $(ECO_PASSED_OVER)
 	SPARES_PASSED_OVER=$(ECO_PASSED_OVER) $(ECO_ENV) $(LAYOUT) flow/neuquen_hje/release_1_2.tcl 2>&1 | tee $(ECO_TOP_BUILD)/patch.log
 
@@ -174,7 +193,7 @@ sim-tap-netlist-eco-fault: $(CELL_MODELS) $(TOP_NETLIST) $(BUILD)/eco/src.copied
 	test $$(grep -c "^FAIL" $(ECO_TOP_BUILD)/faults/tap.txt) -eq 5
 
 # ---------------------------------------------------------------- own checks
-OWN_CHECKS_eco = check-eco-def check-eco-def-fault sim-tap-netlist-eco sim-tap-netlist-eco-fault
+OWN_CHECKS_eco = check-release-1-1 check-release-1-1-fault check-eco-def check-eco-def-fault sim-tap-netlist-eco sim-tap-netlist-eco-fault
 
 own-checks-eco:
 	@passed=0; failed=0; \
