@@ -17,7 +17,12 @@ each made for the failing case it names. Rows O1 to O5 come from a
 review of the 118 x 115.83 um partition outline and the die that
 follows from it, which recomputed the area, the pins along the
 partition edge and the boundary budgets from the scripts and the
-routed partition. Bench runs are named as the
+routed partition. Rows E1 to E5 come from a review of the plan for
+release 1.1 (spare and decoupling cells) and release 1.2 (a change in
+metal only) against the released design's documents and scripts. Rows
+P1 to P3 come from a review of the release 1.2 patch, its scripts and
+its frozen and equivalence reports. Bench
+runs are named as the
 testbench selects them (``+test=NAME``), and flow runs by their make
 targets and run records.
 
@@ -494,4 +499,100 @@ The findings are listed in the table below.
        on the partition's area quotes an earlier estimate (6,821 um2 and
        a 13,118 um2 core) and is left as locked.
      - Reading of the specification.
-
+   * - E1
+     - The top's repair on the routed wires began with remove_fillers,
+       which also removes unlocked DECAP cells, and refilled with FILLER
+       cells only, so decaps placed before the route would vanish with
+       no check failing. Locked instead, they would take the rows that
+       the repair rounds need, and in release 1.2 any change of fill
+       breaks the frozen base layers.
+     - high
+     - Decaps take half of each row gap before the first detailed route,
+       leaving the half next to the cells for repairs. Every later stage
+       removes FILLER cells only, and the release 1.2 stage touches no
+       fill.
+     - Decap counts at insertion and in the final layout in run records
+       table_partition 11 (11,779 and 11,779) and neuquen_hje 14
+       (12,824 and 12,824); the release 1.2 frozen check with fill
+       kept.
+   * - E2
+     - Spare scan flops outside the chains would fail the chain check,
+       which counts every scan flop, and both stitchers take every scan
+       flop anyway. In the partition the tree script hangs each bank on
+       the nearest leaf with scan flop sinks, so a spare flop's leaf
+       could clock a bank.
+     - high
+     - Spare flops are stitched into the chains by placement like any
+       other flop, on the partition's gated clock and on the top's root
+       clock, whose flops the top's chains take first. All spares carry
+       the prefix ``spare_``, and the bank and memory clock pins take
+       only leaves that clock functional flops.
+     - The chain checks and the routed-netlist scan simulations
+       (``check-chains-*``, ``check-scan-*``), the idle-power check and
+       the routed-netlist MBIST runs (``sim-mbist-netlist``).
+   * - E3
+     - Testbench cases written to fail on the release 1.1 RTL and
+       committed in tb/ would fail both levels' base sign-off, since the
+       partition is tested by the top's bench. Rebuilding the base from
+       an older commit needs git history that an exported checkout
+       lacks.
+     - high
+     - rtl/, tb/, tests/ and the scripts stay at release 1.1. The RTL,
+       model, bench and netlist-simulation changes are patches in eco/
+       that make applies to copies. The change has its own sign-off
+       configurations, with the same locked limits, and the partition
+       is signed off again in the copy, because its bench is patched.
+     - ``make eco-bench`` (the changed cases fail on the base copy and
+       pass on the patched one); ``make signoff`` from a clean checkout.
+   * - E4
+     - The router moves neighbouring nets and clock trunks on an
+       incremental route, which FIXED wires and dont_touch do not stop.
+       A moved trunk shifts the top's skew, whose hold margin is about
+       12 ps at FF, and release 1.2 may add no cell to repair it.
+     - high
+     - The patch's nets are routed in a session of their own with every
+       other net held as special wiring, and their wires are spliced
+       into the patched layout.
+     - The release 1.2 frozen check, which holds every layer and
+       excepts the patch nets alone (run record neuquen_hje 15); hold at
+       FF in the release 1.2 timing against release 1.1's.
+   * - E5
+     - The kit's Liberty has no DECAP cell and the idle-power check
+       links the netlist without physical cells, so decap leakage would
+       add nothing to the idle figure, unseen.
+     - medium
+     - Decap capacitance and leakage are estimated by simulation of the
+       kit's device sizes and marked as estimates (specification,
+       section 10.1), and the idle-power check adds both levels'
+       leakage estimate to idle and full load.
+     - ``make check-idle-power``, whose output gives the decap leakage
+       estimate and its source beside the measured figure;
+       ``check-decap-*`` and ``check-decap-fault``.
+   * - P1
+     - The ECO stage patched whatever release 1.1 layout the build held,
+       and frozen compares with that same file. The release 1.1 top of
+       the first patch failed its own clocks check (port register skew,
+       51.6 ps against 45.5 ps), and release 1.2 failed the same items;
+       a later change of the release 1.1 flow would have been patched
+       unseen.
+     - high
+     - Release 1.1's clock fault is mended in the clock tree stage. The
+       stage checks both levels' release 1.1 final DEFs against the
+       hashes in ``flow/neuquen_hje/release_1_1.sha256`` before it
+       patches.
+     - ``make check-release-1-1`` and ``check-release-1-1-fault``; the
+       release 1.1 top's clocks check (run record neuquen_hje 14).
+   * - P2
+     - frozen held only the layers that the patch leaves alone, so one M3
+       segment of a ``tck`` clock net moved by a track passed with 19 of
+       19 items, and nets_rerouted was a figure that nothing compared.
+     - medium
+     - frozen holds every layer from V0 to Pad and excepts the 11 patch
+       nets, with a written reason.
+     - The moved segment fails frozen on ``layer/M3``; the patched
+       layout passes 27 of 27 (run record neuquen_hje 15).
+   * - P3
+     - The specification's figures for the patch named no run record.
+     - low
+     - Run record neuquen_hje 15 holds them, and section 13.1 names it.
+     - Reading of the specification against the run record.

@@ -1462,11 +1462,14 @@ bit 9 and another reserved bit.
 The release 1.2 top is the routed release 1.1 top with new connections
 to four spare cells (section 12), made on M1 to M4 by the ECO stage of
 the flow (``make layout-eco``). No cell is added, removed, moved or
-resized, and the fill stays in place. The stage finds the changed
-registers by name and their gates and nets by tracing from them, and
-takes the free spares nearest to the logic that they change. The spare
-cells that the run on the release 1.1 layout took are listed in the
-table below.
+resized, and the fill stays in place. The stage first checks both
+levels' release 1.1 final DEFs against their recorded hashes, so that
+it patches release 1.1 and nothing else. It finds the changed registers
+by name and their gates and nets by tracing from them, and takes the
+free spares nearest to the logic that they change. A spare whose pin the
+router cannot reach past the held wiring is passed over for the next
+nearest. The spares taken on the release 1.1 layout of run record
+neuquen_hje 15 are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1479,15 +1482,15 @@ table below.
      - ``~state[2]`` of the TAP (``_001518_``) and a decode that is low
        in Shift-DR and Capture-DR alone (``_028743_``)
      - ``release_1_2_capture``, high in Capture-DR alone
-   * - ``spare_12_xor2_0``
+   * - ``spare_21_xor2_0``
      - the release 1.1 next state of ``u_tap.idcode_register[28]``
        (``_028801_``) and ``release_1_2_capture``
      - the register's D pin
-   * - ``spare_21_xor2_0``
+   * - ``spare_12_xor2_0``
      - the release 1.1 next state of ``u_tap.idcode_register[29]``
        (``_028803_``) and ``release_1_2_capture``
      - the register's D pin
-   * - ``spare_0_tiehi_0``
+   * - ``spare_1_tiehi_0``
      - none
      - pin E of the AND5 ``_051231_`` in the reserved-bit tree of
        ``beat_bad``, in place of the QN of
@@ -1506,15 +1509,13 @@ branch to the lost pins. The other eight are routed anew on M2 to M4 in
 a router session of their own, in which every other net is held as
 special wiring, and their wiring is then spliced into the patched
 layout. Outside the patch nets the final DEF equals that of release 1.1
-line for line.
+line for line. The frozen check of the release 1.2 configuration holds
+every layer against release 1.1 and excepts the patch nets alone.
 
-The results are given in the table below. They come from the run of
-``make layout-eco`` on the release 1.1 layout, with its own DEF
-comparison and timing, and from the sign-off checks frozen, equiv, rtl,
-structure, placement, routing, slack, electrical, lvs and drc of the
-configuration ``neuquen_hje_eco``, all of which passed. The release 1.1
-slacks come from the slack check of the top's own configuration on the
-same release 1.1 layout.
+The results of run record neuquen_hje 15 are given in the table below.
+The sign-off figures come from ``--only`` runs of the configuration
+``neuquen_hje_eco``, the others from the stage's own DEF comparison and
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -1529,25 +1530,25 @@ same release 1.1 layout.
    * - Layers changed (DEF comparison)
      - M1 to M4, V1 to V3
      -
-   * - Layers unchanged (frozen check)
-     - V0, M5 to M9, V4 to V9 and Pad
-     -
    * - Cells moved, removed and resized (frozen check)
      - 0, 0 and 0
      -
-   * - Setup at SS in func, mbist and tap (sign-off)
-     - +30.6 ps
-     - +30.6 ps
-   * - Hold at FF in every mode (sign-off)
-     - +11.1 ps
-     - +11.1 ps
-   * - Hold at the D pins of ``idcode_register[28]`` and ``[29]``,
-       SS and FF (own timing)
-     - +40.8 and +44.5 ps
-     - +23.5 and +27.2 ps
+   * - Setup at SS, worst mode (sign-off)
+     - +27.4 ps
+     -
+   * - Hold at FF (sign-off)
+     - +11.7 ps
+     -
+   * - Hold at FF in every mode (stage timing)
+     - +11.8 ps
+     - +11.8 ps
+   * - Hold at the D pins of ``idcode_register[28]`` and ``[29]``, tap
+       mode (stage timing)
+     - +40.9 and +48.0 ps
+     - +21.3 and +27.7 ps
 
 The frozen check counts one cell as added (cells_added 1). It is the
-tie cell ``spare_0_tiehi_0``, whose output had no net in release 1.1,
+tie cell ``spare_1_tiehi_0``, whose output had no net in release 1.1,
 and the DEF's component list is the same in both releases.
 
 The equivalence check proves the patched routed netlist equal to the

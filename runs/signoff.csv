@@ -3,32 +3,32 @@ neuquen_hje,bench_cycles,10282
 neuquen_hje,bench_first_match_cycles,19
 neuquen_hje,bench_lookups_per_cycle,4
 neuquen_hje,bench_pairs_per_cycle,4
-neuquen_hje,cell_area_um2,9019.48
+neuquen_hje,cell_area_um2,8986.06
 neuquen_hje,core_area_um2,75495
 neuquen_hje,die_area_um2,75495
 neuquen_hje,excepted_endpoints,312
 neuquen_hje,exceptions,20
-neuquen_hje,hold_slack_ns,0.011725
+neuquen_hje,hold_slack_ns,0.011733
 neuquen_hje,max_delays_ns,40.909
 neuquen_hje,period_ns,0.909
-neuquen_hje,power_mw,188.598
-neuquen_hje,setup_slack_ns,0.047349
-neuquen_hje,synth_cells,43967
-neuquen_hje,timed_endpoints,107034
-neuquen_hje,wire_length_um,720931
+neuquen_hje,power_mw,188.18
+neuquen_hje,setup_slack_ns,0.027503
+neuquen_hje,synth_cells,44048
+neuquen_hje,timed_endpoints,107266
+neuquen_hje,wire_length_um,728346
 table_partition,bench_cycles,10282
 table_partition,bench_first_match_cycles,19
 table_partition,bench_lookups_per_cycle,4
 table_partition,bench_pairs_per_cycle,4
-table_partition,cell_area_um2,3978.82
+table_partition,cell_area_um2,4057.67
 table_partition,core_area_um2,13166.4
 table_partition,die_area_um2,13667.9
 table_partition,excepted_endpoints,0
 table_partition,exceptions,6
-table_partition,hold_slack_ns,0.008859
+table_partition,hold_slack_ns,0.008158
 table_partition,period_ns,0.909
-table_partition,power_mw,36.0438
-table_partition,setup_slack_ns,0.063304
+table_partition,power_mw,36.0139
+table_partition,setup_slack_ns,0.0584
 table_partition,synth_cells,19208
-table_partition,timed_endpoints,35594
-table_partition,wire_length_um,202203
+table_partition,timed_endpoints,35657
+table_partition,wire_length_um,203874
