@@ -137,3 +137,41 @@ stood. Its figures are given in the table below (flow extraction).
    * - Spare groups, farthest cell
      - none
      - 48, 17.94 um
+   * - Decaps at insertion, in the final layout
+     - none
+     - 13,207, 13,207
+
+The fourth layout's whole sign-off (``signoff run
+signoff/neuquen_hje.toml --record``) gave SIGNOFF PASS, 29 checks, with
+setup +27.5 ps at SS, hold +11.7 ps at FF and clocks 32 of 32; its
+figures are those of ``runs/signoff.csv`` at ``7b025f6``.
+
+The decap estimate of the project's check (``make
+check-decap-neuquen_hje``) for the die, the top's 13,207 decaps and
+each partition's 11,779, is given in the table below. The figures are
+estimates from the kit's device sizes (specification, section 10.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Die
+   * - Decaps
+     - 11,779
+     - 60,323
+   * - Capacitance
+     - 27.2 pF
+     - 130.8 pF
+   * - Leakage at TT
+     - 152 nW
+     - 731 nW
+   * - Charge held against the charge drawn in one peak cycle
+     - 19.1 of 46.8 pC, 40.8%
+     - 91.6 of 244.4 pC, 37.5%
+
+Idle power rose from 1.2% to 1.6% of full load (1.138 mW against
+71.211 mW of standard-cell power, with 0.731 uW of decap leakage). The
+rise was not broken down by cell. The 48 spare flops run on the ungated
+root clock, and they and the tree buffers that reach them switch while
+the core is idle, which is the likely cause.

@@ -74,3 +74,8 @@ release_1_0,table_partition,e53bc26,signoff,63.3,0.0,8.9,,0,13668,"clean make si
 release_1_0,neuquen_hje,e53bc26,signoff,47.3,0.0,11.7,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks"
 release_1_0_1,table_partition,90877dd,signoff,63.3,0.0,8.9,,0,13668,"clean make signoff with the release bars; SIGNOFF PASS, 29 checks; own checks 10 of 10"
 release_1_0_1,neuquen_hje,90877dd,signoff,47.3,0.0,11.7,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks; own checks 21 of 21; 24 netlist MBIST runs"
+table_partition_11_spares,table_partition,40c8190,signoff,58.4,0.0,8.2,,0,13668,"spare groups and decaps; whole development sign-off with --record, SIGNOFF PASS, 28 checks"
+neuquen_hje_14_spares,neuquen_hje,9937904,signoff,27.5,0.0,11.7,,0,75495,"spare groups, decaps, clock gate copies, release 1.0 pins; development sign-off with --record, SIGNOFF PASS, 29 checks"
+release_1_1,table_partition,7b025f6,signoff,58.4,0.0,8.2,,0,13668,"clean make signoff with the release bars; SIGNOFF PASS, 29 checks; own checks 15 of 15"
+release_1_1,neuquen_hje,7b025f6,signoff,27.5,0.0,11.7,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks; own checks 23 of 23"
+neuquen_hje_15_release_1_2,neuquen_hje,7bba2f4,eco,27.4,0.0,11.7,,,75495,"release 1.2 metal change on the release 1.1 layout; --only runs: frozen 27 of 27, equiv, rtl, slack, clocks, gatesim pass"

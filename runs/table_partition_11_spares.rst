@@ -72,4 +72,5 @@ Four of the 25 grid nodes were left out, each because no row within
 one pitch had room for the group clear of the taps or because a group
 already stood within half a pitch. The spares take 31.2 um2, 0.78% of the standard-cell area. Every spare flop
 is on the partition's gated clock and in a chain, so the eight chains
-grew from 711 or 712 flops to 714 or 715.
+hold 713 or 714 flops (5,711 in all) against 711 or 712 at release
+1.0.1, by the chain check of the release 1.1 run.

@@ -8,7 +8,7 @@ four lookups and four pairs a cycle at the peak. It has an IEEE 1149.1
 TAP, full scan in 32 chains and March C- memory BIST over its 20 SRAM
 macros.
 
-![Routed top level, layout of commit e8f5dca](doc/images/neuquen_hje.png)
+![Routed top level of release 1.1, commit 7b025f6, with the spare cell groups outlined](doc/images/neuquen_hje.png)
 
 The design is described in `doc/`: the interface specification
 (`doc/interface.rst`), the design specification with its floorplan,
@@ -22,6 +22,46 @@ slack (run record `runs/neuquen_hje_11_signoff.rst`); other later RTL
 commits move checks or change comments and say why.
 
 ## Releases
+
+Release 1.1 is commit `7b025f6`. Its RTL, outlines, pins, grid, macro
+places and bump array are those of release 1.0. It adds spare cell
+groups at both levels (13 cells a group on a grid of about 24 um: 21
+groups in the partition, 48 at the top, 0.78% and 0.80% of the
+standard-cell area, every standard cell within 17.94 um of a group;
+specification, section 12) and decoupling cells in half of every row
+gap before the first detailed route (11,779 in the partition and 13,207
+at the top, all of them in the final layouts; section 10.1). The top's
+clock tree copies a leaf clock gate beyond the output buffer banks where
+its registers stand there, the top's abstract joins each pin's stub to
+the pin, the integration notes say what the chip must constrain for the
+block's clock crossings, and the clock gates' CLK pins have a 60 ps
+slew bar that the project's check applies. One `make signoff` from a
+clean checkout of `7b025f6`, with an empty build folder and the release
+bars (`SIGNOFF_FLAGS='--release'`), rebuilt both levels from synthesis
+to GDS in 1 hour 20 minutes (03:52:32 to 05:12:27 UTC) and gave SIGNOFF
+PASS at both levels, 29 and 30 checks, with the record check holding
+every figure within its tolerance of `runs/signoff.csv`, and every
+project check passed (15 and 23). Both final DEF files equal those of
+the development runs whose figures `runs/signoff.csv` holds, and their
+hashes are pinned in `flow/neuquen_hje/release_1_1.sha256` (run record
+`runs/release_1_1.rst`). CI passed 9 of 9 on a clean clone of `7b025f6`.
+Nothing is open at the release.
+
+Release 1.2, the IDCODE 0x24A45001 and configuration bit 9 no longer
+reserved, is **not released**. It is made as a change of the metal
+layers on the routed release 1.1 top (`make layout-eco`): the RTL and
+bench changes are patches in `eco/` that make applies to copies, four
+spare cells take the new logic, 11 nets are rerouted on M1 to M4 with
+every other net held, and `signoff/neuquen_hje_eco.toml` and
+`signoff/table_partition_eco.toml` sign it off with a frozen table that
+holds every layer but the patch nets. On the release 1.1 layout, the
+frozen, equiv, rtl, structure, placement, routing, lvs, slack,
+electrical, clocks, gatesim, bench, crossings, sdc, constrained,
+exceptions and corners checks of the release 1.2 top passed in `--only`
+runs, and the routed-netlist TAP simulation reads 0x24A45001 (run record
+`runs/neuquen_hje_15_release_1_2.rst`). The whole release 1.2 sign-off
+under the release bars (`make signoff-eco`) and a clean `make signoff`
+that builds both releases have not yet been run to the end.
 
 Release 1.0.1 is commit `90877dd`. Its RTL, constraints and flow are
 those of release 1.0; it adds MBIST tests to the bench and a fault to
@@ -55,21 +95,22 @@ is open at the release.
 
 ## Status
 
-Both levels are **signed off** on the specification's outline. Three
-runs of `make signoff`, each from a clean checkout with an empty build
-folder, rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS
-for `table_partition` and for `neuquen_hje`, with every project check
-passing: at `e8f5dca` and at `e53bc26` for release 1.0 (run record
-`runs/release_1_0.rst`), and at `90877dd` for release 1.0.1 under the
-release bars (run record `runs/release_1_0_1.rst`). The last took 2
-hours 11 minutes, of which the partition's layout, sign-off run and own
-checks took about 30 minutes. The table partition is 118 x 115.83 um at
-52.0% utilization, and the die is 312.07 x 241.92 um (1.29:1, within 5%
-of 4:3) and 75,495 um2 against the 77,900 um2 goal. `signoff/pending`
-is empty.
+Release 1.1 is **signed off** at both levels on the specification's
+outline. Four runs of `make signoff`, each from a clean checkout with an
+empty build folder, rebuilt both levels from synthesis to GDS and gave
+SIGNOFF PASS for `table_partition` and for `neuquen_hje`, with every
+project check passing: at `e8f5dca` and `e53bc26` for release 1.0 (run
+record `runs/release_1_0.rst`), at `90877dd` for release 1.0.1 (run
+record `runs/release_1_0_1.rst`) and at `7b025f6` for release 1.1 (run
+record `runs/release_1_1.rst`), the last three under the release bars.
+The table partition is 118 x 115.83 um at 52.6% utilization with its
+spares, and the die is 312.07 x 241.92 um (1.29:1, within 5% of 4:3)
+and 75,495 um2 against the 77,900 um2 goal. `signoff/pending` is empty.
+Release 1.2 is open, as the previous section says.
 
 Nothing is listed as open against a target. The weaknesses that the
-runs and the design review found, and that no check fails on, are these:
+runs and the design reviews found, and that no check fails on, are
+these:
 
 - Mutants that survive the benches, within the bars: at the top the
   tag-free arbiter's order (the specification sets no order or bound on
@@ -79,49 +120,62 @@ runs and the design review found, and that no check fails on, are these:
   fail flags, which the core reset before every run clears as well. The
   release record (`runs/release_1_0.rst`) and run record
   `runs/table_partition_10_mbist_bench.rst` give the reasons.
-- The top's abstract does not join the wire stub at each pin to the
-  pin, as the partition's does, the GDS of neither level is read back by
-  a consumer other than the sign-off DRC and LVS, and the top's Liberty
-  views carry no bounds for its clock domain crossings (integration
-  notes, section 5).
+- The partition's abstract joins only 3 of its pins' stubs, and its
+  obstruction still covers the other pins' wires; the top's layout is
+  routed to it as it stands, and its LEF is kept byte for byte. The GDS
+  of neither level is read back by a consumer other than the sign-off
+  DRC and LVS.
 - The sign-off DRC deck ran on sample windows of the GDS: 36 of the
   partition's 144 windows and 160 of the top's 800.
-- The clock gates' CLK pins have no slew bar of their own; the
-  project's report reads 43.6 ps at TT at worst of the top's 759 gates
-  and prints no verdict on it.
+- In each spare group the tie-low net runs over the tie-high cell, and
+  on the release 1.1 top the router found no access point to the
+  nearest tie-high past the held wiring; the release 1.2 stage passes
+  such a spare over for the next one (run record neuquen_hje 15).
+- The release 1.2 frozen check counts as added the one spare tie-high
+  whose output had no net in release 1.1 (cells_added 1), though the
+  cell list is unchanged; it passes.
+- The idle figure rose from 1.2% to 1.6% of full load with release 1.1,
+  most likely from the 48 spare flops and their tree on the ungated
+  root clock; the rise was not broken down by cell.
+- The partition's worst register clock slew at TT is now 53.6 ps, at a
+  spare flop's clock pin, against sign-off's 60 ps bar (45.5 ps at
+  release 1.0.1).
+- The decap figures are estimates from the kit's device sizes; the
+  capacitance leaves out the cells' wiring, which the kit's extracted
+  netlists put at about a third more.
 
 The table below gives each target against the measured figure. Figures
-marked "release" come from the `make signoff` run of release 1.0.1 at
-`90877dd` (run record `runs/release_1_0_1.rst`), whose final DEF files,
-sign-off figures and project check figures equal those of the release
-1.0 runs at `e8f5dca` and `e53bc26`; a run number names the record of
-that level in `runs/`.
+marked "release" come from the `make signoff` run of release 1.1 at
+`7b025f6` (run record `runs/release_1_1.rst`); a run number names the
+record of that level in `runs/`.
 
 | Target (statement of work) | Table partition | Top (neuquen_hje) |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS under the release bars, 29 checks (release) | SIGNOFF PASS under the release bars, 30 checks (release) |
-| Core clock 1.1 GHz, setup at SS, every mode | +63.3 ps in func, +64.0 ps in mbist (release) | +47.3 ps in func and tap, +67.0 ps in mbist, +293.5 ps in shift at sign-off (release); in the flow's extraction +38.5 ps in func and tap, +55.6 ps in mbist, +22.1 ps with every mode free (run 13) |
-| Hold at FF, every mode | +8.9 ps (release) | +11.7 ps at sign-off (release) |
-| Placed slack at SS, ideal clocks, no worse than -45 ps | +89.5 ps in func and mbist, +4,793.1 ps in shift, total 0 (`e8f5dca` placement of a development build, flow timing of `make place-table_partition`) | +16.9 ps in func, mbist and tap, +696.0 ps in shift, total 0 (`e8f5dca` placement, run 13) |
+| Core clock 1.1 GHz, setup at SS, every mode | +58.4 ps in func and mbist (release) | +27.5 ps in func, mbist and tap, +358.8 ps in shift at sign-off (release); in the flow's extraction +20.7 ps with every mode free (run 14) |
+| Hold at FF, every mode | +8.2 ps (release) | +11.7 ps at sign-off (release) |
+| Placed slack at SS, ideal clocks, no worse than -45 ps | +84.8 ps in func and mbist, +4,764.2 ps in shift, total 0 (placement of the release 1.1 layout, flow timing of `make place-table_partition`, run 11) | -25.6 ps in func, mbist and tap (total -234.7 ps), +731.6 ps in shift (placement of the release 1.1 layout, flow timing of `make place-neuquen_hje`, run 14) |
 | Uncertainty 27 ps setup, 8 ps hold; 5% OCV | in every mode's SDC; sign-off sdc check passes (release) | as the partition (release) |
 | Port budgets (s_axis 365 ps, m_axis 455 ps, test pins 50%) | budgets from the top: 450 ps of each boundary path for the top, 600 ps of `req_credit` and `rsp_wake` (specification, section 7.2) | sign-off sdc and clocks checks pass (release) |
 | Throughput, lookups and pairs per cycle (at least 3.96) | measured at the top | 4.000 and 4.000 (bench workload, release) |
 | First match without contention (at most 22 cycles) | | 19 cycles (bench, release) |
-| SLVT at most 25% of cells | 0.0% (own check, release) | 16.3% of the logic cells (own check on the routed netlist, release) |
-| Outline about 4:3; partition utilisation 52% | 118 x 115.83 um, 13,668 um2; 52.0% of the core (release) | die 312.07 x 241.92 um, 1.29:1, 75,495 um2 against the 77,900 um2 goal (release) |
+| SLVT at most 25% of cells | 0.0% (own check, release) | 16.8% of the logic cells (own check on the routed netlist, release) |
+| Outline about 4:3; partition utilisation 52% | 118 x 115.83 um, 13,668 um2; 52.6% of the core with the spares (floorplan check, release) | die 312.07 x 241.92 um, 1.29:1, 75,495 um2 against the 77,900 um2 goal; release 1.0's pins and macro places (release) |
 | Top channels no wider than 12 um | | 10.12 um (floorplan check, release) |
 | Pin edges, macro orientation, layers | floorplan check passes (release) | floorplan check passes (release) |
-| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.19%, VSS 0.26% on the bench workload at the peak rate (release) | VDD 1.31%, VSS 1.58% on the bench workload at the peak rate, against the 1.9% share (release); at 1.25 times with the partition added, VDD 1.88% and VSS 2.30% against 3% (own check, release). Estimates: the SRAM models are typical only |
-| Idle power at most 15% of full load | | 1.2%: 0.873 mW idle against 71.730 mW of standard-cell power at full load (own check on the routed netlists with their parasitics, release) |
-| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 711 or 712, all shift (own check, release) | 32 chains of 1,061 or 1,062, all 32 shift on the routed netlists (own check, release) |
+| Static IR, 3% at 1.25 x peak; shares 0.5% partition, 1.9% top | VDD 0.19%, VSS 0.25% on the bench workload at the peak rate (release) | VDD 1.31%, VSS 1.58% on the bench workload at the peak rate, against the 1.9% share (release); at 1.25 times with the partition added, VDD 1.88% and VSS 2.29% against 3% (own check, release). Estimates: the SRAM models are typical only |
+| Idle power at most 15% of full load | | 1.6%: 1.139 mW idle against 71.211 mW of standard-cell power at full load, with 0.731 uW of estimated decap leakage in both (own check on the routed netlists with their parasitics, release) |
+| Scan: 32 chains, longest at most 5% over the mean | 8 segments of 713 or 714, all shift (own check, release) | 32 chains of 1,065 or 1,066, all 32 shift on the routed netlists (own check, release) |
 | MBIST on all 20 macros, through the TAP | | 24 of 24 runs on the routed netlists: fault-free, a stuck bit in each of the 20 macros alone, each setting only that macro's fail bit, a descending and a rising coupling fault, and bank 0 of every partition (own check, release) |
 | TAP: IDCODE, BYPASS, SCAN_MODE, MBIST_RUN | | 28 of 28 results on the routed netlists (own check, release) |
-| Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,208 synthesized (release) | 43,967 synthesized with the partition view (release) |
+| Cells (estimates 24,000 and 17,000; ceilings 48,000 and 34,000 x 1.5) | 19,208 synthesized (release) | 44,048 synthesized with the partition view (release) |
 | Coverage, lines and branches (90%) | 100% and 100% (release) | 100% and 100% (release) |
-| Mutants (26 of 30, 14 of 20 in control) | 29 of 30 and 20 of 20 (release; 27 of 30 at release 1.0, before the MBIST tests of `4652912`, table_partition 10) | 28 of 30 and 19 of 20 (release) |
-| Flat timing across the hierarchy | partition alone: +43.3 ps setup at SS in func, +44.2 ps in mbist, +9.3 ps hold at FF (own check, release) | +38.5 ps setup at SS in func and tap, +53.1 ps in mbist, +313.4 ps in shift; hold +9.6 ps at FF (own check on the routed levels, release) |
-| Clock slew at TT (sign-off bar 60 ps) | 45.5 ps at the registers (sign-off clocks check, release); 29.1 ps at its one clock gate (own report, release) | 40.5 ps at the registers (sign-off clocks check, release); 43.6 ps at worst of 759 clock gates (own report, release) |
-| Port register clock spread | 15.8 ps, 12.2 ps from the mean (own check, release) | 34.4 ps, 20.5 ps from the mean against 45.5 ps (own check, release) |
+| Mutants (26 of 30, 14 of 20 in control) | 29 of 30 and 20 of 20 (release) | 28 of 30 and 19 of 20 (release) |
+| Flat timing across the hierarchy | partition alone: +41.9 ps setup at SS in func, +42.8 ps in mbist, +8.6 ps hold at FF (own check, release) | +32.9 ps setup at SS in func and tap, +35.5 ps in mbist, +366.2 ps in shift; hold +8.6 ps at FF (own check on the routed levels, release) |
+| Clock slew at TT (sign-off bar 60 ps; clock gates, the specification's 60 ps) | 53.6 ps at the registers (sign-off clocks check, release); 28.3 ps at its one clock gate (own check, release) | 47.4 ps at the registers (sign-off clocks check, release); 47.1 ps at worst of 769 clock gates (own check, release) |
+| Port register clock spread | 21.4 ps, 16.4 ps from the mean (own check, release) | 31.0 ps, 20.9 ps from the mean against 45.5 ps (own check, release) |
+| Spare cells within about 20 um of every cell, about 1% of the area | 21 groups, 0.78%, farthest cell 17.87 um (own check, release) | 48 groups, 0.80%, farthest cell 17.94 um (own check, release) |
+| Decap capacitance against one peak cycle's charge (estimates) | 11,779 decaps, 27.2 pF, 40.8% of 46.8 pC (own check, release) | 60,323 decaps with the partitions, 130.8 pF, 37.5% of 244.4 pC (own check, release) |
 
 WAYS is 4: the partition's first synthesis gave 19,164 cells against
 the 24,000 estimate, and only 4 ways give the 20 macros of the plan.
