@@ -206,6 +206,11 @@ dates.
 | `make place-neuquen_hje` | top synthesis, floorplan, scan, placement |
 | `make layout-neuquen_hje` | top to routed GDS and hand-off views |
 | `make signoff` | every level from synthesis to GDS, the sign-off runs and the project's own checks |
+| `make signoff-eco` | release 1.2 after release 1.1: the partition on the patched sources, the metal change, the patched top's sign-off and its own checks |
+| `make eco-bench` | the release 1.2 testbench cases, failing on the release 1.1 RTL and passing on the patched copy |
+| `make layout-eco` | the release 1.2 metal change on the routed release 1.1 top, its GDS, timing and DEF comparison |
+| `make check-spares-table_partition`, `-neuquen_hje` | the farthest standard cell from a spare group against the 20 um bar |
+| `make check-decap-table_partition`, `-neuquen_hje` | decap capacitance and leakage estimates against one peak cycle's charge |
 | `make handoff` | the hand-off views of both levels (integration notes, section 5) |
 | `make handoff-readback` | the hand-off views read back by timing and abstract sessions |
 | `make sim-scan-netlist`, `sim-mbist-netlist`, `sim-tap-netlist` | scan, MBIST and TAP simulations of the routed netlists |
