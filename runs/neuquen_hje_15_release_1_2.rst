@@ -123,6 +123,24 @@ same in both releases. The release 1.1 column of the sign-off slack is
 left empty because the whole release 1.1 sign-off of this layout had not
 ended when the record was written.
 
-Not run on this layout: the whole sign-off of ``table_partition_eco``
-and ``neuquen_hje_eco`` (with levels, record, drc, clocks, gatesim and
-mutants), and ``make signoff-eco`` from a clean checkout.
+First whole runs
+================
+
+``make signoff-eco SIGNOFF_FLAGS='--record'`` ran in the clean checkout
+of release 1.1 (``7b025f6``) after its release run, from 05:12:48 UTC.
+It built the patched copies, signed off the partition on them::
+
+    SIGNOFF PASS table_partition_eco: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and then built the release 1.2 layout from the clean release 1.1 build
+(the stage again passed over ``spare_2_tiehi_0`` and took
+``spare_1_tiehi_0``) and started the whole run of ``neuquen_hje_eco``.
+By 06:13 UTC its lock, placement, size, structure, design, frozen (27 of
+27), grid, equiv, lvs, crossings, coverage, power, parasitics,
+electrical, slack, corners, bench, routing, macros, ir, gatesim (24 of
+24), constrained, exceptions, clocks (32 of 32) and sdc checks had
+passed. Its drc, mutants, levels and record checks and the release 1.2
+own checks had not ended when this record was written, so the run has
+no verdict here. A run under the release bars needs the ``--record``
+rows of both release 1.2 configurations in ``runs/signoff.csv`` first,
+and ``make signoff`` does not yet call ``make signoff-eco``.
