@@ -135,12 +135,17 @@ It built the patched copies, signed off the partition on them::
 and then built the release 1.2 layout from the clean release 1.1 build
 (the stage again passed over ``spare_2_tiehi_0`` and took
 ``spare_1_tiehi_0``) and started the whole run of ``neuquen_hje_eco``.
-By 06:13 UTC its lock, placement, size, structure, design, frozen (27 of
-27), grid, equiv, lvs, crossings, coverage, power, parasitics,
-electrical, slack, corners, bench, routing, macros, ir, gatesim (24 of
-24), constrained, exceptions, clocks (32 of 32) and sdc checks had
-passed. Its drc, mutants, levels and record checks and the release 1.2
-own checks had not ended when this record was written, so the run has
-no verdict here. A run under the release bars needs the ``--record``
-rows of both release 1.2 configurations in ``runs/signoff.csv`` first,
-and ``make signoff`` does not yet call ``make signoff-eco``.
+It ended at 06:20:53 UTC::
+
+    SIGNOFF PASS neuquen_hje_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    own checks of release 1.2: 6 passed, 0 failed
+    signoff-eco: 6 steps passed, 0 failed
+
+frozen passed 27 of 27 against the clean release 1.1 layout, levels
+found the partition's release 1.2 run on the same GDS and RTL, and the
+own checks (the release 1.1 hashes and their fault, the DEF comparison
+and its fault, the TAP simulation reading 0x24A45001 and its fault on
+the release 1.1 netlist) passed. The runs wrote the rows of both
+configurations into ``runs/signoff.csv``. The release bars were not
+applied, and no run under them has been made. ``make signoff`` does not
+yet call ``make signoff-eco``.

@@ -61,11 +61,11 @@ exceptions and corners checks of the release 1.2 top passed in `--only`
 runs, and the routed-netlist TAP simulation reads 0x24A45001 (run record
 `runs/neuquen_hje_15_release_1_2.rst`). The first whole run with
 `--record` (`make signoff-eco`, in the clean release 1.1 checkout) gave
-SIGNOFF PASS for `table_partition_eco`, 28 checks, and every check of
-`neuquen_hje_eco` that had ended by the record's writing passed, with
-its drc, mutants, levels and record checks still running. The release
-1.2 sign-off under the release bars and a clean `make signoff` that
-builds both releases have not been run.
+SIGNOFF PASS for `table_partition_eco` (28 checks) and for
+`neuquen_hje_eco` (30 checks, frozen and levels among them), and the
+release 1.2 own checks passed 6 of 6; its figures are in
+`runs/signoff.csv`. The release 1.2 sign-off under the release bars and
+a clean `make signoff` that builds both releases have not been run.
 
 Release 1.0.1 is commit `90877dd`. Its RTL, constraints and flow are
 those of release 1.0; it adds MBIST tests to the bench and a fault to
