@@ -40,27 +40,28 @@ $(ECO_TOP_BUILD)/patch.stamp: $(TOP_BUILD)/final.odb FORCE
 # The patch is made on release 1.1 and nothing else: the final DEF of
 # each level must hash as in flow/neuquen_hje/release_1_1.sha256, which
 # make pin-release-1-1 writes from the release 1.1 build.
-RELEASE_1_1_FILES = table_partition/final.def neuquen_hje/final.def
+RELEASE_1_1_FILES  = table_partition/final.def neuquen_hje/final.def
+check_release_1_1  = cd $(1) && sha256sum --check --strict $(CURDIR)/flow/neuquen_hje/release_1_1.sha256
 
 pin-release-1-1:
 	cd $(BUILD) && sha256sum $(RELEASE_1_1_FILES) > $(CURDIR)/flow/neuquen_hje/release_1_1.sha256
 
 check-release-1-1: $(TOP_BUILD)/final.odb
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/flow/neuquen_hje/release_1_1.sha256
+	$(call check_release_1_1,$(BUILD))
 
 # A top DEF that differs from release 1.1 by one character must fail.
 check-release-1-1-fault: $(TOP_BUILD)/final.odb
 	@mkdir -p $(ECO_TOP_BUILD)/faults/neuquen_hje $(ECO_TOP_BUILD)/faults/table_partition
 	cp $(BUILD)/table_partition/final.def $(ECO_TOP_BUILD)/faults/table_partition/final.def
 	sed '1s/$$/ /' $(TOP_BUILD)/final.def > $(ECO_TOP_BUILD)/faults/neuquen_hje/final.def
-	! (cd $(ECO_TOP_BUILD)/faults && sha256sum --check --strict $(CURDIR)/flow/neuquen_hje/release_1_1.sha256)
+	! ($(call check_release_1_1,$(ECO_TOP_BUILD)/faults))
 
 ECO_PASSED_OVER = $(ECO_TOP_BUILD)/passed_over.txt
 
 $(addprefix $(ECO_TOP_BUILD)/,patched.odb patched.def patch_nets.txt route_nets.txt patch_pins.txt trim_pins.txt dont_touch.txt) &: \
     $(ECO_TOP_BUILD)/patch.stamp
 	@mkdir -p $(ECO_TOP_BUILD)
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/flow/neuquen_hje/release_1_1.sha256
+	$(call check_release_1_1,$(BUILD))
 	rm -f $(ECO_PASSED_OVER)
 	SPARES_PASSED_OVER=$(ECO_PASSED_OVER) $(ECO_ENV) $(LAYOUT) flow/neuquen_hje/release_1_2.tcl 2>&1 | tee $(ECO_TOP_BUILD)/patch.log
 
