@@ -7,10 +7,14 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_SIMULATE ?= $(SIMULATE)
 PYTHON         ?= python3
 
+# The folder that holds rtl/, tb/ and tests/, with a closing slash: empty
+# for the checkout itself, the patched copy for release 1.2's checks.
+CHECK_SRC      ?=
+
 .PHONY: signoff own-checks-table_partition own-checks-neuquen_hje
 
 # ---------------------------------------------------------------- inputs
-CHECK_RTL      = $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f | tr -s ' \t' '\n' | grep -E '\.s?v$$')
+CHECK_RTL      = $(addprefix $(CHECK_SRC),$(shell sed -e 's://.*::' -e 's:\#.*::' $(CHECK_SRC)rtl/files.f | tr -s ' \t' '\n' | grep -E '\.s?v$$'))
 CHECK_MEMORIES = models/ICGx2_ASAP7_75t_L.v models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeram7_64x256.v
 
 PARTITION_NETLIST = $(BUILD)/table_partition/views/final.v
@@ -65,23 +69,23 @@ check-vt-fault:
 # ---------------------------------------------------------------- reset in four states
 check-reset-x-rtl:
 	$(PYTHON) checks/reset_x.py rtl --simulator "$(CHECK_SIMULATE)" --work $(CHECKS_OUT)/reset_x/rtl \
-	  $(CHECK_RTL) models/BUFx2_ASAP7_75t_L.v $(CHECK_MEMORIES) tests/reset_x_tb.sv
+	  $(CHECK_RTL) models/BUFx2_ASAP7_75t_L.v $(CHECK_MEMORIES) $(CHECK_SRC)tests/reset_x_tb.sv
 
 check-reset-x-netlist: $(CELL_MODELS)
 	$(PYTHON) checks/reset_x.py netlist --simulator "$(CHECK_SIMULATE)" --work $(CHECKS_OUT)/reset_x/netlist \
-	  $(CELL_MODELS) $(CHECK_MEMORIES) $(PARTITION_NETLIST) $(BUILD)/neuquen_hje/synth.v tests/reset_x_tb.sv
+	  $(CELL_MODELS) $(CHECK_MEMORIES) $(PARTITION_NETLIST) $(BUILD)/neuquen_hje/synth.v $(CHECK_SRC)tests/reset_x_tb.sv
 
 # The output buffer's valid flop keeps its value in reset instead of
 # clearing, so m_axis_tvalid must stay unknown.
 check-reset-x-fault:
 	rm -rf $(CHECKS_OUT)/faults/rtl
 	mkdir -p $(CHECKS_OUT)/faults/rtl
-	cp rtl/*.sv $(CHECKS_OUT)/faults/rtl/
+	cp $(CHECK_SRC)rtl/*.sv $(CHECKS_OUT)/faults/rtl/
 	sed -i -E 's/^( *out_valid +<= )1.b0;/\1out_valid;/' $(CHECKS_OUT)/faults/rtl/hje_output_buffer.sv
-	! cmp -s rtl/hje_output_buffer.sv $(CHECKS_OUT)/faults/rtl/hje_output_buffer.sv
+	! cmp -s $(CHECK_SRC)rtl/hje_output_buffer.sv $(CHECKS_OUT)/faults/rtl/hje_output_buffer.sv
 	! $(PYTHON) checks/reset_x.py rtl_fault --simulator "$(CHECK_SIMULATE)" --work $(CHECKS_OUT)/reset_x/fault \
-	  $(patsubst rtl/%,$(CHECKS_OUT)/faults/rtl/%,$(CHECK_RTL)) models/BUFx2_ASAP7_75t_L.v $(CHECK_MEMORIES) \
-	  tests/reset_x_tb.sv | tee $(CHECKS_OUT)/faults/reset_x.txt
+	  $(patsubst $(CHECK_SRC)rtl/%,$(CHECKS_OUT)/faults/rtl/%,$(CHECK_RTL)) models/BUFx2_ASAP7_75t_L.v $(CHECK_MEMORIES) \
+	  $(CHECK_SRC)tests/reset_x_tb.sv | tee $(CHECKS_OUT)/faults/reset_x.txt
 	grep -q "^UNKNOWN m_axis_tvalid" $(CHECKS_OUT)/faults/reset_x.txt
 
 # ---------------------------------------------------------------- scan shift
@@ -90,7 +94,7 @@ check-scan-neuquen_hje: $(CELL_MODELS) $(TOP_NETLIST)
 
 check-scan-%:
 	$(PYTHON) checks/scan_shift.py $* $(CHAINS_$*) --simulator "$(CHECK_SIMULATE)" --bench $(BENCH_$*) \
-	  --work $(CHECKS_OUT)/scan/$* $(CELL_MODELS) $(CHECK_MEMORIES) $(SCAN_FILES_$*) tests/$(BENCH_$*).sv
+	  --work $(CHECKS_OUT)/scan/$* $(CELL_MODELS) $(CHECK_MEMORIES) $(SCAN_FILES_$*) $(CHECK_SRC)tests/$(BENCH_$*).sv
 
 # A chain file that makes chain 3 one flop longer must fail that chain.
 check-scan-fault: $(CELL_MODELS)
@@ -99,7 +103,7 @@ check-scan-fault: $(CELL_MODELS)
 	  $(CHAINS_table_partition) > $(CHECKS_OUT)/faults/chains.txt
 	! $(PYTHON) checks/scan_shift.py table_partition $(CHECKS_OUT)/faults/chains.txt --simulator "$(CHECK_SIMULATE)" \
 	  --bench scan_partition_tb --work $(CHECKS_OUT)/scan/fault $(CELL_MODELS) $(CHECK_MEMORIES) $(PARTITION_NETLIST) \
-	  tests/scan_partition_tb.sv | tee $(CHECKS_OUT)/faults/scan.txt
+	  $(CHECK_SRC)tests/scan_partition_tb.sv | tee $(CHECKS_OUT)/faults/scan.txt
 	grep -q "^FAIL chain  3" $(CHECKS_OUT)/faults/scan.txt
 
 # ---------------------------------------------------------------- flat timing
@@ -234,10 +238,10 @@ check-spares-fault:
 # ---------------------------------------------------------------- idle power
 POWER_OUT = $(CHECKS_OUT)/power
 
-$(POWER_OUT)/sim.log: $(CELL_MODELS) $(TOP_NETLIST) tests/idle_power_tb.sv
+$(POWER_OUT)/sim.log: $(CELL_MODELS) $(TOP_NETLIST) $(CHECK_SRC)tests/idle_power_tb.sv
 	@mkdir -p $(@D)
-	$(CHECK_SIMULATE) $(CELL_MODELS) $(CHECK_MEMORIES) $(PARTITION_NETLIST) $(TOP_NETLIST) rtl/hje_pkg.sv \
-	  tb/hje_ref_model.sv tests/idle_power_tb.sv --top idle_power_tb --seed 1 +vcd=$(POWER_OUT)/windows.vcd > $@.new 2>&1
+	$(CHECK_SIMULATE) $(CELL_MODELS) $(CHECK_MEMORIES) $(PARTITION_NETLIST) $(TOP_NETLIST) $(CHECK_SRC)rtl/hje_pkg.sv \
+	  $(CHECK_SRC)tb/hje_ref_model.sv $(CHECK_SRC)tests/idle_power_tb.sv --top idle_power_tb --seed 1 +vcd=$(POWER_OUT)/windows.vcd > $@.new 2>&1
 	mv $@.new $@
 
 POWER_INPUTS = $(PARTITION_TIMING) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) VCD=$(POWER_OUT)/windows.vcd \
@@ -319,41 +323,45 @@ own-checks-table_partition own-checks-neuquen_hje: own-checks-%:
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------- whole sign-off
-# Each level in turn: layout to GDS, the whole sign-off run, own checks.
-# A failed step is counted and the next one still runs.
-SIGNOFF_LAYOUT_table_partition = layout-table_partition
-SIGNOFF_LAYOUT_neuquen_hje     = layout-neuquen_hje
+# Release 1.1, each level in turn: layout to GDS, the whole sign-off run,
+# own checks. Then release 1.2: the partition again on the patched
+# sources, whose bench it is tested by, the patched top with the frozen
+# check, and the checks of the patched layout. A failed step is counted
+# and the next one still runs.
+SIGNOFF_STEPS_table_partition     = layout-table_partition signoff-run-table_partition own-checks-table_partition
+SIGNOFF_STEPS_neuquen_hje         = layout-neuquen_hje signoff-run-neuquen_hje own-checks-neuquen_hje
+SIGNOFF_STEPS_table_partition_eco = eco-copies signoff-run-table_partition_eco
+SIGNOFF_STEPS_neuquen_hje_eco     = synth-eco layout-eco signoff-run-neuquen_hje_eco own-checks-eco
 
-# SIGNOFF_FLAGS passes --record or --release to both levels' runs.
+SIGNOFF_STEPS_release_1_1 = $(SIGNOFF_STEPS_table_partition) $(SIGNOFF_STEPS_neuquen_hje)
+SIGNOFF_STEPS_release_1_2 = $(SIGNOFF_STEPS_table_partition_eco) $(SIGNOFF_STEPS_neuquen_hje_eco)
+
+# SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 SIGNOFF_FLAGS ?=
 
 signoff-run-%:
 	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS)
 
-signoff:
-	@passed=0; failed=0; failures=""; \
-	for level in table_partition neuquen_hje; do \
-	  for step in $$(test $$level = table_partition && echo "$(SIGNOFF_LAYOUT_table_partition)" \
-	                 || echo "$(SIGNOFF_LAYOUT_neuquen_hje)") signoff-run-$$level own-checks-$$level; do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; echo "SIGNOFF STEP FAILED: $$step"; fi; \
-	  done; \
-	done; \
-	echo "signoff: $$passed steps passed, $$failed failed$${failures:+ ($$failures )}"; \
-	test $$failed -eq 0
-
-# ---------------------------------------------------------------- release 1.2 sign-off
-# After release 1.1's: the partition again on the patched sources, whose
-# bench it is tested by, then the patched top with the frozen check, and
-# the checks of the patched layout.
-SIGNOFF_STEPS_table_partition_eco = eco-copies signoff-run-table_partition_eco
-SIGNOFF_STEPS_neuquen_hje_eco     = synth-eco layout-eco signoff-run-neuquen_hje_eco own-checks-eco
-
-signoff-eco:
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS_table_partition_eco) $(SIGNOFF_STEPS_neuquen_hje_eco); do \
+# $(1): the target's name, $(2): its steps.
+define signoff_steps
+@passed=0; failed=0; failures=""; \
+	for step in $(2); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "SIGNOFF STEP FAILED: $$step"; fi; \
 	done; \
-	echo "signoff-eco: $$passed steps passed, $$failed failed$${failures:+ ($$failures )}"; \
+	echo "$(1): $$passed steps passed, $$failed failed$${failures:+ ($$failures )}"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff-release-1-1 signoff-eco
+
+# Both releases, from the sources to the patched top.
+signoff:
+	$(call signoff_steps,signoff,$(SIGNOFF_STEPS_release_1_1) $(SIGNOFF_STEPS_release_1_2))
+
+signoff-release-1-1:
+	$(call signoff_steps,signoff-release-1-1,$(SIGNOFF_STEPS_release_1_1))
+
+# Release 1.2 alone, on a build that holds release 1.1.
+signoff-eco:
+	$(call signoff_steps,signoff-eco,$(SIGNOFF_STEPS_release_1_2))

@@ -37,7 +37,7 @@ sim-scan-netlist-fault: $(CELL_MODELS) $(TOP_NETLIST)
 	  $(CHAINS_neuquen_hje) > $(SIMS_OUT)/faults/top_chains.txt
 	! cmp -s $(CHAINS_neuquen_hje) $(SIMS_OUT)/faults/top_chains.txt
 	! $(PYTHON) checks/scan_shift.py neuquen_hje $(SIMS_OUT)/faults/top_chains.txt --simulator "$(SIMULATE_THREADS)" \
-	  --bench scan_top_tb --work $(SIMS_OUT)/scan_fault $(SIM_NETLISTS) tests/scan_top_tb.sv \
+	  --bench scan_top_tb --work $(SIMS_OUT)/scan_fault $(SIM_NETLISTS) $(CHECK_SRC)tests/scan_top_tb.sv \
 	  | tee $(SIMS_OUT)/faults/scan.txt
 	grep -q "^FAIL chain 17 " $(SIMS_OUT)/faults/scan.txt
 	test $$(grep -c "^FAIL chain" $(SIMS_OUT)/faults/scan.txt) -eq 1
@@ -90,7 +90,7 @@ sim-mbist-case-%:
 	@mkdir -p $(SIMS_OUT)/mbist
 	@$(SIM_BENCH) mbist_$* --bench mbist_top_tb --work $(SIMS_OUT)/mbist/$* --require "$(MBIST_RESULTS)" \
 	  --plusarg +expect_fail=$(MBIST_EXPECT_$*) $(addprefix --plusarg ,$(MBIST_FAULT_$*)) \
-	  $(SIM_NETLISTS) tests/mbist_top_tb.sv > $(SIMS_OUT)/mbist/$*.txt 2>&1; \
+	  $(SIM_NETLISTS) $(CHECK_SRC)tests/mbist_top_tb.sv > $(SIMS_OUT)/mbist/$*.txt 2>&1; \
 	  status=$$?; echo "---- $* $(MBIST_FAULT_$*)"; cat $(SIMS_OUT)/mbist/$*.txt; exit $$status
 
 sim-mbist-netlist: $(CELL_MODELS) $(TOP_NETLIST)
@@ -106,7 +106,7 @@ sim-mbist-netlist: $(CELL_MODELS) $(TOP_NETLIST)
 sim-mbist-netlist-fault: $(CELL_MODELS) $(TOP_NETLIST)
 	@mkdir -p $(SIMS_OUT)/faults
 	! $(SIM_BENCH) mbist_fault --bench mbist_top_tb --work $(SIMS_OUT)/mbist_fault --require "$(MBIST_RESULTS)" \
-	  --plusarg +expect_fail=00400 --plusarg $(MBIST_FAULT_bank_2_1) $(SIM_NETLISTS) tests/mbist_top_tb.sv \
+	  --plusarg +expect_fail=00400 --plusarg $(MBIST_FAULT_bank_2_1) $(SIM_NETLISTS) $(CHECK_SRC)tests/mbist_top_tb.sv \
 	  | tee $(SIMS_OUT)/faults/mbist.txt
 	grep -q "^FAIL mbist_fail_flags .*flags 00200, expected 00400" $(SIMS_OUT)/faults/mbist.txt
 	test $$(grep -c "^FAIL" $(SIMS_OUT)/faults/mbist.txt) -eq 1
@@ -114,7 +114,7 @@ sim-mbist-netlist-fault: $(CELL_MODELS) $(TOP_NETLIST)
 # ---------------------------------------------------------------- TAP
 # Instructions, their modes at the ports, and traffic after each return
 # to functional mode, checked against the reference model.
-TAP_FILES   = $(SIM_NETLISTS) rtl/hje_pkg.sv tb/hje_ref_model.sv tests/tap_top_tb.sv
+TAP_FILES   = $(SIM_NETLISTS) $(CHECK_SRC)rtl/hje_pkg.sv $(CHECK_SRC)tb/hje_ref_model.sv $(CHECK_SRC)tests/tap_top_tb.sv
 TAP_RESULTS = ready_after_reset idcode_after_trst capture_ir_bypass bypass idcode_after_tms_reset \
               capture_ir_unlisted bypass_unlisted_code capture_ir_idcode idcode_loaded \
               capture_ir_bypass_again idcode_after_trst_pulse core_kept_by_tap \

@@ -1557,3 +1557,19 @@ that RTL. The TAP bench of the release 1.2 sources reads 0x24A45001 and
 passes all 28 of its results on the patched routed netlist
 (``make sim-tap-netlist-eco``). On the release 1.1 netlist it fails the
 five IDCODE reads and nothing else.
+
+The top's own checks, all but the hand-off read-back, run again on the
+release 1.2 layout with the patched sources
+(``make own-checks-eco-layout``, a step of ``make signoff-eco``): flat
+timing in every mode at SS and FF, the chains' shift, the four-state
+reset on the release 1.2 RTL and synthesis, the Vt mix, the port
+register clock spread, the clock gates' slew, idle power, IR at 1.25
+times with both levels' release 1.2 sign-off runs, the floorplan, the
+spare distance, the decap estimate, the MBIST and TAP simulations of
+the routed netlist, and the faults that the top's list holds (reset,
+idle power, IR, unlinked cell, aspect, MBIST and TAP). They read the release 1.1
+partition and chain file, which the patch leaves as they were, and the
+top's one extraction, which serves every corner. The spare distance
+check still counts the four spare cells that the patch took as spares,
+so its figure is that of release 1.1. The hand-off views of the top are
+those of release 1.1; none is written from the release 1.2 layout.

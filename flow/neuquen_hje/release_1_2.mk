@@ -12,7 +12,7 @@ ECO_ENV = FLAVOURS="$(TOP_FLAVOURS)" BASE_DIR=$(TOP_BUILD) BUILD_DIR=$(ECO_TOP_B
           PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_VIEW=$(PARTITION_VIEW)
 
 .PHONY: pin-release-1-1 check-release-1-1 check-release-1-1-fault layout-eco patch-eco route-eco timing-eco gds-eco check-eco-def check-eco-def-fault \
-        sim-tap-netlist-eco sim-tap-netlist-eco-fault own-checks-eco
+        sim-tap-netlist-eco sim-tap-netlist-eco-fault own-checks-eco own-checks-eco-layout
 
 # ---------------------------------------------------------------- inputs
 eco_patch_inputs  = $(TOP_BUILD)/final.odb flow/platform.tcl flow/neuquen_hje/release_1_2.tcl flow/neuquen_hje/release_1_1.sha256
@@ -193,8 +193,40 @@ sim-tap-netlist-eco-fault: $(CELL_MODELS) $(TOP_NETLIST) $(BUILD)/eco/src.copied
 	test $$(grep -c "^FAIL idcode_" $(ECO_TOP_BUILD)/faults/tap.txt) -eq 5
 	test $$(grep -c "^FAIL" $(ECO_TOP_BUILD)/faults/tap.txt) -eq 5
 
+# ---------------------------------------------------------------- the top's checks on the patched layout
+# The top's own checks run again in a make whose build folder holds the
+# release 1.2 layout and synthesis, the release 1.1 partition (the patch
+# leaves it as it was), release 1.2's sign-off runs of both levels, and
+# whose sources are the patched copy. The chain file is release 1.1's,
+# which the scan check shifts through the patched netlist. The top's one
+# extraction serves every corner (release 1.1's TT SPEF is the same
+# file, byte for byte), so the TT SPEF is the final one. The hand-off
+# views are release 1.1's and are not read back again.
+ECO_CHECK_BUILD = $(BUILD)/eco/layout_checks
+ECO_CHECK_LINKS = neuquen_hje/final.odb:$(abspath $(ECO_TOP_BUILD)/final.odb) \
+                  neuquen_hje/final.def:$(abspath $(ECO_TOP_BUILD)/final.def) \
+                  neuquen_hje/final.spef:$(abspath $(ECO_TOP_BUILD)/final.spef) \
+                  neuquen_hje/synth.v:$(abspath $(ECO_TOP_BUILD)/synth.v) \
+                  neuquen_hje/views/neuquen_hje_tt.spef:$(abspath $(ECO_TOP_BUILD)/final.spef) \
+                  neuquen_hje/views/neuquen_hje_scan_chains.txt:$(abspath $(TOP_CHAINS)) \
+                  table_partition:$(abspath $(BUILD)/table_partition) \
+                  signoff/table_partition:$(abspath $(BUILD)/signoff/table_partition_eco) \
+                  signoff/neuquen_hje:$(abspath $(BUILD)/signoff/neuquen_hje_eco)
+ECO_LAYOUT_CHECKS = $(filter-out handoff-readback handoff-readback-fault,$(OWN_CHECKS_neuquen_hje))
+
+# A link whose target is missing stops the checks before they start.
+own-checks-eco-layout:
+	@for link in $(ECO_CHECK_LINKS); do \
+	  name=$(ECO_CHECK_BUILD)/$${link%%:*}; target=$${link#*:}; \
+	  test -e $$target || { echo "release 1.2 checks: $$target is missing"; exit 1; }; \
+	  mkdir -p $$(dirname $$name) && ln -sfn $$target $$name || exit 1; \
+	done
+	$(MAKE) --no-print-directory BUILD=$(ECO_CHECK_BUILD) PARTITION_VIEW=$(PARTITION_VIEW) CHECK_SRC=$(ECO_SOURCES)/ \
+	  RTL_SOURCES="$(ECO_RTL_SOURCES)" OWN_CHECKS_neuquen_hje="$(ECO_LAYOUT_CHECKS)" own-checks-neuquen_hje
+
 # ---------------------------------------------------------------- own checks
-OWN_CHECKS_eco = check-release-1-1 check-release-1-1-fault check-eco-def check-eco-def-fault sim-tap-netlist-eco sim-tap-netlist-eco-fault
+OWN_CHECKS_eco = check-release-1-1 check-release-1-1-fault check-eco-def check-eco-def-fault sim-tap-netlist-eco sim-tap-netlist-eco-fault \
+                 own-checks-eco-layout
 
 own-checks-eco:
 	@passed=0; failed=0; \

@@ -209,8 +209,10 @@ dates.
 | `make layout-table_partition` | partition to routed GDS and hand-off views |
 | `make place-neuquen_hje` | top synthesis, floorplan, scan, placement |
 | `make layout-neuquen_hje` | top to routed GDS and hand-off views |
-| `make signoff` | every level from synthesis to GDS, the sign-off runs and the project's own checks |
-| `make signoff-eco` | release 1.2 after release 1.1: the partition on the patched sources, the metal change, the patched top's sign-off and its own checks |
+| `make signoff` | both releases: release 1.1 at every level from synthesis to GDS with its sign-off runs and the project's own checks, then release 1.2 as `make signoff-eco` |
+| `make signoff-release-1-1` | release 1.1 alone |
+| `make signoff-eco` | release 1.2 after release 1.1: the partition on the patched sources, the metal change, the patched top's sign-off, its own checks and the top's checks on the patched layout |
+| `make own-checks-eco-layout` | the top's own checks, hand-off read-back aside, on the release 1.2 layout and the patched sources |
 | `make eco-bench` | the release 1.2 testbench cases, failing on the release 1.1 RTL and passing on the patched copy |
 | `make layout-eco` | the release 1.2 metal change on the routed release 1.1 top, its GDS, timing and DEF comparison |
 | `make check-spares-table_partition`, `-neuquen_hje` | the farthest standard cell from a spare group against the 20 um bar |
