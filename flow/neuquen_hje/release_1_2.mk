@@ -12,7 +12,7 @@ ECO_ENV = FLAVOURS="$(TOP_FLAVOURS)" BASE_DIR=$(TOP_BUILD) BUILD_DIR=$(ECO_TOP_B
           PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_VIEW=$(PARTITION_VIEW)
 
 .PHONY: pin-release-1-1 check-release-1-1 check-release-1-1-fault layout-eco patch-eco route-eco timing-eco gds-eco check-eco-def check-eco-def-fault \
-        sim-tap-netlist-eco sim-tap-netlist-eco-fault own-checks-eco own-checks-eco-layout
+        sim-tap-netlist-eco sim-tap-netlist-eco-fault own-checks-eco own-checks-eco-layout picture-eco
 
 # ---------------------------------------------------------------- inputs
 eco_patch_inputs  = $(TOP_BUILD)/final.odb flow/platform.tcl flow/neuquen_hje/release_1_2.tcl flow/neuquen_hje/release_1_1.sha256
@@ -168,6 +168,19 @@ $(ECO_TOP_BUILD)/timing/summary.txt: $(eco_summaries)
 
 timing-eco: $(ECO_TOP_BUILD)/timing/summary.txt
 	@cat $<
+
+# ---------------------------------------------------------------- picture
+# Close views of the patch on the release 1.2 layout, side by side.
+ECO_PICTURE = doc/images/neuquen_hje_release_1_2.png
+
+picture-eco: $(ECO_TOP_BUILD)/final.def
+	@mkdir -p $(ECO_TOP_BUILD)/picture doc/images
+	rm -f $(ECO_TOP_BUILD)/picture/view_*.png
+	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(TOP_PARTITION_LEF) FINAL_DEF=$< PATCH_NETS=$(ECO_TOP_BUILD)/patch_nets.txt \
+	  PICTURE=$(ECO_TOP_BUILD)/picture/view.png openroad -gui -exit flow/neuquen_hje/picture_eco.tcl \
+	  2>&1 | tee $(ECO_TOP_BUILD)/picture/picture.log
+	test $$(ls $(ECO_TOP_BUILD)/picture/view_*.png | wc -l) -eq $$(sed -n 's/^picture: .* \([0-9]*\) views$$/\1/p' $(ECO_TOP_BUILD)/picture/picture.log)
+	convert $$(ls -r $(ECO_TOP_BUILD)/picture/view_*.png) -background black -gravity east -splice 20x0 -gravity north +append $(ECO_PICTURE)
 
 # ---------------------------------------------------------------- whole stage
 layout-eco: layout-neuquen_hje $(ECO_TOP_BUILD)/final.gds timing-eco check-eco-def
