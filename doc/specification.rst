@@ -1397,6 +1397,19 @@ latches of section 8.2 stay where they were. The memories' and banks'
 clock pins are hung on leaves that clock functional flops of their own
 branch, never on a leaf that clocks spare flops alone.
 
+The top's spare flops and their branch of the root tree run in idle as
+well, since the root clock is not gated, and so do the clock pins of
+the 10 leaf clock gates that release 1.1 copies beyond the output
+buffer banks. The idle-power check's report of the idle window gives
+their cost together; it is not split between them. From the clean
+release 1.0.1 run (``90877dd``) to the clean release 1.1 run
+(``7b025f6``), the sequential group rose from 0.225 to 0.291 mW
+(internal power at the flops' clock pins) and the clock network from
+0.390 to 0.588 mW; the combinational group stayed at 0.258 and
+0.259 mW, and the standard cells' leakage did not change. The
+standard cells' idle power rose from 0.873 to 1.138 mW, which takes the
+idle figure from 1.2% to 1.6% of full load against the 15% bar.
+
 13 Release 1.2
 ==============
 

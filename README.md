@@ -138,9 +138,12 @@ these:
 - The release 1.2 frozen check counts as added the one spare tie-high
   whose output had no net in release 1.1 (cells_added 1), though the
   cell list is unchanged; it passes.
-- The idle figure rose from 1.2% to 1.6% of full load with release 1.1,
-  most likely from the 48 spare flops and their tree on the ungated
-  root clock; the rise was not broken down by cell.
+- The idle figure rose from 1.2% to 1.6% of full load with release 1.1:
+  the sequential group from 0.225 to 0.291 mW and the clock network
+  from 0.390 to 0.588 mW, from the spare flops and their branch on the
+  ungated root clock and the 10 copied clock gates (specification,
+  section 12.3). The idle report does not split the rise between the
+  two.
 - The partition's worst register clock slew at TT is now 53.6 ps, at a
   spare flop's clock pin, against sign-off's 60 ps bar (45.5 ps at
   release 1.0.1).
