@@ -80,3 +80,5 @@ release_1_1,table_partition,7b025f6,signoff,58.4,0.0,8.2,,0,13668,"clean make si
 release_1_1,neuquen_hje,7b025f6,signoff,27.5,0.0,11.7,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks; own checks 23 of 23"
 neuquen_hje_15_release_1_2,neuquen_hje,7bba2f4,eco,27.4,0.0,11.7,,,75495,"release 1.2 metal change on the release 1.1 layout; --only runs: frozen 27 of 27, equiv, rtl, slack, clocks, gatesim pass"
 neuquen_hje_eco_first,neuquen_hje,7b025f6,signoff,,,,,0,75495,"release 1.2 whole sign-off with --record after release 1.1; SIGNOFF PASS neuquen_hje_eco, 30 checks, table_partition_eco 28; own checks of release 1.2 6 of 6"
+release_1_2,table_partition,58eaed7,signoff,58.4,0.0,8.2,,0,13668,"clean make signoff with the release bars; release 1.1 partition on the patched sources; SIGNOFF PASS table_partition_eco, 29 checks"
+release_1_2,neuquen_hje,58eaed7,eco,27.4,0.0,11.7,,0,75495,"clean make signoff with the release bars; metal-only ECO on the release 1.1 top; SIGNOFF PASS neuquen_hje_eco, 31 checks, frozen 27 of 27; own checks 21 and 7"

@@ -47,25 +47,30 @@ hashes are pinned in `flow/neuquen_hje/release_1_1.sha256` (run record
 `runs/release_1_1.rst`). CI passed 9 of 9 on a clean clone of `7b025f6`.
 Nothing is open at the release.
 
-Release 1.2, the IDCODE 0x24A45001 and configuration bit 9 no longer
-reserved, is **not released**. It is made as a change of the metal
-layers on the routed release 1.1 top (`make layout-eco`): the RTL and
-bench changes are patches in `eco/` that make applies to copies, four
-spare cells take the new logic, 11 nets are rerouted on M1 to M4 with
-every other net held, and `signoff/neuquen_hje_eco.toml` and
-`signoff/table_partition_eco.toml` sign it off with a frozen table that
-holds every layer but the patch nets. On the release 1.1 layout, the
-frozen, equiv, rtl, structure, placement, routing, lvs, slack,
-electrical, clocks, gatesim, bench, crossings, sdc, constrained,
-exceptions and corners checks of the release 1.2 top passed in `--only`
-runs, and the routed-netlist TAP simulation reads 0x24A45001 (run record
-`runs/neuquen_hje_15_release_1_2.rst`). The first whole run with
-`--record` (`make signoff-eco`, in the clean release 1.1 checkout) gave
-SIGNOFF PASS for `table_partition_eco` (28 checks) and for
-`neuquen_hje_eco` (30 checks, frozen and levels among them), and the
-release 1.2 own checks passed 6 of 6; its figures are in
-`runs/signoff.csv`. The release 1.2 sign-off under the release bars and
-a clean `make signoff` that builds both releases have not been run.
+Release 1.2 is commit `58eaed7`: the IDCODE 0x24A45001 and
+configuration bit 9 no longer reserved (specification, section 13). It
+is a change of the metal layers on the routed release 1.1 top
+(`make layout-eco`): the RTL and bench changes are patches in `eco/`
+that make applies to copies; four spare cells take the new logic
+(`spare_12_nor2_1`, `spare_21_xor2_0`, `spare_12_xor2_0`,
+`spare_1_tiehi_0`); 11 nets are rerouted, on M1, M2, M3 and M4 and vias
+V1, V2 and V3, with every other net held; no cell moves and no fill is
+touched. The partition's layout and GDS are release 1.1's. One
+`make signoff SIGNOFF_FLAGS='--release'` from a clean checkout of
+`58eaed7` with an empty build folder built release 1.1, applied the
+change and signed off both releases in 3 hours 1 minute (09:43:53 to
+12:45:08 UTC): SIGNOFF PASS for `table_partition` (29) and
+`neuquen_hje` (30), and for `table_partition_eco` (29) and
+`neuquen_hje_eco` (31, frozen 27 of 27 against the release 1.1 layout,
+equiv, rtl and gatesim 24 of 24 among them), every project check
+passing (15, 23, 21 on the release 1.2 layout, 7 of release 1.2), and
+the closing line `signoff: 12 steps passed, 0 failed` (run record
+`runs/release_1_2.rst`). Setup at SS is +27.4 ps and hold at FF +11.7
+ps. CI passed 9 of 9 on a clean clone of `58eaed7`. The hand-off views
+of release 1.2 were not written; those of release 1.1 stand. Nothing
+is open at the release.
+
+![Release 1.2 patch nets and the spare cells they take, commit 58eaed7](doc/images/neuquen_hje_release_1_2.png)
 
 Release 1.0.1 is commit `90877dd`. Its RTL, constraints and flow are
 those of release 1.0; it adds MBIST tests to the bench and a fault to
@@ -110,7 +115,7 @@ record `runs/release_1_1.rst`), the last three under the release bars.
 The table partition is 118 x 115.83 um at 52.6% utilization with its
 spares, and the die is 312.07 x 241.92 um (1.29:1, within 5% of 4:3)
 and 75,495 um2 against the 77,900 um2 goal. `signoff/pending` is empty.
-Release 1.2 is open, as the previous section says.
+Release 1.2 is signed off as well (run record `runs/release_1_2.rst`).
 
 Nothing is listed as open against a target. The weaknesses that the
 runs and the design reviews found, and that no check fails on, are
