@@ -513,8 +513,9 @@ The findings are listed in the table below.
        fill.
      - Decap counts at insertion and in the final layout in run records
        table_partition 11 (11,779 and 11,779) and neuquen_hje 14
-       (12,824 and 12,824); the release 1.2 frozen check with fill
-       kept.
+       (12,824 and 12,824 on its first layout, 13,207 and 13,207 on the
+       released one); the release 1.2 frozen check with fill kept, 27
+       of 27 in the release run (run record release 1.2).
    * - E2
      - Spare scan flops outside the chains would fail the chain check,
        which counts every scan flop, and both stitchers take every scan

@@ -2,9 +2,9 @@
 .. release_1_2.rst : clean rebuild and sign-off of releases 1.1 and 1.2
 .. ======================================================================
 
-=====================================================
+========================================================
 Release 1.2: clean rebuild and sign-off of both releases
-=====================================================
+========================================================
 
 Release 1.2 is commit ``58eaed7``. It changes the IDCODE to 0x24A45001
 and takes configuration bit 9 out of the reserved bits (specification,

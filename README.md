@@ -149,6 +149,10 @@ these:
   ungated root clock and the 10 copied clock gates (specification,
   section 12.3). The idle report does not split the rise between the
   two.
+- On the release 1.2 layout the spare distance check still counts the
+  four spares that the patch took as free groups, and the hand-off
+  views of release 1.2 are those of release 1.1 (run record
+  `runs/release_1_2.rst`).
 - The partition's worst register clock slew at TT is now 53.6 ps, at a
   spare flop's clock pin, against sign-off's 60 ps bar (45.5 ps at
   release 1.0.1).
