@@ -164,8 +164,10 @@ The table below gives each target against the measured figure. Figures
 marked "release" come from the `make signoff` run of release 1.1 at
 `7b025f6` (run record `runs/release_1_1.rst`); a run number names the
 record of that level in `runs/`. The release 1.2 run at `58eaed7`
-(run record `runs/release_1_2.rst`) reproduced every release 1.1 figure
-of this table within the record check's tolerance; on the release 1.2
+(run record `runs/release_1_2.rst`) rebuilt release 1.1 with the record
+check holding its 18 and 19 recorded figures within tolerance and every
+project check passing; the other figures of this table were not
+compared with it. On the release 1.2
 top, which changes only the top's metal, sign-off gives setup +27.4 ps
 at SS and hold +11.7 ps at FF, and the partition is release 1.1's.
 
