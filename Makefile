@@ -90,5 +90,3 @@ include ci.mk
 include checks/checks.mk
 include checks/ir_map.mk
 include checks/netlist_sims.mk
-include eco/eco.mk
-include flow/neuquen_hje/release_1_2.mk

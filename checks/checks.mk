@@ -323,18 +323,10 @@ own-checks-table_partition own-checks-neuquen_hje: own-checks-%:
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------- whole sign-off
-# Release 1.1, each level in turn: layout to GDS, the whole sign-off run,
-# own checks. Then release 1.2: the partition again on the patched
-# sources, whose bench it is tested by, the patched top with the frozen
-# check, and the checks of the patched layout. A failed step is counted
-# and the next one still runs.
-SIGNOFF_STEPS_table_partition     = layout-table_partition signoff-run-table_partition own-checks-table_partition
-SIGNOFF_STEPS_neuquen_hje         = layout-neuquen_hje signoff-run-neuquen_hje own-checks-neuquen_hje
-SIGNOFF_STEPS_table_partition_eco = eco-copies signoff-run-table_partition_eco
-SIGNOFF_STEPS_neuquen_hje_eco     = synth-eco layout-eco signoff-run-neuquen_hje_eco own-checks-eco
-
-SIGNOFF_STEPS_release_1_1 = $(SIGNOFF_STEPS_table_partition) $(SIGNOFF_STEPS_neuquen_hje)
-SIGNOFF_STEPS_release_1_2 = $(SIGNOFF_STEPS_table_partition_eco) $(SIGNOFF_STEPS_neuquen_hje_eco)
+# Each level in turn: layout to GDS, the whole sign-off run, own checks.
+# A failed step is counted and the next one still runs.
+SIGNOFF_STEPS_table_partition = layout-table_partition signoff-run-table_partition own-checks-table_partition
+SIGNOFF_STEPS_neuquen_hje     = layout-neuquen_hje signoff-run-neuquen_hje own-checks-neuquen_hje
 
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 SIGNOFF_FLAGS ?=
@@ -342,26 +334,14 @@ SIGNOFF_FLAGS ?=
 signoff-run-%:
 	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS)
 
-# $(1): the target's name, $(2): its steps.
-define signoff_steps
-@passed=0; failed=0; failures=""; \
-	for step in $(2); do \
+.PHONY: signoff
+
+# Both levels, from the sources to GDS.
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS_table_partition) $(SIGNOFF_STEPS_neuquen_hje); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "SIGNOFF STEP FAILED: $$step"; fi; \
 	done; \
-	echo "$(1): $$passed steps passed, $$failed failed$${failures:+ ($$failures )}"; \
+	echo "signoff: $$passed steps passed, $$failed failed$${failures:+ ($$failures )}"; \
 	test $$failed -eq 0
-endef
-
-.PHONY: signoff-release-1-1 signoff-eco
-
-# Both releases, from the sources to the patched top.
-signoff:
-	$(call signoff_steps,signoff,$(SIGNOFF_STEPS_release_1_1) $(SIGNOFF_STEPS_release_1_2))
-
-signoff-release-1-1:
-	$(call signoff_steps,signoff-release-1-1,$(SIGNOFF_STEPS_release_1_1))
-
-# Release 1.2 alone, on a build that holds release 1.1.
-signoff-eco:
-	$(call signoff_steps,signoff-eco,$(SIGNOFF_STEPS_release_1_2))

@@ -36,7 +36,9 @@ module hje_config (
   logic [8:0] item_size_wide;
   logic [8:0] offsets [1:8];
 
-  assign beat_bad = beat_user & (~beat_last | (|beat_data[31:9]) | (|beat_data[255:96]));
+  // Bit 9 is left out of the reserved bits, because the driver sets it
+  // on the last configuration beat of a query.
+  assign beat_bad = beat_user & (~beat_last | (|beat_data[31:10]) | (|beat_data[255:96]));
   assign apply    = beat_take & beat_user & ~beat_bad;
 
   // ---------------------------------------------------------------- item offsets

@@ -24,7 +24,7 @@ module hje_tap
   localparam logic [3:0] IR_MBIST_RUN = 4'h5;
   localparam logic [3:0] IR_CAPTURE   = 4'b0001;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h14A4_5001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24A4_5001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'hF,

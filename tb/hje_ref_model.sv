@@ -289,9 +289,10 @@ package hje_ref_model;
         close_packet();
     endfunction
 
+    // Bit 9 is ignored. Any other reserved bit makes the beat bad.
     function void take_config(logic [255:0] data, bit last);
       bit bad;
-      bad = !last || data[31:9] != 0 || data[255:96] != 0;
+      bad = !last || data[31:10] != 0 || data[255:96] != 0;
 
       // late configuration beat
       if (in_packet) begin

@@ -13,7 +13,7 @@
   localparam logic [3:0]  IR_CAPTURE   = 4'b0001;
   localparam int          MBIST_BITS   = 21;
 
-  logic [31:0] idcode_expected = 32'h14A45001;
+  logic [31:0] idcode_expected = 32'h24A45001;
 
   initial
     void'($value$plusargs("idcode=%h", idcode_expected));
