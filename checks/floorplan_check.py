@@ -43,7 +43,9 @@ TARGETS = {
                   "north": ["m_axis_*"],
                   "west": ["tck", "tms", "tdi", "tdo", "trst_n", "scan_*"]},
         "chains": 32,
-        "unscanned": "u_tap.",
+        # the TAP's tck flops and the two flops with a set that hold the
+        # core reset request
+        "unscanned": ("u_tap.", "u_reset_sync.request_hold", "u_reset_sync.request_seen"),
         "top_layer": "M7",
         "supply_layer": "M9",
     },

@@ -35,7 +35,7 @@ module hje_emission (
   output logic [511:0] bist_rdata,
 
   output logic         busy,
-  output logic         idle
+  output logic         settled
 );
 
   logic         beat_valid;
@@ -45,6 +45,7 @@ module hje_emission (
   logic [1:0]   beat_user;
   logic         beat_ready;
   logic         emitter_busy;
+  logic         emitter_settled;
   logic         buffer_busy;
 
   hje_match_emitter u_emitter (
@@ -67,7 +68,9 @@ module hje_emission (
     .beat_last      (beat_last),
     .beat_user      (beat_user),
     .beat_ready     (beat_ready),
-    .busy           (emitter_busy)
+    .reads_held     (bist_select),
+    .busy           (emitter_busy),
+    .settled        (emitter_settled)
   );
 
   hje_output_buffer u_buffer (
@@ -94,7 +97,7 @@ module hje_emission (
     .busy          (buffer_busy)
   );
 
-  assign busy = emitter_busy | buffer_busy;
-  assign idle = ~busy;
+  assign busy    = emitter_busy | buffer_busy;
+  assign settled = emitter_settled & ~buffer_busy;
 
 endmodule

@@ -39,7 +39,8 @@ module hje_emit_lane
   output logic [3:0]   marker_flags,
   input  logic         marker_take,
 
-  output logic         busy
+  output logic         busy,
+  output logic         settled
 );
 
   typedef struct packed {
@@ -427,6 +428,13 @@ module hje_emit_lane
   assign marker_flags = active_row[3:0];
 
   assign busy = (fill != 3'd0) | active_valid | free_pending | rsp_credit;
+
+  // An open run with every counted row emitted only re-reads its word
+  // until more input makes it grow or close.
+  logic open_waiting;
+
+  assign open_waiting = is_run & ~closed & ~pending & (active_offer == 4'd0);
+  assign settled      = (fill == 3'd0) & ~free_pending & ~rsp_credit & (~active_valid | open_waiting);
 
   // The receive check stands in neuquen_hje, where test mode is seen.
 

@@ -34,7 +34,7 @@ module hje_front (
 
   output logic         wake,
   output logic         busy,
-  output logic         idle
+  output logic         settled
 );
 
   // ================================================================
@@ -119,6 +119,7 @@ module hje_front (
   logic         bundle_late;
   logic         bundle_bad;
   logic         decoder_busy;
+  logic         decoder_settled;
 
   hje_key_decoder u_key_decoder (
     .clk               (gated_clk),
@@ -150,7 +151,8 @@ module hje_front (
     .bundle_config     (bundle_config),
     .bundle_late       (bundle_late),
     .bundle_bad        (bundle_bad),
-    .busy              (decoder_busy)
+    .busy              (decoder_busy),
+    .settled           (decoder_settled)
   );
 
   // ================================================================
@@ -161,6 +163,7 @@ module hje_front (
   logic [13:0] tag_word;
   logic [1:0]  tag_allocate;
   logic [1:0]  tags_free;
+  logic [1:0]  tags_one_out;
   logic [1:0]  tags_busy;
 
   for (genvar m = 0; m < 2; m++) begin : g_tags
@@ -173,6 +176,7 @@ module hje_front (
       .release_valid (tag_free_valid[m]),
       .release_word  (tag_free_word[7*m +: 7]),
       .all_free      (tags_free[m]),
+      .one_out       (tags_one_out[m]),
       .busy          (tags_busy[m])
     );
   end
@@ -193,6 +197,7 @@ module hje_front (
   logic         request_load;
   logic [3:0]   request_load_parts;
   logic         collapser_busy;
+  logic [1:0]   open_memory;
 
   hje_run_collapser u_run_collapser (
     .clk               (gated_clk),
@@ -235,6 +240,7 @@ module hje_front (
     .ctx_wr_addr       (ctx_wr_addr),
     .ctx_wr_mask       (ctx_wr_mask),
     .ctx_wr_data       (ctx_wr_data),
+    .open_memory       (open_memory),
     .busy              (collapser_busy)
   );
 
@@ -276,6 +282,13 @@ module hje_front (
 
   assign wake = beat_valid;
   assign busy = decoder_busy | collapser_busy | dispatch_busy | (|tags_busy) | ~(&tags_free);
-  assign idle = ~wake & ~busy;
+
+  // Settled for the MBIST drain: no work left that can finish without
+  // more input. An open run keeps its tag and a split item its beat
+  // until the core reset that ends the test.
+  logic [1:0] tags_settled;
+
+  assign tags_settled = tags_free | (tags_one_out & open_memory);
+  assign settled      = ~wake & decoder_settled & ~collapser_busy & ~dispatch_busy & ~(|tags_busy) & (&tags_settled);
 
 endmodule

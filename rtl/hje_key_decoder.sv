@@ -36,7 +36,8 @@ module hje_key_decoder (
   output logic         bundle_late,
   output logic         bundle_bad,
 
-  output logic         busy
+  output logic         busy,
+  output logic         settled
 );
 
   localparam int LANES = hje_pkg::LANES;
@@ -406,5 +407,9 @@ module hje_key_decoder (
   end
 
   assign busy = low_valid | stage_1_valid | bundle_valid | spare_valid;
+
+  // A held beat that decodes no further waits for the next beat, so it
+  // does not count: only more input can finish its split item.
+  assign settled = ~(beat_valid | stage_1_valid | bundle_valid | spare_valid);
 
 endmodule

@@ -29,7 +29,9 @@ module hje_match_emitter
   output logic [1:0]   beat_user,
   input  logic         beat_ready,
 
-  output logic         busy
+  input  logic         reads_held,
+  output logic         busy,
+  output logic         settled
 );
 
   logic [3:0]   context_request;
@@ -50,6 +52,7 @@ module hje_match_emitter
   logic [3:0]   marker_flags [4];
   logic         marker_take;
   logic [3:0]   lane_busy;
+  logic [3:0]   lane_settled;
   logic [1:0]   context_none;
   logic [1:0]   context_one;
 
@@ -93,7 +96,8 @@ module hje_match_emitter
       .marker_held     (marker_held[p]),
       .marker_flags    (marker_flags[p]),
       .marker_take     (marker_take),
-      .busy            (lane_busy[p])
+      .busy            (lane_busy[p]),
+      .settled         (lane_settled[p])
     );
   end
 
@@ -116,8 +120,10 @@ module hje_match_emitter
     if (!rst_n)
       checks_armed <= 1'b1;
 
+  // No context word is read while the memories are under BIST, because
+  // a run left open by the drain would take test data for its length.
   for (genvar m = 0; m < 2; m++) begin : g_read
-    assign read_request[m] = context_request & (m == 0 ? ~context_memory : context_memory);
+    assign read_request[m] = context_request & (m == 0 ? ~context_memory : context_memory) & {4{~reads_held}};
 
     hje_round_robin u_arbiter (
       .clk     (clk),
@@ -288,6 +294,7 @@ module hje_match_emitter
   // Activity
   // ==================================================================
 
-  assign busy = (lane_busy != 4'd0) | beat_valid | (tag_free_valid != 2'd0);
+  assign busy    = (lane_busy != 4'd0) | beat_valid | (tag_free_valid != 2'd0);
+  assign settled = (lane_settled == 4'hF) & ~beat_valid & (tag_free_valid == 2'd0);
 
 endmodule

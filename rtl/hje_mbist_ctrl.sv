@@ -10,8 +10,8 @@ module hje_mbist_ctrl
   input  logic                mbist_request,
   output logic                input_hold,
   output logic                input_hold_next,
-  input  logic                front_idle,
-  input  logic                emission_idle,
+  input  logic                front_settled,
+  input  logic                emission_settled,
   input  logic [3:0]          rsp_wake,
   output logic                mbist_select,
   output logic                mbist_start,
@@ -54,14 +54,17 @@ module hje_mbist_ctrl
   // ---------------------------------------------------------------- drain
   // Request credits return as a request leaves a partition's queue,
   // before its result exists. The core therefore counts as drained only
-  // after a quiet spell longer than the partition pipeline.
+  // after a quiet spell longer than the partition pipeline. Work that
+  // only more input can finish (an open run, a split item) is settled:
+  // the hold keeps that input out, and the core reset after the test
+  // drops it.
   localparam int QUIET_BITS = 4;
 
   logic                  quiet;
   logic [QUIET_BITS-1:0] quiet_count;
   logic                  drained;
 
-  assign quiet   = front_idle && emission_idle && (rsp_wake == 4'b0000);
+  assign quiet   = front_settled && emission_settled && (rsp_wake == 4'b0000);
   assign drained = &quiet_count;
 
   always_ff @(posedge clk) begin

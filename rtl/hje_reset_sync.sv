@@ -10,13 +10,33 @@ module hje_reset_sync (
   output logic rst_n_next
 );
 
+  // ---------------------------------------------------------------- request hold
+  // A request from the TAP can end before any clk edge. It sets both
+  // flops at once, and they clear one a cycle after it ends, so the
+  // synchronizer sees it for at least one whole cycle. These two flops
+  // stay out of the scan chains: scan flops have no set, and a shifted
+  // value must never clear a request.
+  logic request_hold;
+  logic request_seen;
+
+  always_ff @(posedge clk or posedge reset_request) begin
+    if (reset_request) begin
+      request_hold <= 1'b1;
+      request_seen <= 1'b1;
+    end else begin
+      request_hold <= 1'b0;
+      request_seen <= request_hold;
+    end
+  end
+
+  // ---------------------------------------------------------------- synchronizer
   logic rst_n_core;
 
   // Both edges are synchronized: every core flop resets synchronously,
   // because the kit's scan flops have no asynchronous reset.
   hje_sync_bit u_sync (
     .clk      (clk),
-    .async_in (rst_n_async & ~reset_request),
+    .async_in (rst_n_async & ~request_seen),
     .sync_out (rst_n_next)
   );
 

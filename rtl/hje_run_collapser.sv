@@ -49,6 +49,7 @@ module hje_run_collapser (
   output logic [127:0] ctx_wr_mask,
   output logic [127:0] ctx_wr_data,
 
+  output logic [1:0]   open_memory,
   output logic         busy
 );
 
@@ -445,7 +446,10 @@ module hje_run_collapser (
   assign held_in_step = probe_step ? probe_held : '0;
   assign lanes_done   = probe_step ? probe_done : ~|(live & ~build_in_step);
   assign held_done    = probe_step ? probe_done_held : ~|live;
-  assign build_lane_7 = bundle_run_length ? (group_valid[GROUPS-1] & group_half[GROUPS-1] & (group_inserts[GROUPS-1] == 3'd4))
+  // Lane 7 carries an insert when its row step is below its lane pair's
+  // inserts, as the request lanes below decide it: the second row of a
+  // two-row pair as well as the fourth of a four-row one.
+  assign build_lane_7 = bundle_run_length ? (group_valid[GROUPS-1] & ({1'b0, group_half[GROUPS-1], 1'b1} < group_inserts[GROUPS-1]))
                                          : build_in_step[LANES-1];
   assign lane_7_free  = probe_step ? ~(probe_in_step[7] & run_start[7]) : ~build_lane_7;
   assign end_ready    = data_bundle & bundle_end & lanes_done & lane_7_free;
@@ -844,6 +848,9 @@ module hje_run_collapser (
   end
 
   assign busy = out_valid | (|write_valid) | (|ctx_wr_en);
+
+  // context memory of the open run's tag
+  assign open_memory = {open_valid & open_tag[0], open_valid & ~open_tag[0]};
 
   // Checks start at the first reset, because simulation from a random
   // start holds arbitrary state until then. The flag is not logic of the

@@ -14,6 +14,7 @@ module hje_tag_free_list (
   input  logic [6:0] release_word,
 
   output logic       all_free,
+  output logic       one_out,
   output logic       busy
 );
 
@@ -99,6 +100,7 @@ module hje_tag_free_list (
   end
 
   assign all_free = outstanding == 8'd0;
+  assign one_out  = outstanding == 8'd1;
   assign busy     = fill & (|free_words);
 
 endmodule

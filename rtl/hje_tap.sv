@@ -83,7 +83,6 @@ module hje_tap
   logic       idcode_selected;
   logic       scan_mode_selected;
   logic       mbist_run_selected;
-  logic       test_selected;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
@@ -102,38 +101,43 @@ module hje_tap
       idcode_selected    <= 1'b1;
       scan_mode_selected <= 1'b0;
       mbist_run_selected <= 1'b0;
-      test_selected      <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       idcode_selected    <= 1'b1;
       scan_mode_selected <= 1'b0;
       mbist_run_selected <= 1'b0;
-      test_selected      <= 1'b0;
     end else if (state == UPDATE_IR) begin
       idcode_selected    <= (ir_shift == IR_IDCODE);
       scan_mode_selected <= (ir_shift == IR_SCAN_MODE);
       mbist_run_selected <= (ir_shift == IR_MBIST_RUN);
-      test_selected      <= (ir_shift == IR_SCAN_MODE) || (ir_shift == IR_MBIST_RUN);
     end
   end
 
   // ---------------------------------------------------------------- core reset on leaving a test mode
-  // test_active is cleared only while rst_n and trst_n are both low.
-  // trst_n alone must leave it set, because leaving a test mode by trst_n
-  // still has to request a core reset until the next rising tck edge. At
-  // power-up both pins are low, so the core can leave reset before tck runs.
+  // Each test mode is recorded on its own, so that a move from one test
+  // instruction to the other leaves a mode too. A record is cleared only
+  // while rst_n and trst_n are both low: trst_n alone must leave it set,
+  // because leaving a test mode by trst_n still has to request a core
+  // reset until the next rising tck edge. The request can be a few
+  // picoseconds long after trst_n, so the reset synchronizer holds it.
+  // At power-up both pins are low, so the core can leave reset before
+  // tck runs.
   logic both_resets_n;
-  logic test_active;
+  logic scan_mode_active;
+  logic mbist_run_active;
 
   assign both_resets_n = rst_n | trst_n;
 
   always_ff @(posedge tck or negedge both_resets_n) begin
-    if (!both_resets_n)
-      test_active <= 1'b0;
-    else
-      test_active <= test_selected;
+    if (!both_resets_n) begin
+      scan_mode_active <= 1'b0;
+      mbist_run_active <= 1'b0;
+    end else begin
+      scan_mode_active <= scan_mode_selected;
+      mbist_run_active <= mbist_run_selected;
+    end
   end
 
-  assign core_reset_request = test_active & ~test_selected;
+  assign core_reset_request = (scan_mode_active & ~scan_mode_selected) | (mbist_run_active & ~mbist_run_selected);
 
   // ---------------------------------------------------------------- MBIST status synchronizers
   logic [MEMORIES:0] mbist_status;

@@ -76,9 +76,9 @@ module neuquen_hje
   logic         input_hold_next;
   logic         front_wake;
   logic         front_busy;
-  logic         front_idle;
+  logic         front_settled;
   logic         emission_busy;
-  logic         emission_idle;
+  logic         emission_settled;
 
   logic [31:0]  req_valid;
   logic [15:0]  req_op;
@@ -186,7 +186,7 @@ module neuquen_hje
     .tag_free_word   (tag_free_word),
     .wake            (front_wake),
     .busy            (front_busy),
-    .idle            (front_idle)
+    .settled         (front_settled)
   );
 
   // ---------------------------------------------------------------- run context memories
@@ -359,7 +359,7 @@ module neuquen_hje
     .bist_wdata     (outbuf_bist_wdata),
     .bist_rdata     (outbuf_bist_rdata),
     .busy           (emission_busy),
-    .idle           (emission_idle)
+    .settled        (emission_settled)
   );
 
   // ---------------------------------------------------------------- memory BIST
@@ -369,8 +369,8 @@ module neuquen_hje
     .mbist_request      (mbist_request),
     .input_hold         (input_hold),
     .input_hold_next    (input_hold_next),
-    .front_idle         (front_idle),
-    .emission_idle      (emission_idle),
+    .front_settled      (front_settled),
+    .emission_settled   (emission_settled),
     .rsp_wake           (rsp_wake),
     .mbist_select       (mbist_select),
     .mbist_start        (mbist_start),

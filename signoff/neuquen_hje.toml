@@ -60,6 +60,14 @@ names  = ["scan_lockup_*"]
 reason = "a lockup latch, open while its clock is low, ends each of the 32 top scan segments ahead of its partition chain, and two more sit where a segment passes between clock branches, so that the next flop takes the data half a period later"
 
 # ---------------------------------------------------------------- crossings
+# This entry comes first, because the synchroniser entry below also
+# names u_tap.mbist_run_selected.
+[[crossing]]
+scheme = "other"
+from   = ["u_tap.scan_mode_active", "u_tap.mbist_run_active", "u_tap.scan_mode_selected", "u_tap.mbist_run_selected"]
+to     = ["u_reset_sync.request_hold", "u_reset_sync.request_seen"]
+reason = "the core reset request from tck: leaving a test mode raises it until the next rising tck edge, which after trst_n can be a few picoseconds away; it sets both hold flops asynchronously, they clear on clk one a cycle after it ends, so the reset synchronizer's input stays low for at least one whole clk cycle"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mbist_ctrl.mbist_done", "u_mbist_ctrl.mbist_fail", "u_tap.mbist_run_selected"]
@@ -73,20 +81,14 @@ reason = "the core reset pin enters clk only through the two-flop reset synchron
 
 [[crossing]]
 scheme = "other"
-from   = ["u_tap.test_active", "u_tap.test_selected"]
-to     = ["u_reset_sync.u_sync.stage_1"]
-reason = "the core reset request from tck: leaving a test mode, test_selected falls on one tck edge and test_active on the next, so the request rises and falls once, a whole tck period long, and reaches clk through the reset synchronizer"
-
-[[crossing]]
-scheme = "other"
 from   = ["rst_n"]
-to     = ["u_tap.test_active"]
-reason = "rst_n clears the TAP's record of an active test mode only while trst_n is low as well, which the interface asks for once after power-up, with tck still"
+to     = ["u_tap.scan_mode_active", "u_tap.mbist_run_active"]
+reason = "rst_n clears the TAP's records of an active test mode only while trst_n is low as well, which the interface asks for once after power-up, with tck still"
 
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "asynchronous TAP reset of IEEE 1149.1, which the interface lists as asynchronous; it resets the tck registers and reaches clk only through the core reset request"
+reason = "asynchronous TAP reset of IEEE 1149.1, which the interface lists as asynchronous; it resets the tck registers and reaches clk only through the core reset request and its hold flops"
 
 # ---------------------------------------------------------------- synthesis
 [[retimed]]
