@@ -9,27 +9,83 @@ set stage  $::env(STAGE)
 
 source flow/platform.tcl
 read_db $build/$stage.odb
-read_sdc constraints/${design}_func.sdc
+
+set sdc constraints/${design}_func.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 
 set faults 0
 
 # ---------------------------------------------------------------- constraints
-# Scan inputs stay open until the chains are stitched, so SI pins are
-# left out of the count; every other untimed end is a fault.
-check_setup -verbose > $build/checks/setup.txt
-set handle [open $build/checks/setup.txt]
-set untimed 0
+# Every port, pin or clock that check_setup lists is a fault. Open scan
+# inputs count as well, because the chains are stitched by this stage
+# and an open SI is a broken chain. A line of any other form, an unknown
+# heading or a list whose length differs from its heading also fails the
+# check, so that a new message is read before it can pass.
+set headings {
+  {input port missing set_input_delay}        {input ports? missing set_input_delay}
+  {output port missing set_output_delay}      {output ports? missing set_output_delay}
+  {unclocked register/latch pin}              {unclocked register/latch pins?}
+  {register/latch pin with multiple clocks}   {register/latch pins? with multiple clocks}
+  {unconstrained endpoint}                    {unconstrained endpoints?}
+  {generated clock without a clock source}    {generated clocks? not connected to a clock source}
+  {combinational loop}                        {combinational loops? in the design}
+}
+
+set reports $build/checks
+if {[info exists ::env(REPORT_DIR)]} {
+  set reports $::env(REPORT_DIR)
+}
+check_setup -verbose > $reports/setup.txt
+
+set handle [open $reports/setup.txt]
+set heading ""
+set stated [dict create]
+set listed [dict create]
+set unparsed 0
 foreach line [split [read $handle] \n] {
-  if {[regexp {^\s+\S+/(\S+)$} $line -> pin] && $pin ne "SI"} {
-    incr untimed
+  if {$line eq ""} {
+    continue
   }
-  if {[regexp {^Warning: (.*)$} $line -> text]} {
-    puts "setup: $text"
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.+)\.$} $line -> number text]} {
+    set heading ""
+    foreach {label pattern} $headings {
+      if {[regexp "^$pattern\$" $text]} {
+        set heading $label
+      }
+    }
+    if {$heading eq ""} {
+      puts "constraints: not understood: $line"
+      incr unparsed
+      continue
+    }
+    dict incr stated $heading $number
+    dict incr listed $heading 0
+  } elseif {$heading ne "" && [regexp {^  (\S+)$} $line -> name]} {
+    dict incr listed $heading
+    if {[dict get $listed $heading] <= 20} {
+      puts "constraints: $heading: $name"
+    }
+  } else {
+    puts "constraints: not understood: $line"
+    incr unparsed
   }
 }
 close $handle
-puts "constraints: $untimed untimed or unclocked pins other than open scan inputs"
-incr faults [expr {$untimed > 0}]
+
+set unconstrained 0
+dict for {heading number} $listed {
+  if {$number != [dict get $stated $heading]} {
+    puts "constraints: $heading: [dict get $stated $heading] stated, $number listed"
+    incr unparsed
+  }
+  incr unconstrained $number
+}
+puts "constraints: $unconstrained ports, pins or clocks listed by check_setup, $unparsed lines or lists not understood"
+incr faults [expr {$unconstrained > 0}]
+incr faults [expr {$unparsed > 0}]
 
 # ---------------------------------------------------------------- macros
 set block [ord::get_db_block]
