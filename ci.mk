@@ -8,7 +8,8 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CI_CHECKS = ci-function-table_partition ci-function-neuquen_hje \
             ci-place-table_partition ci-equiv-table_partition \
             ci-early-table_partition ci-early-neuquen_hje \
-            ci-floorplan-table_partition ci-floorplan-fault ci-utilisation-fault
+            ci-floorplan-table_partition ci-floorplan-fault ci-utilisation-fault \
+            ci-constraints-fault
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -30,13 +31,27 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_CORES    ?= 12
 
 # ---------------------------------------------------------------- partition flow
-# The flow through global placement fails on an untimed end, a constraint
-# that names nothing, an illegal macro or an unconnected supply.
+# The flow through global placement fails on an untimed end or port, a
+# constraint that names nothing, an illegal macro or an unconnected supply.
 ci-place-table_partition: place-table_partition scan-table_partition
 	mkdir -p $(BUILD)/table_partition/checks
 	DESIGN=table_partition MACROS="$(MACROS_table_partition)" BUILD_DIR=$(BUILD)/table_partition STAGE=scan \
 	  $(LAYOUT) -log $(BUILD)/table_partition/checks/placed.log flow/placed_checks.tcl
 	! grep -E "STA-[0-9]+\].* not found" $(BUILD)/table_partition/checks/placed.log
+
+# The check must fail on the partition's constraints once the credit
+# return loses its output delay.
+CREDIT_FAULT = $(CI_OUT)/uncredited
+
+ci-constraints-fault: $(BUILD)/table_partition/scan.odb
+	mkdir -p $(CREDIT_FAULT)
+	sed 's/{req_credit rsp_wake}/rsp_wake/' constraints/table_partition_common.sdc > $(CREDIT_FAULT)/common.sdc
+	sed 's:constraints/table_partition_common.sdc:$(CREDIT_FAULT)/common.sdc:' constraints/table_partition_func.sdc \
+	  > $(CREDIT_FAULT)/func.sdc
+	! DESIGN=table_partition MACROS="$(MACROS_table_partition)" BUILD_DIR=$(BUILD)/table_partition STAGE=scan \
+	    SDC=$(CREDIT_FAULT)/func.sdc REPORT_DIR=$(CREDIT_FAULT) \
+	    $(LAYOUT) -log $(CREDIT_FAULT)/placed.log flow/placed_checks.tcl
+	grep -q "^constraints: output port missing set_output_delay: req_credit$$" $(CREDIT_FAULT)/placed.log
 
 ci-equiv-table_partition: $(BUILD)/table_partition/equiv-place/check.log
 	grep -q "Verdict: EQUIVALENT" $<
