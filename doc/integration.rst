@@ -52,10 +52,10 @@ The clock and reset pins must be driven as listed below.
 
 A core reset leaves the TAP alone, and ``trst_n`` leaves the core alone
 unless SCAN_MODE or MBIST_RUN is the current instruction. When a test
-mode is left by ``trst_n``, the core is held in reset until the next
-rising edge of ``tck``, or until ``rst_n`` and ``trst_n`` are low
-together. ``tck`` must therefore give at least one rising edge after
-such a ``trst_n`` before the core is used.
+mode is left, by a new instruction or by ``trst_n``, the core stays in
+reset until the next rising edge of ``tck`` (or until ``rst_n`` and
+``trst_n`` are low together), so ``tck`` must give that edge before the
+core is used.
 
 3 Port timing
 =============

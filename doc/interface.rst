@@ -121,10 +121,13 @@ After ``rst_n`` the fields hold key_width 31 (32-bit keys), encoding 0,
 phase 0 (build), item_count 8, and the row counter is 0.
 
 A configuration beat with ``s_axis_tlast`` low or a reserved bit set is
-a bad configuration beat. It is dropped whole and sets the format error
-flag. A configuration beat that arrives before the data packet in
-progress has ended closes that packet as if the previous beat had had
-tlast, sets the format error flag, and is then applied.
+a bad configuration beat. It is dropped alone and sets the format error
+flag, and the next beat starts a new packet. A configuration beat that
+arrives before the data packet in progress has ended is a late
+configuration beat. It closes that packet as if the previous beat had
+had tlast, sets the format error flag, and is then applied. Inside a
+data packet a bad configuration beat also closes the packet, as a late
+one does.
 
 In release 1.1 bit 9 is reserved like bits 31:10. Release 1.2 ignores
 it, because the accelerator's driver sets it on the last configuration
@@ -220,7 +223,9 @@ are spread over beats.
 
 ``m_axis_tuser`` is 0 on beats without tlast. On a tlast beat it
 carries the status flags as they stood when the input packet's last
-item had been processed.
+item had been processed. A short packet's own format error is in its
+status. The error of a late configuration beat that closes a complete
+packet shows from the next packet on.
 
 +------+----------------+---------------------------------------------------------+
 | Bit  | Flag           | Set by                                                  |
@@ -361,7 +366,10 @@ captures the done bit and one fail flag per memory, so the run is polled
 while MBIST_RUN stays the instruction. A run takes about 2,600 ``clk``
 cycles. With nothing in flight when MBIST_RUN is loaded, the done bit
 is clear for 2,000 ``clk`` cycles after the Update-IR and set from
-2,900 ``clk`` cycles and two ``tck`` periods after it.
+2,900 ``clk`` cycles and two ``tck`` periods after it. Loading
+MBIST_RUN again while it is the instruction changes nothing. A core
+reset while MBIST_RUN is the instruction starts the drain and the run
+again.
 
 +------------+--------------------------------------------------+
 | Fail bit   | Memory                                           |
@@ -375,8 +383,10 @@ is clear for 2,000 ``clk`` cycles after the Update-IR and set from
 
 Leaving SCAN_MODE or MBIST_RUN, by a new instruction or by ``trst_n``,
 resets the core through its reset synchronizer, because scan and BIST
-leave queues, credits, tags and buffers undefined. MBIST leaves the
-table contents undefined, and the reset then empties it.
+leave queues, credits, tags and buffers undefined. The core stays in
+reset until the next rising edge of ``tck``, so ``tck`` must give that
+edge before the core is used. MBIST leaves the table contents
+undefined, and the reset then empties it.
 
 9 Timing at the ports
 =====================

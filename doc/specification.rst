@@ -106,14 +106,17 @@ output buffer form the module ``hje_emission``.
 
 The decoder holds one beat and uses the input register as the upper
 half of its 512-bit window, so a beat is decoded without a copy when
-nothing is held. It cuts at most 256 bits a cycle. Bit-packed keys
-therefore come out 8 a cycle at any width, and run-length pairs 5 to 8
-a cycle (5 for 48-bit pairs). Stage 1 aligns the window to the first
-item and makes the shifts by 0 and 4 items, and stage 2 the shifts by 2
-and 1 item. Stage 2 also registers two tests of each run-length pair,
-more than two rows (it takes two lane pairs) and more than four (it
-overflows its set), so that the collapser's lane-pair counts start from
-a flop and not from a 16-bit compare. A spare register behind stage 2
+nothing is held. It cuts at most 256 bits a cycle, so bit-packed keys
+come out 8 a cycle at any width. A run-length bundle holds 5 to 8
+pairs, and the collapser takes a run-length bundle every second cycle,
+so run-length pairs enter at half the rate of their bundles, 2.5 a
+cycle for 48-bit pairs and 4 for pairs of 32 bits or fewer. Stage 1
+aligns the window to the first item and makes the shifts by 0 and 4
+items, and stage 2 the shifts by 2 and 1 item. Stage 2 also registers
+two tests of each run-length pair, more than two rows (it takes two
+lane pairs) and more than four (it overflows its set), so that the
+collapser's lane-pair counts start from a flop and not from a 16-bit
+compare. A spare register behind stage 2
 takes a bundle while the collapser holds the previous one, so stage 1
 moves on by a flop alone.
 A configuration beat passes the decoder as eight 32-bit keys, with its
@@ -734,9 +737,11 @@ context word before it is loaded, one read per memory a cycle, and the
 word is used in the cycle it arrives or held for a second staged run.
 When two run results need the same memory, one is granted and the other
 held. Rows from start to start + length - 1 are expanded for every hit
-way. While the word is not closed only the rows counted so far are
-expanded, and once they are done the emitter reads the word again until
-it has grown or closed. When the expansion is complete, or the run
+way. A run expands one row a cycle, with a pair for each hit way, so a
+run whose key has one build row gives one pair a cycle. While the word
+is not closed only the rows counted so far are expanded, and once they
+are done the emitter reads the word again until it has grown or
+closed. When the expansion is complete, or the run
 missed and its word is closed, the tag is freed on ``tag_free_valid[m]``
 with ``tag_free_word[m]``, at most one per memory a cycle. A single
 probe gives one pair for each hit way. Up to four pairs a cycle fill
@@ -1201,6 +1206,11 @@ cycle, so the input runs at one beat every two cycles, and four lookups
 and four pairs leave the block each cycle. On evenly hashed keys without
 runs the bench must measure at least 3.96 lookups and 3.96 pairs a
 cycle.
+
+Runs and packet ends take cycles of their own. A beat of four two-row
+runs takes three cycles, beats of one run each in one partition take
+two, and a one-beat packet of eight keys takes about three, against two
+for a beat of eight distinct keys.
 
 11.4 Cells and area
 -------------------
