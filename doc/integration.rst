@@ -52,10 +52,10 @@ The clock and reset pins must be driven as listed below.
 
 A core reset leaves the TAP alone, and ``trst_n`` leaves the core alone
 unless SCAN_MODE or MBIST_RUN is the current instruction. When a test
-mode is left, by a new instruction or by ``trst_n``, the core stays in
-reset until the next rising edge of ``tck`` (or until ``rst_n`` and
-``trst_n`` are low together), so ``tck`` must give that edge before the
-core is used.
+mode is left, by any other instruction (the other test instruction
+included) or by ``trst_n``, the core stays in reset until the next
+rising edge of ``tck`` (or until ``rst_n`` and ``trst_n`` are low
+together), so ``tck`` must give that edge before the core is used.
 
 3 Port timing
 =============
@@ -379,7 +379,7 @@ asynchronous reset are listed in the table below.
    * - ``rst_n``
      - setup to rising ``clk``, setup to rising ``tck``, no hold
      - the reset synchronizer's first stage on ``clk``, and the recovery
-       of the TAP's record of an active test mode on ``tck``, which
+       of the TAP's records of the test modes on ``tck``, which
        ``rst_n`` clears only while ``trst_n`` is low
    * - ``trst_n``
      - setup to rising and falling ``tck``, no hold
@@ -420,9 +420,11 @@ length is odd; the file gives each chain's length and inversion.
 MBIST needs ``clk`` at speed. On MBIST_RUN the block holds
 ``s_axis_tready`` low and waits until its queues and output buffer are
 empty and it has been quiet for 15 cycles, so the writer must keep
-taking ``m_axis`` beats until the run starts. The run takes about 2,600
-``clk`` cycles, and its data register is polled until the done bit is
-set.
+taking ``m_axis`` beats until the run starts. An open probe run and a
+partly received item are not waited for, so MBIST_RUN can be loaded
+inside a packet, and the core reset that ends the test drops the rest
+of that packet. The run takes about 2,600 ``clk`` cycles, and its data
+register is polled until the done bit is set.
 
 Leaving SCAN_MODE or MBIST_RUN resets the core and empties the table,
 so the build table must be loaded again afterwards.

@@ -301,8 +301,8 @@ as it is.
 ``trst_n`` resets the TAP to Test-Logic-Reset with IDCODE selected and
 leaves the core alone, unless SCAN_MODE or MBIST_RUN was the current
 instruction (section 8.3). After power-up ``rst_n`` and ``trst_n`` must
-be low together at least once, which clears the TAP's record of an
-active test mode; ``tck`` need not run for the core to leave reset.
+be low together at least once, which clears the TAP's records of the
+test modes. ``tck`` need not run for the core to leave reset.
 
 8 Test
 ======
@@ -358,18 +358,27 @@ the layout.
 8.3 Memory BIST
 ---------------
 
-Loading MBIST_RUN stops input (``s_axis_tready`` low), waits until the
-core is drained (empty queues, every run tag free, an empty output
-buffer), then puts all 20 memories under BIST control and runs March C-
-on them at the ``clk`` rate, all engines in parallel. The data register
-captures the done bit and one fail flag per memory, so the run is polled
-while MBIST_RUN stays the instruction. A run takes about 2,600 ``clk``
-cycles. With nothing in flight when MBIST_RUN is loaded, the done bit
-is clear for 2,000 ``clk`` cycles after the Update-IR and set from
-2,900 ``clk`` cycles and two ``tck`` periods after it. Loading
-MBIST_RUN again while it is the instruction changes nothing. A core
-reset while MBIST_RUN is the instruction starts the drain and the run
-again.
+Loading MBIST_RUN stops input (``s_axis_tready`` low) and waits until
+the core has finished all work that needs no further input, with empty
+queues, an empty output buffer and every run tag free but the one held
+by an open probe run. It then puts all 20 memories under BIST control
+and runs March C- on them at the ``clk`` rate, all engines in parallel.
+A run takes about 2,600 ``clk`` cycles. With nothing in flight when
+MBIST_RUN is loaded, the done bit is clear for 2,000 ``clk`` cycles
+after the Update-IR and set from 2,900 ``clk`` cycles and two ``tck``
+periods after it.
+
+An open probe run and a beat held for the rest of an item split across
+beats are not waited for, because only more input can finish them. The
+core reset that ends the test drops them with the rest of the packet,
+so MBIST_RUN may be loaded inside a packet, and done is set in the
+usual time. Loading MBIST_RUN again while it is the instruction changes
+nothing. A core reset while MBIST_RUN is the instruction starts the
+drain and the run again.
+
+The data register captures the done bit and one fail flag per memory,
+so the run is polled while MBIST_RUN stays the instruction. The fail
+flags map to the memories as listed in the table below.
 
 +------------+--------------------------------------------------+
 | Fail bit   | Memory                                           |
@@ -381,12 +390,18 @@ again.
 | 18, 19     | output buffer bank 0, 1                          |
 +------------+--------------------------------------------------+
 
-Leaving SCAN_MODE or MBIST_RUN, by a new instruction or by ``trst_n``,
-resets the core through its reset synchronizer, because scan and BIST
-leave queues, credits, tags and buffers undefined. The core stays in
-reset until the next rising edge of ``tck``, so ``tck`` must give that
-edge before the core is used. MBIST leaves the table contents
-undefined, and the reset then empties it.
+Leaving SCAN_MODE or MBIST_RUN resets the core through its reset
+synchronizer, because scan and BIST leave queues, credits, tags and
+buffers undefined. A test mode is left when any other instruction
+becomes current, the other test instruction included, by Update-IR, by
+Test-Logic-Reset through ``tms`` or by ``trst_n``. The reset is
+requested as the instruction changes, at a falling edge of ``tck`` or
+with ``trst_n``. The core stays in reset until the next rising edge of
+``tck``, so ``tck`` must give that edge before the core is used. The
+core enters reset three or four ``clk`` cycles after the request, even
+when ``trst_n`` falls just before a rising edge of ``tck``, and leaves
+it about five ``clk`` cycles after that ``tck`` edge. MBIST leaves
+the table contents undefined, and the reset then empties it.
 
 9 Timing at the ports
 =====================

@@ -90,7 +90,8 @@ the number of register stages a request passes in the unit.
    * - Reset synchronizer
      - root
      - 3
-     - two synchronizer flops and one distribution register on ``rst_n``
+     - two request hold flops, two synchronizer flops and one
+       distribution register on ``rst_n``
    * - MBIST controller
      - root
      -
@@ -303,23 +304,24 @@ The memories' clock pins hang on the register tree of their branch,
 each behind a buffer of its own beside the pin, because a memory clock
 pin loads as much as fifty flops.
 
-The MBIST request and the core reset request cross from ``tck`` to
-``clk`` through ``hje_sync_bit`` synchronizers, and the MBIST done and
-fail flags cross back through synchronizers on ``tck``. The test mode
-signal is not synchronized, because it is static while scan is in use,
-and timing holds it by case analysis.
+The MBIST request crosses from ``tck`` to ``clk`` through an
+``hje_sync_bit`` synchronizer, and the core reset request through the
+request hold and the synchronizer of ``hje_reset_sync`` (section 4.2).
+The MBIST done and fail flags cross back through synchronizers on
+``tck``. The test mode signal is not synchronized, because it is static
+while scan is in use, and timing holds it by case analysis.
 
 4.2 Resets
 ----------
 
-The ``rst_n`` pin, gated with the TAP's core reset request, passes
+The ``rst_n`` pin, gated with the TAP's held core reset request, passes
 through ``hje_reset_sync``. Two flops on the root clock synchronize both
 edges, and one more register distributes the reset to the core, so the
 core enters and leaves reset three or four cycles after the pin. Every
 core flop resets synchronously from the distributed copy or has no
 reset, because the kit's scan flops have no asynchronous reset. Data
-registers qualified by a valid bit have no reset. The partitions
-receive the distributed reset on their ``rst_n`` pin, so it comes from a
+registers qualified by a valid bit have no reset. The partitions receive
+the distributed reset on their ``rst_n`` pin, so it comes from a
 register of the top like every other boundary input.
 
 ``s_axis_tready`` is a flop that drives the port alone. Its next state
@@ -329,12 +331,34 @@ Ready therefore falls in the same cycle as the core enters reset or the
 input is held, and no beat is accepted in reset or under MBIST_RUN. The
 synchronizer's first stage feeds its second stage only.
 
-The TAP flops are reset by ``trst_n`` directly. The TAP's record of an
-active test mode (``test_active``) is cleared only while ``rst_n`` and
-``trst_n`` are both low. ``trst_n`` alone leaves it set, so that leaving
-a test mode by ``trst_n`` still requests a core reset until the next
-rising edge of ``tck``. The resulting port behaviour is given in the
-interface specification, section 7.
+The TAP flops are reset by ``trst_n`` directly. The TAP records
+SCAN_MODE and MBIST_RUN separately, in one flop each on ``tck``
+(``scan_mode_active`` and ``mbist_run_active``), which is set while its
+instruction is current. The core reset request is high while a recorded
+mode is no longer the instruction. A move from SCAN_MODE directly to
+MBIST_RUN, or back, therefore resets the core, as do any other
+instruction, Test-Logic-Reset through ``tms`` and ``trst_n``. The
+request rises when the instruction changes, at a falling edge of
+``tck`` (in Update-IR or Test-Logic-Reset) or asynchronously with
+``trst_n``, and lasts until the next rising edge of ``tck``, where the
+records follow the instruction. The records are cleared only while
+``rst_n`` and ``trst_n`` are both low. ``trst_n`` alone leaves them
+set, so that leaving a test mode by ``trst_n`` still requests a core
+reset, and after power-up both pins low together clear them. The
+resulting port behaviour is given in the interface specification,
+sections 7 and 8.3.
+
+The request can be far shorter than a ``clk`` period. A ``trst_n`` that
+falls just before a rising edge of ``tck`` gives one of a few
+picoseconds. Two flops on ``clk`` with an asynchronous set
+(``u_reset_sync.request_hold`` and ``u_reset_sync.request_seen``)
+therefore hold it ahead of the synchronizer. The request sets both at
+once, and once it has ended they clear one a cycle, so the synchronizer
+sees it for at least one whole cycle. The core enters reset three or
+four cycles after the request and leaves it about three cycles after
+the held request clears. The two flops are outside the scan chains,
+because the kit's scan flops have no asynchronous set and a shifted
+value in them could clear or fake the request.
 
 Checks in the RTL are armed by the first reset, because simulation from
 a random or all-ones start holds arbitrary state until then. The flag
@@ -790,9 +814,10 @@ interface specification, section 8.1.
      - selects the one-bit bypass register
 
 The instruction is held decoded, one flop per code, and is updated on
-the falling edge of ``tck``. Leaving SCAN_MODE or MBIST_RUN, by a new
-instruction or by ``trst_n``, resets the core through the reset
-synchronizer.
+the falling edge of ``tck``. Leaving SCAN_MODE or MBIST_RUN resets the
+core through the reset synchronizer (section 4.2), whether another
+instruction is loaded, the other test instruction included, or the TAP
+is reset through ``tms`` or ``trst_n``.
 
 The identification register captures the IDCODE of the interface
 specification, section 8.1. Its version field is 1 in release 1.1 and 2
@@ -824,14 +849,16 @@ gate at ``scan_out[8p+j]``. The chains are listed in the table below.
      - 34, one before each partition's ``scan_in`` and two where top
        segments change clock branch
 
-The figures are those of the routed layout of commit e8f5dca. The
-lockup latches are DLLx1 cells (the ECO may upsize a few). The top
-segments are cut so that the whole chains differ by one flop at most,
-and the flops behind one leaf clock gate follow each other on a chain. The TAP's ``tck`` flops
-(``u_tap``) are outside the chains. Every SDFH passes its bit on from
-QN, so chains of odd length invert. The flow writes a chain definition
-file for each level with the cells in shift order and the polarity of
-each chain.
+The figures are those of the routed layout of commit e8f5dca. The lockup
+latches are DLLx1 cells (the ECO may upsize a few). The top segments are
+cut so that the whole chains differ by one flop at most, and the flops
+behind one leaf clock gate follow each other on a chain. The TAP's
+``tck`` flops (``u_tap``) and the two request hold flops of the reset
+synchronizer (``u_reset_sync.request_hold`` and
+``u_reset_sync.request_seen``, section 4.2) are outside the chains.
+Every SDFH passes its bit on from QN, so chains of odd length invert.
+The flow writes a chain definition file for each level with the cells in
+shift order and the polarity of each chain.
 
 8.3 Memory BIST
 ---------------
@@ -845,17 +872,30 @@ are compared one cycle later.
 
 The MBIST request from the TAP passes a synchronizer on ``clk`` and one
 more register, the hold, which stops the input (``s_axis_tready`` low).
-The controller then waits for a quiet spell of 15 cycles, with the front
-idle, the emission branch idle and every ``rsp_wake`` low. A request
+The controller then waits until the core has finished all the work that
+needs no further input. The request queues, partitions, result queues
+and output buffer must be empty, the emitter must hold nothing but an
+open run whose counted rows are all sent, and every run tag must be free
+but the one held by that run, for a quiet spell of 15 cycles. A request
 credit returns as soon as its request leaves a partition's queue, before
 its result exists, so the spell must be longer than the partition
-pipeline. It then raises ``mbist_select``, which also opens every clock
-gate, and pulses ``mbist_start``. The partitions register both. All
-engines run in parallel, so the run length is set by the 256-word banks
-at 10 operations a word, 2,560 cycles or about 58 ``tck`` periods. Done
-is raised two cycles after the last fail flag can change, so a capture
-never shows done with a fail flag missing. The fail flags map to the
-memories as given in the interface specification, section 8.3.
+pipeline.
+
+The drain does not wait for an open probe run to close, nor for a beat
+that the key decoder holds for the rest of an item split across beats.
+Both finish only with more input, which the hold keeps out, and the
+core reset that ends the test drops them with the rest of the packet.
+While ``mbist_select`` is high the emitter makes no run context reads,
+so a run left open does not read the memories under test.
+
+After the quiet spell the controller raises ``mbist_select``, which also
+opens every clock gate, and pulses ``mbist_start``. The partitions
+register both. All engines run in parallel, so the run length is set by
+the 256-word banks at 10 operations a word, 2,560 cycles or about 58
+``tck`` periods. Done is raised two cycles after the last fail flag can
+change, so a capture never shows done with a fail flag missing. The fail
+flags map to the memories as given in the interface specification,
+section 8.3.
 
 The memory models hold three faults for the testbench, each chosen by a
 plusarg whose TOKEN is an instance path such as ``u_partition_2.u_bank_1``
