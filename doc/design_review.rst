@@ -597,3 +597,61 @@ The findings are listed in the table below.
      - low
      - Run record neuquen_hje 15 holds them, and section 13.1 names it.
      - Reading of the specification against the run record.
+
+2 Faults after release 1.2
+==========================
+
+The faults in the table below were found after release 1.2. Rows F1 to
+F3 are faults of the design and are mended in its RTL, and row F4 is a
+fault of the CI checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A two-row run-length build pair that was a packet's last pair,
+       with its rows on lanes 6 and 7, lost its second row, because the
+       end marker took lane 7 in the same step. Build pairs of lengths
+       1, 4 and 2, for example, inserted six rows instead of seven.
+     - high
+     - The collapser's test of whether lane 7 already carries an insert
+       takes lane 7's own insert condition, so it covers a two-row pair
+       in the last lane pair as well as the second half of a three- or
+       four-row pair.
+     - ``formats``
+   * - F2
+     - MBIST_RUN loaded inside a probe packet with an open run, or
+       inside a build packet whose last beat ended inside an item, never
+       set done. The drain waited for the run to close or the item to be
+       completed, which only more input could do, and the hold kept that
+       input out.
+     - medium
+     - The drain waits only for work that needs no further input, the
+       emitter makes no context reads under MBIST, and the core reset
+       that ends the test drops the open run, the held beat and the rest
+       of the packet.
+     - ``tap``
+   * - F3
+     - SCAN_MODE followed directly by MBIST_RUN, or the reverse,
+       requested no core reset, because one record stood for both test
+       modes. A ``trst_n`` that fell within a ``clk`` period before a
+       rising ``tck`` edge gave a request too short for ``clk`` to see.
+     - high
+     - The TAP records each test mode in a flop of its own, and two
+       flops on ``clk`` with an asynchronous set, outside the scan
+       chains, hold the request for at least one whole ``clk`` cycle.
+     - ``tap`` and ``resets``
+   * - F4
+     - The flow's placed check counted only the instance pins that the
+       constraint check listed, so a port without an input or output
+       delay passed unseen.
+     - medium
+     - Ports without a delay are counted too, and a CI fault target with
+       one port delay removed must fail the check.
+     - ``make ci-place-table_partition`` and its fault target
