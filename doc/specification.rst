@@ -90,7 +90,8 @@ the number of register stages a request passes in the unit.
    * - Reset synchronizer
      - root
      - 3
-     - two synchronizer flops and one distribution register on ``rst_n``
+     - two request hold flops, two synchronizer flops and one
+       distribution register on ``rst_n``
    * - MBIST controller
      - root
      -
@@ -106,14 +107,17 @@ output buffer form the module ``hje_emission``.
 
 The decoder holds one beat and uses the input register as the upper
 half of its 512-bit window, so a beat is decoded without a copy when
-nothing is held. It cuts at most 256 bits a cycle. Bit-packed keys
-therefore come out 8 a cycle at any width, and run-length pairs 5 to 8
-a cycle (5 for 48-bit pairs). Stage 1 aligns the window to the first
-item and makes the shifts by 0 and 4 items, and stage 2 the shifts by 2
-and 1 item. Stage 2 also registers two tests of each run-length pair,
-more than two rows (it takes two lane pairs) and more than four (it
-overflows its set), so that the collapser's lane-pair counts start from
-a flop and not from a 16-bit compare. A spare register behind stage 2
+nothing is held. It cuts at most 256 bits a cycle, so bit-packed keys
+come out 8 a cycle at any width. A run-length bundle holds 5 to 8
+pairs, and the collapser takes a run-length bundle every second cycle,
+so run-length pairs enter at half the rate of their bundles, 2.5 a
+cycle for 48-bit pairs and 4 for pairs of 32 bits or fewer. Stage 1
+aligns the window to the first item and makes the shifts by 0 and 4
+items, and stage 2 the shifts by 2 and 1 item. Stage 2 also registers
+two tests of each run-length pair, more than two rows (it takes two
+lane pairs) and more than four (it overflows its set), so that the
+collapser's lane-pair counts start from a flop and not from a 16-bit
+compare. A spare register behind stage 2
 takes a bundle while the collapser holds the previous one, so stage 1
 moves on by a flop alone.
 A configuration beat passes the decoder as eight 32-bit keys, with its
@@ -300,23 +304,24 @@ The memories' clock pins hang on the register tree of their branch,
 each behind a buffer of its own beside the pin, because a memory clock
 pin loads as much as fifty flops.
 
-The MBIST request and the core reset request cross from ``tck`` to
-``clk`` through ``hje_sync_bit`` synchronizers, and the MBIST done and
-fail flags cross back through synchronizers on ``tck``. The test mode
-signal is not synchronized, because it is static while scan is in use,
-and timing holds it by case analysis.
+The MBIST request crosses from ``tck`` to ``clk`` through an
+``hje_sync_bit`` synchronizer, and the core reset request through the
+request hold and the synchronizer of ``hje_reset_sync`` (section 4.2).
+The MBIST done and fail flags cross back through synchronizers on
+``tck``. The test mode signal is not synchronized, because it is static
+while scan is in use, and timing holds it by case analysis.
 
 4.2 Resets
 ----------
 
-The ``rst_n`` pin, gated with the TAP's core reset request, passes
+The ``rst_n`` pin, gated with the TAP's held core reset request, passes
 through ``hje_reset_sync``. Two flops on the root clock synchronize both
 edges, and one more register distributes the reset to the core, so the
 core enters and leaves reset three or four cycles after the pin. Every
 core flop resets synchronously from the distributed copy or has no
 reset, because the kit's scan flops have no asynchronous reset. Data
-registers qualified by a valid bit have no reset. The partitions
-receive the distributed reset on their ``rst_n`` pin, so it comes from a
+registers qualified by a valid bit have no reset. The partitions receive
+the distributed reset on their ``rst_n`` pin, so it comes from a
 register of the top like every other boundary input.
 
 ``s_axis_tready`` is a flop that drives the port alone. Its next state
@@ -326,12 +331,34 @@ Ready therefore falls in the same cycle as the core enters reset or the
 input is held, and no beat is accepted in reset or under MBIST_RUN. The
 synchronizer's first stage feeds its second stage only.
 
-The TAP flops are reset by ``trst_n`` directly. The TAP's record of an
-active test mode (``test_active``) is cleared only while ``rst_n`` and
-``trst_n`` are both low. ``trst_n`` alone leaves it set, so that leaving
-a test mode by ``trst_n`` still requests a core reset until the next
-rising edge of ``tck``. The resulting port behaviour is given in the
-interface specification, section 7.
+The TAP flops are reset by ``trst_n`` directly. The TAP records
+SCAN_MODE and MBIST_RUN separately, in one flop each on ``tck``
+(``scan_mode_active`` and ``mbist_run_active``), which is set while its
+instruction is current. The core reset request is high while a recorded
+mode is no longer the instruction. A move from SCAN_MODE directly to
+MBIST_RUN, or back, therefore resets the core, as do any other
+instruction, Test-Logic-Reset through ``tms`` and ``trst_n``. The
+request rises when the instruction changes, at a falling edge of
+``tck`` (in Update-IR or Test-Logic-Reset) or asynchronously with
+``trst_n``, and lasts until the next rising edge of ``tck``, where the
+records follow the instruction. The records are cleared only while
+``rst_n`` and ``trst_n`` are both low. ``trst_n`` alone leaves them
+set, so that leaving a test mode by ``trst_n`` still requests a core
+reset, and after power-up both pins low together clear them. The
+resulting port behaviour is given in the interface specification,
+sections 7 and 8.3.
+
+The request can be far shorter than a ``clk`` period. A ``trst_n`` that
+falls just before a rising edge of ``tck`` gives one of a few
+picoseconds. Two flops on ``clk`` with an asynchronous set
+(``u_reset_sync.request_hold`` and ``u_reset_sync.request_seen``)
+therefore hold it ahead of the synchronizer. The request sets both at
+once, and once it has ended they clear one a cycle, so the synchronizer
+sees it for at least one whole cycle. The core enters reset three or
+four cycles after the request and leaves it about three cycles after
+the held request clears. The two flops are outside the scan chains,
+because the kit's scan flops have no asynchronous set and a shifted
+value in them could clear or fake the request.
 
 Checks in the RTL are armed by the first reset, because simulation from
 a random or all-ones start holds arbitrary state until then. The flag
@@ -734,9 +761,11 @@ context word before it is loaded, one read per memory a cycle, and the
 word is used in the cycle it arrives or held for a second staged run.
 When two run results need the same memory, one is granted and the other
 held. Rows from start to start + length - 1 are expanded for every hit
-way. While the word is not closed only the rows counted so far are
-expanded, and once they are done the emitter reads the word again until
-it has grown or closed. When the expansion is complete, or the run
+way. A run expands one row a cycle, with a pair for each hit way, so a
+run whose key has one build row gives one pair a cycle. While the word
+is not closed only the rows counted so far are expanded, and once they
+are done the emitter reads the word again until it has grown or
+closed. When the expansion is complete, or the run
 missed and its word is closed, the tag is freed on ``tag_free_valid[m]``
 with ``tag_free_word[m]``, at most one per memory a cycle. A single
 probe gives one pair for each hit way. Up to four pairs a cycle fill
@@ -785,9 +814,10 @@ interface specification, section 8.1.
      - selects the one-bit bypass register
 
 The instruction is held decoded, one flop per code, and is updated on
-the falling edge of ``tck``. Leaving SCAN_MODE or MBIST_RUN, by a new
-instruction or by ``trst_n``, resets the core through the reset
-synchronizer.
+the falling edge of ``tck``. Leaving SCAN_MODE or MBIST_RUN resets the
+core through the reset synchronizer (section 4.2), whether another
+instruction is loaded, the other test instruction included, or the TAP
+is reset through ``tms`` or ``trst_n``.
 
 The identification register captures the IDCODE of the interface
 specification, section 8.1. Its version field is 1 in release 1.1 and 2
@@ -819,14 +849,16 @@ gate at ``scan_out[8p+j]``. The chains are listed in the table below.
      - 34, one before each partition's ``scan_in`` and two where top
        segments change clock branch
 
-The figures are those of the routed layout of commit e8f5dca. The
-lockup latches are DLLx1 cells (the ECO may upsize a few). The top
-segments are cut so that the whole chains differ by one flop at most,
-and the flops behind one leaf clock gate follow each other on a chain. The TAP's ``tck`` flops
-(``u_tap``) are outside the chains. Every SDFH passes its bit on from
-QN, so chains of odd length invert. The flow writes a chain definition
-file for each level with the cells in shift order and the polarity of
-each chain.
+The figures are those of the routed layout of commit e8f5dca. The lockup
+latches are DLLx1 cells (the ECO may upsize a few). The top segments are
+cut so that the whole chains differ by one flop at most, and the flops
+behind one leaf clock gate follow each other on a chain. The TAP's
+``tck`` flops (``u_tap``) and the two request hold flops of the reset
+synchronizer (``u_reset_sync.request_hold`` and
+``u_reset_sync.request_seen``, section 4.2) are outside the chains.
+Every SDFH passes its bit on from QN, so chains of odd length invert.
+The flow writes a chain definition file for each level with the cells in
+shift order and the polarity of each chain.
 
 8.3 Memory BIST
 ---------------
@@ -840,17 +872,30 @@ are compared one cycle later.
 
 The MBIST request from the TAP passes a synchronizer on ``clk`` and one
 more register, the hold, which stops the input (``s_axis_tready`` low).
-The controller then waits for a quiet spell of 15 cycles, with the front
-idle, the emission branch idle and every ``rsp_wake`` low. A request
+The controller then waits until the core has finished all the work that
+needs no further input. The request queues, partitions, result queues
+and output buffer must be empty, the emitter must hold nothing but an
+open run whose counted rows are all sent, and every run tag must be free
+but the one held by that run, for a quiet spell of 15 cycles. A request
 credit returns as soon as its request leaves a partition's queue, before
 its result exists, so the spell must be longer than the partition
-pipeline. It then raises ``mbist_select``, which also opens every clock
-gate, and pulses ``mbist_start``. The partitions register both. All
-engines run in parallel, so the run length is set by the 256-word banks
-at 10 operations a word, 2,560 cycles or about 58 ``tck`` periods. Done
-is raised two cycles after the last fail flag can change, so a capture
-never shows done with a fail flag missing. The fail flags map to the
-memories as given in the interface specification, section 8.3.
+pipeline.
+
+The drain does not wait for an open probe run to close, nor for a beat
+that the key decoder holds for the rest of an item split across beats.
+Both finish only with more input, which the hold keeps out, and the
+core reset that ends the test drops them with the rest of the packet.
+While ``mbist_select`` is high the emitter makes no run context reads,
+so a run left open does not read the memories under test.
+
+After the quiet spell the controller raises ``mbist_select``, which also
+opens every clock gate, and pulses ``mbist_start``. The partitions
+register both. All engines run in parallel, so the run length is set by
+the 256-word banks at 10 operations a word, 2,560 cycles or about 58
+``tck`` periods. Done is raised two cycles after the last fail flag can
+change, so a capture never shows done with a fail flag missing. The fail
+flags map to the memories as given in the interface specification,
+section 8.3.
 
 The memory models hold three faults for the testbench, each chosen by a
 plusarg whose TOKEN is an instance path such as ``u_partition_2.u_bank_1``
@@ -1201,6 +1246,11 @@ cycle, so the input runs at one beat every two cycles, and four lookups
 and four pairs leave the block each cycle. On evenly hashed keys without
 runs the bench must measure at least 3.96 lookups and 3.96 pairs a
 cycle.
+
+Runs and packet ends take cycles of their own. A beat of four two-row
+runs takes three cycles, beats of one run each in one partition take
+two, and a one-beat packet of eight keys takes about three, against two
+for a beat of eight distinct keys.
 
 11.4 Cells and area
 -------------------
