@@ -226,9 +226,12 @@ module neuquen_hje_tb;
     if (m_axis_tlast) begin
       if (!packet.closed)
         fail($sformatf("packet %0d: tlast before its input packet ended", packet.id));
-      else if (packet.remaining != 0)
+      else if (packet.remaining != 0) begin
         fail($sformatf("packet %0d: tlast with %0d of %0d pairs missing", packet.id,
                        packet.remaining, packet.total));
+        foreach (packet.pairs[missing])
+          $display("  missing pair (probe %0d, build %0d)", missing[31:0], missing[63:32]);
+      end
       if (packet.closed && m_axis_tuser !== packet.flags)
         fail($sformatf("packet %0d: tuser %b, expected %b", packet.id, m_axis_tuser, packet.flags));
       if (packet.first_pair_cycle >= 0)
@@ -515,9 +518,10 @@ module neuquen_hje_tb;
   endfunction
 
   // Packs every item given; the configured item_count decides how many are
-  // decoded. Bits past the items are random.
+  // decoded. Bits past the items are random, or 0 with zero_fill.
   function automatic void send_items(item_t items[$], int gap_chance = 0, int gap_max = 0,
-                                     bit last = 1, int keep_beats = -1, int last_gap = 0);
+                                     bit last = 1, int keep_beats = -1, int last_gap = 0,
+                                     bit zero_fill = 0);
     int           size;
     int           beats;
     int           position;
@@ -530,7 +534,7 @@ module neuquen_hje_tb;
     if (beats == 0)
       beats = 1;
     for (int b = 0; b < beats; b++)
-      words.push_back(stimulus.word());
+      words.push_back(zero_fill ? '0 : stimulus.word());
     foreach (items[i]) begin
       value = 48'(items[i].key) & ((48'h1 << tb_width) - 1);
       if (tb_encoding)
@@ -1271,6 +1275,17 @@ module neuquen_hje_tb;
     bit_9_alone();
     bit_9_with_reserved();
     wait_idle();
+
+    // two-row pair closing a run-length build packet
+    run_length_tail("run_length_tail_1_4_2", 32, '{1, 4, 2});
+    run_length_tail("run_length_tail_1_3_2", 32, '{1, 3, 2});
+    run_length_tail("run_length_tail_5_1_2", 32, '{5, 1, 2});
+    run_length_tail("run_length_tail_2_2_2_2", 32, '{2, 2, 2, 2});
+    run_length_tail("run_length_tail_1_1_1_0_2", 32, '{1, 1, 1, 0, 2});
+
+    // empty pairs after it, in the same beat
+    run_length_tail("run_length_tail_1_1_1_0_2_0_16_bit", 16, '{1, 1, 1, 0, 2, 0});
+    run_length_tail("run_length_tail_2_2_2_2_0_16_bit", 16, '{2, 2, 2, 2, 0});
   endtask
 
   // ---------------------------------------------------------------- reserved bit 9
@@ -1327,6 +1342,28 @@ module neuquen_hje_tb;
     end
     send_config(32, 0, 1, 8, 1);
     send_items(items);
+  endtask
+
+  // ---------------------------------------------------------------- run-length build tail
+  // From reset, a one-beat run-length build packet whose last pair with
+  // rows has length 2, then a probe of every key once. Key i is
+  // 0x11 * (i + 1), and the bits past the items are 0.
+  task automatic run_length_tail(string name, int width, int lengths[$]);
+    item_t items[$];
+
+    begin_case(name);
+    pin_reset(8);
+    send_config(width, 1, 0, lengths.size(), 1);
+    foreach (lengths[i])
+      items.push_back(item(32'h11 * (i + 1), lengths[i]));
+    send_items(items, 0, 0, 1, -1, 0, 1);
+
+    items.delete();
+    send_config(width, 0, 1, lengths.size());
+    foreach (lengths[i])
+      items.push_back(item(32'h11 * (i + 1)));
+    send_items(items, 0, 0, 1, -1, 0, 1);
+    end_case();
   endtask
 
   // ---------------------------------------------------------------- test: release 1.2 cases
