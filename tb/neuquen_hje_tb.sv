@@ -1748,6 +1748,86 @@ module neuquen_hje_tb;
     build_keys(0, 128, 1);
     probe_traffic(40, 0);
     wait_idle();
+
+    // MBIST_RUN inside a data packet
+    mbist_in_packet("mbist_in_probe_packet", 1);
+    mbist_in_packet("mbist_in_build_packet", 0);
+  endtask
+
+  // ---------------------------------------------------------------- MBIST_RUN inside a data packet
+  // The packet's first beat is taken and the others are never offered. A
+  // probe packet repeats one key, so its run stays open. The run must
+  // still start, and the core reset on leaving MBIST_RUN drops the packet.
+  task automatic mbist_in_packet(string name, bit probe);
+    item_t       items[$];
+    logic [31:0] key;
+    longint      pairs_from;
+    longint      start;
+    longint      issued;
+    bit          done;
+    logic [19:0] fail_bits;
+
+    begin_case(name);
+    pin_reset(8);
+    pairs_from = pairs_out;
+    key = table_key(5);
+
+    // first beat only
+    if (probe) begin
+      send_config(32, 0, 0, 4);
+      for (int i = 0; i < 4; i++)
+        items.push_back(item(key));
+      send_items(items);
+      items.delete();
+      send_config(32, 0, 1, 24);
+      for (int i = 0; i < 8; i++)
+        items.push_back(item(key));
+      send_items(items, 0, 0, 0);
+    end
+    else begin
+      send_config(31, 0, 0, 24);
+      for (int i = 0; i < 24; i++)
+        items.push_back(item(table_key(i) & 32'h7FFF_FFFF));
+      send_items(items, 0, 0, 0, 1);
+    end
+    wait_accepted();
+    start = cycle;
+    while (probe && pairs_out - pairs_from < 32 && cycle - start < 2000)
+      @(posedge clk);
+    if (probe && pairs_out - pairs_from != 32)
+      fail($sformatf("%0d of 32 pairs left before MBIST_RUN", pairs_out - pairs_from));
+    wait_cycles(50);
+
+    // A poll that starts MBIST_CYCLES after the instruction captures at
+    // least two tck periods later, so it must see done.
+    tap_ir(IR_MBIST_RUN);
+    issued = cycle;
+    done   = 0;
+    while (!done && cycle < issued + MBIST_CYCLES)
+      mbist_poll(done, fail_bits);
+    if (!done)
+      mbist_poll(done, fail_bits);
+    if (done !== 1'b1) begin
+      fail($sformatf("MBIST not done %0d cycles and two tck periods after MBIST_RUN inside a packet",
+                     MBIST_CYCLES));
+      while (!done && cycle < issued + 12000)
+        mbist_poll(done, fail_bits);
+      if (done)
+        $display("MBIST done at a poll %0d cycles after the instruction", cycle - issued);
+      else
+        $display("MBIST still not done %0d cycles after the instruction", cycle - issued);
+    end
+    if (done && fail_bits !== '0)
+      fail($sformatf("MBIST fail flags %h after MBIST_RUN inside a packet", fail_bits));
+
+    // leave MBIST_RUN, then whole packets
+    model_reset_request = 1;
+    tap_ir(IR_IDCODE);
+    wait_cycles(40);
+    check_idcode("after MBIST_RUN inside a packet");
+    build_keys(0, 64, 1);
+    probe_traffic(8, 0);
+    end_case();
   endtask
 
   // ---------------------------------------------------------------- test: MBIST with a faulty memory
