@@ -25,6 +25,7 @@ module neuquen_hje_tb;
   localparam int          MBIST_CLEAR  = 1700;
   localparam int          MBIST_CYCLES = 2900;
   localparam int          MAX_FAILURES = 30;
+  localparam int          TRST_LEAD_PS = 30;
 
   localparam logic        RST_N_START  = 1'b0;
   localparam logic        TRST_N_START = 1'b1;
@@ -105,6 +106,10 @@ module neuquen_hje_tb;
 
   // test ports
   bit          tck_run           = 0;
+  bit          tck_parked        = 0;
+  longint      tck_rises         = 0;
+  longint      tck_rises_from    = 0;
+  int          tck_offset_ps     = 0;
   bit          scan_enable       = 0;
   bit          scan_shift        = 0;
   bit          scan_noise        = 0;
@@ -163,11 +168,26 @@ module neuquen_hje_tb;
   // TAP clock at 40 ns, only while the TAP is in use
   initial begin
     forever begin
+      tck_parked = 1;
       wait (tck_run);
+      tck_parked = 0;
       #20 tck = 1'b1;
+      tck_rises++;
       #20 tck = 1'b0;
     end
   end
+
+  // Stops tck low and starts it again offset_ps after a rising clk edge,
+  // so that the phase of every later tck edge against clk is known.
+  task automatic tck_restart(int offset_ps);
+    tck_run = 0;
+    wait (tck_parked);
+    @(posedge clk);
+    #(offset_ps / 1000.0);
+    tck_offset_ps = offset_ps;
+    tck_rises_from = tck_rises;
+    tck_run = 1;
+  endtask
 
   // tdo moves on falling edges of tck only
   always @(tdo)
@@ -1623,6 +1643,143 @@ module neuquen_hje_tb;
     build_keys(0, 64, 1);
     probe_traffic(40, 0);
     wait_idle();
+    tck_run = 0;
+
+    // exits from a test mode
+    test_mode_swap("scan_mode_to_mbist_run", IR_SCAN_MODE, IR_MBIST_RUN);
+    test_mode_swap("mbist_run_to_scan_mode", IR_MBIST_RUN, IR_SCAN_MODE);
+    trst_after_mbist("trst_after_mbist_table", 0);
+    trst_after_mbist("trst_after_mbist_config", 1);
+    tck_run = 0;
+  endtask
+
+  // ---------------------------------------------------------------- one test mode to the other
+  // A probe beat waits on m_axis while the first test instruction is
+  // loaded. Loading the second one leaves the first test mode, so the
+  // core reset must drop the beat.
+  task automatic test_mode_swap(string name, logic [3:0] first, logic [3:0] second);
+    item_t  items[$];
+    longint start;
+
+    begin_case(name);
+    tck_run = 1;
+    pin_reset(8);
+    build_keys(0, 8, 1);
+    send_config(32, 0, 1, 8);
+    wait_idle();
+
+    // beat waiting on m_axis
+    ready_mode    = READY_RANDOM;
+    ready_percent = 0;
+    for (int i = 0; i < 8; i++)
+      items.push_back(item(table_key(i)));
+    send_items(items);
+    wait_accepted();
+    start = cycle;
+    while (m_axis_tvalid !== 1'b1 && cycle - start < 200)
+      @(posedge clk);
+
+    monitor_quiet     = 1;
+    scan_check_enable = 0;
+    tap_ir(first);
+    wait_cycles(20);
+    if (m_axis_tvalid !== 1'b1)
+      fail("no output beat waiting before the second test instruction");
+
+    model_reset_request = 1;
+    tap_ir(second);
+    start = cycle;
+    while (m_axis_tvalid !== 1'b0 && cycle - start < 40)
+      @(posedge clk);
+    if (m_axis_tvalid !== 1'b0)
+      fail($sformatf("m_axis_tvalid still high %0d cycles after the instruction scan from %h to %h",
+                     cycle - start, first, second));
+
+    // back to functional mode
+    tap_ir(IR_BYPASS);
+    wait_cycles(40);
+    ready_mode    = READY_ALWAYS;
+    monitor_quiet = 0;
+    wait_cycles(20);
+    scan_check_enable = 1;
+    send_config(32, 0, 1, 8);
+    send_items(items);
+    end_case();
+    tck_run = 0;
+  endtask
+
+  // ---------------------------------------------------------------- trst_n after MBIST
+  // trst_n falls TRST_LEAD_PS before a rising tck edge and rises four clk
+  // cycles later. The edge is chosen so that no rising clk edge follows
+  // the fall within TRST_LEAD_PS, because the exit must not hinge on clk
+  // sampling the TAP between the two edges. The phase is counted from
+  // tck_restart, since the simulators' time functions round to 1 ns.
+  task automatic trst_before_tck_edge();
+    longint period_ps;
+    longint fall_ps;
+    longint phase_ps;
+    bit     out;
+
+    period_ps = longint'(int'(period_ns * 1000.0));
+    do begin
+      @(negedge tck);
+      fall_ps  = tck_offset_ps + 20000 + 40000 * (tck_rises - tck_rises_from) - TRST_LEAD_PS;
+      phase_ps = fall_ps % period_ps;
+    end while (phase_ps < 20 || phase_ps > period_ps - TRST_LEAD_PS - 30);
+    tms = 1'b1;
+    #((20000 - TRST_LEAD_PS) / 1000.0);
+    trst_n = 1'b0;
+    repeat (4)
+      @(posedge clk);
+    trst_n = 1'b1;
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  // The first case leaves a build with key 0 at row 0, which the exit
+  // must clear from the table. The second leaves a format error and a
+  // probe configuration, which must not survive it.
+  task automatic trst_after_mbist(string name, bit configuration);
+    item_t       items[$];
+    bit          done;
+    logic [19:0] fail_bits;
+
+    begin_case(name);
+    tck_restart(300);
+    pin_reset(8);
+    for (int i = 0; i < 8; i++)
+      items.push_back(item(i == 0 ? 32'h0 : table_key(i)));
+    if (configuration) begin
+      send_bad_config(0, 16, 1, 0, 3, 0);
+      send_config(32, 0, 1, 8);
+    end
+    else begin
+      send_config(32, 0, 0, 8, 1);
+      send_items(items);
+      send_config(32, 0, 0, 8, 0, 1, '0);
+    end
+    wait_idle();
+
+    tap_ir(IR_MBIST_RUN);
+    wait_cycles(3500);
+    mbist_poll(done, fail_bits);
+    if (done !== 1'b1 || fail_bits !== '0)
+      fail($sformatf("MBIST done %b, fail flags %h before trst_n", done, fail_bits));
+
+    model_reset_request = 1;
+    trst_before_tck_edge();
+    wait_cycles(20);
+
+    // data packets under the reset configuration
+    if (configuration) begin
+      tb_width    = 32;
+      tb_encoding = 0;
+      tb_count    = 8;
+      send_items(items);
+    end
+    send_config(32, 0, 1, 8);
+    send_items(items);
+    end_case();
     tck_run = 0;
   endtask
 
