@@ -601,8 +601,8 @@ The findings are listed in the table below.
 2 Faults after release 1.2
 ==========================
 
-The faults in the table below were found after release 1.2. Rows F1 to
-F3 are faults of the design and are mended in its RTL, and row F4 is a
+The faults in the table below were found after release 1.2. Rows D1 to
+D3 are faults of the design and are mended in its RTL, and row D4 is a
 fault of the CI checks.
 
 .. list-table::
@@ -614,7 +614,7 @@ fault of the CI checks.
      - Severity
      - Fix
      - Covered by
-   * - F1
+   * - D1
      - A two-row run-length build pair that was a packet's last pair,
        with its rows on lanes 6 and 7, lost its second row, because the
        end marker took lane 7 in the same step. Build pairs of lengths
@@ -624,8 +624,9 @@ fault of the CI checks.
        takes lane 7's own insert condition, so it covers a two-row pair
        in the last lane pair as well as the second half of a three- or
        four-row pair.
-     - ``formats``
-   * - F2
+     - Testbench run ``test=formats``, cases ``run_length_tail_*``
+       (seven length patterns).
+   * - D2
      - MBIST_RUN loaded inside a probe packet with an open run, or
        inside a build packet whose last beat ended inside an item, never
        set done. The drain waited for the run to close or the item to be
@@ -636,8 +637,9 @@ fault of the CI checks.
        emitter makes no context reads under MBIST, and the core reset
        that ends the test drops the open run, the held beat and the rest
        of the packet.
-     - ``tap``
-   * - F3
+     - Testbench run ``test=tap``, cases ``mbist_in_probe_packet``
+       and ``mbist_in_build_packet``.
+   * - D3
      - SCAN_MODE followed directly by MBIST_RUN, or the reverse,
        requested no core reset, because one record stood for both test
        modes. A ``trst_n`` that fell within a ``clk`` period before a
@@ -646,12 +648,15 @@ fault of the CI checks.
      - The TAP records each test mode in a flop of its own, and two
        flops on ``clk`` with an asynchronous set, outside the scan
        chains, hold the request for at least one whole ``clk`` cycle.
-     - ``tap`` and ``resets``
-   * - F4
+     - Testbench run ``test=resets``, cases ``scan_mode_to_mbist_run``,
+       ``mbist_run_to_scan_mode``, ``trst_after_mbist_table`` and
+       ``trst_after_mbist_config``.
+   * - D4
      - The flow's placed check counted only the instance pins that the
        constraint check listed, so a port without an input or output
        delay passed unseen.
      - medium
      - Ports without a delay are counted too, and a CI fault target with
        one port delay removed must fail the check.
-     - ``make ci-place-table_partition`` and its fault target
+     - CI checks ``ci-place-table_partition`` and
+       ``ci-constraints-fault``.
