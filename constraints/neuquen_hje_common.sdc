@@ -41,10 +41,11 @@ set_false_path -hold -from [get_clocks clk] -to $tck_sync_inputs
 set_false_path -hold -from [get_clocks tck] -to $clk_sync_inputs
 
 # The core reset request from the TAP sets the two hold flops ahead of
-# the reset synchronizer asynchronously. They clear on clk one a cycle
-# after the request ends, so its arrival needs only the same bound.
+# the reset synchronizer asynchronously.
 set request_sets [get_pins -of_objects [get_cells {*u_reset_sync*request_*}] -filter "lib_pin_name == SETN || lib_pin_name == SET"]
 
+# The hold flops clear on clk one a cycle after the request ends, so its
+# arrival needs only the bound of the synchronizers.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks tck] -to $request_sets
 
 # asynchronous set, no hold relation

@@ -3,19 +3,19 @@ neuquen_hje,bench_cycles,10282
 neuquen_hje,bench_first_match_cycles,19
 neuquen_hje,bench_lookups_per_cycle,4
 neuquen_hje,bench_pairs_per_cycle,4
-neuquen_hje,cell_area_um2,8986.06
+neuquen_hje,cell_area_um2,8979.33
 neuquen_hje,core_area_um2,75495
 neuquen_hje,die_area_um2,75495
-neuquen_hje,excepted_endpoints,312
-neuquen_hje,exceptions,20
-neuquen_hje,hold_slack_ns,0.011733
+neuquen_hje,excepted_endpoints,328
+neuquen_hje,exceptions,22
+neuquen_hje,hold_slack_ns,0.011466
 neuquen_hje,max_delays_ns,40.909
 neuquen_hje,period_ns,0.909
-neuquen_hje,power_mw,188.18
-neuquen_hje,setup_slack_ns,0.027503
-neuquen_hje,synth_cells,44048
-neuquen_hje,timed_endpoints,107266
-neuquen_hje,wire_length_um,728346
+neuquen_hje,power_mw,188.151
+neuquen_hje,setup_slack_ns,0.022517
+neuquen_hje,synth_cells,44009
+neuquen_hje,timed_endpoints,107262
+neuquen_hje,wire_length_um,724070
 neuquen_hje_eco,bench_cycles,10282
 neuquen_hje_eco,bench_first_match_cycles,19
 neuquen_hje_eco,bench_lookups_per_cycle,4
