@@ -82,3 +82,7 @@ neuquen_hje_15_release_1_2,neuquen_hje,7bba2f4,eco,27.4,0.0,11.7,,,75495,"releas
 neuquen_hje_eco_first,neuquen_hje,7b025f6,signoff,,,,,0,75495,"release 1.2 whole sign-off with --record after release 1.1; SIGNOFF PASS neuquen_hje_eco, 30 checks, table_partition_eco 28; own checks of release 1.2 6 of 6"
 release_1_2,table_partition,58eaed7,signoff,58.4,0.0,8.2,,0,13668,"clean make signoff with the release bars; release 1.1 partition on the patched sources; SIGNOFF PASS table_partition_eco, 29 checks"
 release_1_2,neuquen_hje,58eaed7,eco,27.4,0.0,11.7,,0,75495,"clean make signoff with the release bars; metal-only ECO on the release 1.1 top; SIGNOFF PASS neuquen_hje_eco, 31 checks, frozen 27 of 27; own checks 21 and 7"
+release_1_3,table_partition,f707e50,signoff,58.4,0.0,8.2,,0,13668,"development whole sign-off with --record; layout byte for byte release 1.1's; SIGNOFF PASS, 28 checks; own checks 15 of 15"
+release_1_3,neuquen_hje,f707e50,place,-13.2,-75.5,3.3,,,75495,"ideal clocks, flow timing of make place-neuquen_hje in func, mbist and tap; +717.7 ps in shift"
+release_1_3,neuquen_hje,f707e50,final,14.4,0.0,12.0,,0,75495,"flow extraction, setup at SS and hold at FF after the repair on the routed wires"
+release_1_3,neuquen_hje,f707e50,signoff,22.5,0.0,11.5,,0,75495,"development whole sign-off with --record; 28 passed, exceptions failed (a reason above the pin query, not the command; moved in bd9864e); own checks 23 of 23"
