@@ -1467,6 +1467,12 @@ Release 1.2 is made from the routed release 1.1 top by a change of the
 metal layers alone, and the partition stays as it is. The revision
 changes the two items in the table below, both in the top.
 
+From release 1.3 on the revision stands in the sources, and both levels
+are laid out anew (design review, section 2). The metal-change stage, its patches and
+its sign-off configurations described in this section are kept in the
+repository outside the build, and the make targets that it names run
+at commit ``58eaed7``.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 18 18 38
