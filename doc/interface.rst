@@ -328,7 +328,8 @@ table below does not list select BYPASS.
 +-----------+------+-----------+-------------------------------------------------------+
 
 The IDCODE data register holds the fields in the table below. Release
-1.2 differs from release 1.1 in the version alone.
+1.2 differs from release 1.1 in the version alone, and release 1.3
+reads as release 1.2.
 
 +--------+--------------+-------------+-------------+
 | Bits   | Field        | Release 1.1 | Release 1.2 |
