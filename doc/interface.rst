@@ -399,9 +399,9 @@ Test-Logic-Reset through ``tms`` or by ``trst_n``. The reset is
 requested as the instruction changes, at a falling edge of ``tck`` or
 with ``trst_n``. The core stays in reset until the next rising edge of
 ``tck``, so ``tck`` must give that edge before the core is used. The
-core enters reset three or four ``clk`` cycles after the request, even
+core enters reset within three ``clk`` cycles of the request, even
 when ``trst_n`` falls just before a rising edge of ``tck``, and leaves
-it about five ``clk`` cycles after that ``tck`` edge. MBIST leaves
+it four or five ``clk`` cycles after that ``tck`` edge. MBIST leaves
 the table contents undefined, and the reset then empties it.
 
 9 Timing at the ports

@@ -354,9 +354,12 @@ picoseconds. Two flops on ``clk`` with an asynchronous set
 (``u_reset_sync.request_hold`` and ``u_reset_sync.request_seen``)
 therefore hold it ahead of the synchronizer. The request sets both at
 once, and once it has ended they clear one a cycle, so the synchronizer
-sees it for at least one whole cycle. The core enters reset three or
-four cycles after the request and leaves it about three cycles after
-the held request clears. The two flops are outside the scan chains,
+sees it for at least one whole cycle. Where the request ends close to
+a ``clk`` edge, ``request_hold`` can go metastable at its release, but
+``request_seen`` takes a 1 at that edge and passes the settled value to
+the synchronizer one cycle later. The core enters reset within three
+cycles of the request and leaves it about three cycles after the held
+request clears. The two flops are outside the scan chains,
 because the kit's scan flops have no asynchronous set and a shifted
 value in them could clear or fake the request.
 
