@@ -86,3 +86,5 @@ release_1_3,table_partition,f707e50,signoff,58.4,0.0,8.2,,0,13668,"development w
 release_1_3,neuquen_hje,f707e50,place,-13.2,-75.5,3.3,,,75495,"ideal clocks, flow timing of make place-neuquen_hje in func, mbist and tap; +717.7 ps in shift"
 release_1_3,neuquen_hje,f707e50,final,14.4,0.0,12.0,,0,75495,"flow extraction, setup at SS and hold at FF after the repair on the routed wires"
 release_1_3,neuquen_hje,f707e50,signoff,22.5,0.0,11.5,,0,75495,"development whole sign-off with --record; 28 passed, exceptions failed (a reason above the pin query, not the command; moved in bd9864e); own checks 23 of 23"
+release_1_3,table_partition,bd9864e,signoff,58.4,0.0,8.2,,0,13668,"clean make signoff with the release bars; SIGNOFF PASS, 28 checks (lock N/A, passed in a run of its own); own checks 15 of 15"
+release_1_3,neuquen_hje,bd9864e,signoff,22.5,0.0,11.5,,0,75495,"clean make signoff with the release bars; SIGNOFF PASS, 30 checks; own checks 23 of 23; 6 steps passed"
